@@ -1,0 +1,42 @@
+{
+  "top": "malambo_chip",
+  "files": [
+    "rtl/clock_gate.sv",
+    "rtl/clock_mux.sv",
+    "rtl/clock_inverter.sv",
+    "rtl/sync_2ff.sv",
+    "rtl/reset_sync.sv",
+    "rtl/sram_wrapper.sv",
+    "rtl/sample_capture.sv",
+    "rtl/channelizer.sv",
+    "rtl/spectrogram_ring.sv",
+    "rtl/search_engine.sv",
+    "rtl/demodulator.sv",
+    "rtl/viterbi_decoder.sv",
+    "rtl/packet_engine.sv",
+    "rtl/host_link.sv",
+    "rtl/malambo_core.sv",
+    "rtl/malambo_chip.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 11.111, "target_ns": 11.111},
+    {"port": "hst_clk", "period_ns": 40.0, "target_ns": 40.0},
+    {"port": "smp_clk", "period_ns": 6566.0, "target_ns": 6566.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "bench": null,
+  "spec": "doc/specification.rst",
+  "model": "model/malambo_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_2048x64_c2_bm_bist",
+    "RM_IHPSG13_1P_64x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_512x16_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/malambo.sdc"]},
+  "goal": {"figure": "bench_search_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": ["State Assignment (Encoding)"]}
+}
