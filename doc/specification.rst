@@ -267,10 +267,15 @@ compare, select, register.
 
 The 64 decisions of step t are written to survivor word t. Traceback starts in
 state 0 at step 240 and reads the words from 239 down to 0, one a cycle. The
-decoded bits fill a 232-bit register, the CRC is checked over the first 216, and
-the report is handed to the packet engine. The half is released once the last
-step has read its soft bits. A telegram takes about 1,920 + 240 + 232 cycles,
-well inside the demodulator's time for the next one.
+payload bits fill a 216-bit register. Traceback gives the bits last first, so the
+CRC is checked on the fly by dividing them by the reversed polynomial (0x10811)
+from the initial value 0xFFFF: the remainder is 0xFFFF exactly when CRC-16 over
+the payload equals the 16 received CRC bits. The two bits before the CRC that
+belong to the tail are not part of the check. The half is released in the cycle
+after the last step's soft bits arrive, about 1,915 cycles after the frame was
+taken. A telegram takes 2,171 cycles from take to report, well inside the
+demodulator's time for the next one. The decoder takes a new frame only when no
+report is waiting.
 
 Packet engine and host link
 ---------------------------
