@@ -89,8 +89,8 @@ taken. The chip holds ``hst_out_data`` and ``hst_out_valid`` until the byte is
 taken.
 
 ``hst_in_ready`` is low while any part of the chip behind the port is in reset,
-so no byte is taken during a reset or in the first two ``hst_clk`` cycles after
-the host side leaves it. It is also low while the input FIFO is full.
+so no byte is taken during a reset or in at least the first two ``hst_clk``
+cycles after the host side leaves it. It is also low while the input FIFO is full.
 
 Packets
 -------
@@ -117,10 +117,11 @@ effect only after its check byte has arrived and the sum is zero.
 Framing always follows the length byte. A packet with a wrong check, a length
 other than its type's, or an unknown type is read to its end, discarded, and
 answered with an error report. A packet is also aborted when, after its first
-byte and before its check byte, ``hst_in_ready`` has been high and
-``hst_in_valid`` low for 256 consecutive ``hst_clk`` cycles. Cycles in which
-the chip holds ``hst_in_ready`` low do not count, so backpressure from the chip
-never aborts a packet. The count restarts at every byte taken. The next byte
+byte and before its check byte, there have been 256 ``hst_clk`` cycles since
+the last byte taken in which ``hst_in_ready`` was high and ``hst_in_valid`` low.
+Cycles in which the chip holds ``hst_in_ready`` low neither count nor restart
+the count, so backpressure from the chip never aborts a packet. The count
+restarts at every byte taken. The next byte
 after an abort is read as the type of a new packet.
 
 Host packets
@@ -183,8 +184,10 @@ Host packets
 The chip is idle when the receiver is disabled, no search is running, the
 candidate list is empty, and the demodulator and the Viterbi decoder have no
 detection in hand. A packet that arrives outside the state that its type needs is
-answered with a busy error and changes nothing. Bits above a field's width, and
-bank numbers above 7, are ignored.
+answered with a busy error and changes nothing. Bits above a field's width are
+ignored, so only the low three bits of a bank number count, and a bank data
+packet echoes the column and bank as used. A packet with several faults is
+answered once, with the first of: check byte, unknown type, length, busy.
 
 Receiver configuration payload:
 

@@ -286,11 +286,14 @@ gap timeout, and puts bytes, and an abort mark after a timeout, into a 9-bit
 input FIFO of 8 entries. The output FIFO is 8 entries of 8 bits. Both FIFOs are
 dual-clock, with Gray pointers through two-flop synchronizers and flop storage.
 
-The packet engine checks each host packet, holds its payload (10 bytes at most)
+The packet engine checks each host packet, holds its payload (11 bytes at most)
 until the check byte, and then acts on it. It builds chip packets one at a time
 into the output FIFO. It also holds the configuration, the counters and the
-status outputs. ``sts_irq`` is high from the moment a decoded report is waiting
-until its last byte is in the output FIFO.
+status outputs. ``sts_irq`` is the registered report-waiting flag of the Viterbi
+decoder, so it rises one cycle after a decoded report is waiting and falls about
+two cycles after the report's last byte is in the output FIFO. ``hst_out_ready``
+has no pad register of its own, because it feeds the load enable of the output
+registers, which are then the first flops on its path.
 
 Clocks and ports
 ----------------
