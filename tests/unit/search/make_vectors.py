@@ -1,0 +1,330 @@
+#!/usr/bin/env python3
+"""Write the ring image and the command script of the search engine unit test."""
+
+import sys
+
+import numpy as np
+
+import search_model as model
+
+COLUMNS = model.COLUMNS
+
+
+class Script:
+    """Commands for the testbench, with the reference model kept in step."""
+
+    def __init__(self, ring, patterns):
+        self.lines = []
+        self.ring = ring
+        self.patterns = patterns
+        self.real, self.imag = model.ring_bins(ring)
+        self.list = model.CandidateList()
+        self.threshold = 0x1FFFF
+        self.pilot_position = 0
+        self.pilot_bits = 0
+        self.lag = 0
+        self.rx_enable = False
+        self.running = None
+        self.pending = None
+        self.skipped = 0
+        self.dropped = 0
+        self.searches = 0
+
+    def emit(self, *fields):
+        self.lines.append(" ".join(str(field) if isinstance(field, str) else format(field, "x") for field in fields))
+
+    def note(self, text):
+        self.lines.append("# " + text)
+
+    def refresh(self):
+        self.real, self.imag = model.ring_bins(self.ring)
+
+    def configure(self, threshold, pilot_position, pilot_bits, lag):
+        self.threshold = threshold
+        self.pilot_position = pilot_position
+        self.pilot_bits = pilot_bits
+        self.lag = lag
+        self.emit("C", threshold, pilot_position, pilot_bits, lag)
+
+    def grant_mode(self, mode):
+        self.emit("G", mode)
+
+    def write_pattern(self, address, data):
+        self.patterns[address] = data
+        self.emit("P", address, data)
+
+    def write_ring(self, bank, column, data):
+        self.ring[bank][column] = np.uint64(data)
+        self.emit("W", bank, column, data)
+
+    def receiver(self, enable):
+        if self.rx_enable and not enable:
+            self.finish_all()
+            self.pending = None
+            self.list.release()
+        self.rx_enable = enable
+        self.emit("R", int(enable))
+
+    def run(self, anchor, one_shot):
+        self.list.start(anchor, one_shot)
+        self.searches += 1
+        for pattern, offset, score, freq_i, freq_q in model.search(
+                self.real, self.imag, self.patterns, anchor, self.pilot_position, self.pilot_bits):
+            if score > self.threshold:
+                self.list.detect(pattern, offset, score, freq_i, freq_q)
+        self.list.finish(one_shot or not self.rx_enable)
+
+    def one_shot(self, anchor):
+        self.emit("Z", anchor, self.pilot_position)
+        self.emit("O", anchor)
+        self.run(anchor, True)
+
+    def column(self, col_ptr):
+        anchor = (col_ptr - 1 - self.lag) % COLUMNS
+        if self.running is None:
+            self.emit("Z", anchor, self.pilot_position)
+            self.running = anchor
+        else:
+            if self.pending is not None:
+                self.skipped += 1
+            self.pending = anchor
+        self.emit("D", col_ptr)
+
+    def finish_all(self):
+        if self.running is not None:
+            self.run(self.running, False)
+            self.running = None
+        if self.pending is not None:
+            self.emit("Z", self.pending, self.pilot_position)
+            self.run(self.pending, False)
+            self.pending = None
+
+    def wait_idle(self):
+        self.finish_all()
+        self.emit("B")
+
+    def search_at(self, anchor):
+        """One triggered search at an anchor, run to its end."""
+        self.column((anchor + 1 + self.lag) % COLUMNS)
+        self.wait_idle()
+
+    def take_ready(self):
+        ready = self.list.ready_count()
+        self.emit("T", ready)
+        for _ in range(ready):
+            entry = self.list.take()
+            self.emit("E", entry["score"], entry["pattern"], entry["offset"], entry["anchor"],
+                      entry["freq_i"] & 0x1FFFF, entry["freq_q"] & 0x1FFFF)
+        self.emit("V", 0)
+        self.emit("L", self.list.count())
+
+    def check_counts(self):
+        self.emit("K", self.list.dropped - self.dropped)
+        self.dropped = self.list.dropped
+        self.emit("S", self.skipped)
+        self.skipped = 0
+
+    def receiver_reset(self):
+        self.running = None
+        self.pending = None
+        self.list.clear()
+        self.emit("X")
+
+    def history_clear(self):
+        self.list.clear_history()
+        self.emit("H")
+
+    def idle(self, cycles):
+        self.emit("N", cycles)
+
+
+def make_patterns(rng):
+    """32 hopping patterns: last burst ends at the anchor, bursts 36 to 60 columns apart."""
+    patterns = rng.integers(0, 1 << 32, size=512, dtype=np.int64).tolist()
+    for pattern in range(32):
+        distance = 35
+        distances = [0] * 24
+        for burst in range(23, -1, -1):
+            distances[burst] = distance
+            distance += int(rng.integers(36, 61))
+        for word in range(12):
+            entries = []
+            for burst in (2 * word, 2 * word + 1):
+                base_bin = int(rng.integers(0, 25))
+                # Pattern 31 runs its first bursts above bin 47
+                if pattern == 31 and burst < 6:
+                    base_bin = int(rng.integers(25, 32))
+                entries.append(distances[burst] | (base_bin << 11))
+            patterns[16 * pattern + word] = entries[0] | (entries[1] << 16)
+    return patterns
+
+
+def make_ring(rng):
+    """Small noise in every bin, and arbitrary bits 63 to 60."""
+    ring = np.zeros((8, COLUMNS), dtype=np.uint64)
+    for bank in range(8):
+        for position in range(6):
+            values_i = rng.integers(-2, 3, size=COLUMNS) & 31
+            values_q = rng.integers(-2, 3, size=COLUMNS) & 31
+            field = (values_i | (values_q << 5)).astype(np.uint64)
+            ring[bank] |= field << np.uint64(10 * position)
+        ring[bank] |= rng.integers(0, 16, size=COLUMNS).astype(np.uint64) << np.uint64(60)
+    return ring
+
+
+def place_telegram(script, rng, pattern, offset, anchor, amplitude, turn):
+    """Write one telegram: symbol n carries (1 - 2a) i^n, turned by `turn` cycles per column."""
+    bits = rng.integers(0, 2, size=36)
+    for pilot in range(6):
+        bits[script.pilot_position + pilot] = (script.pilot_bits >> pilot) & 1
+    for burst in range(24):
+        distance, base_bin = model.burst_entry(script.patterns, pattern, burst)
+        bin_index = base_bin + offset
+        if bin_index >= 48:
+            continue
+        bank, position = divmod(bin_index, 6)
+        for symbol in range(36):
+            column = (anchor - distance + symbol) % COLUMNS
+            phase = 1j ** symbol * np.exp(2j * np.pi * turn * (COLUMNS - distance + symbol))
+            value = amplitude * (1 - 2 * int(bits[symbol])) * phase
+            value_i = int(np.clip(np.rint(value.real) + rng.integers(-1, 2), -16, 15)) & 31
+            value_q = int(np.clip(np.rint(value.imag) + rng.integers(-1, 2), -16, 15)) & 31
+            word = int(script.ring[bank][column])
+            word &= ~(0x3FF << (10 * position))
+            word |= (value_i | (value_q << 5)) << (10 * position)
+            script.write_ring(bank, column, word)
+    script.refresh()
+
+
+def scores_at(script, anchor):
+    results = model.search(script.real, script.imag, script.patterns, anchor, script.pilot_position, script.pilot_bits)
+    return {(pattern, offset): score for pattern, offset, score, _, _ in results}
+
+
+def main():
+    folder = sys.argv[1]
+    rng = np.random.default_rng(20240611)
+    patterns = make_patterns(rng)
+    ring = make_ring(rng)
+    script = Script(ring.copy(), [0] * 512)
+
+    print("make_vectors: loading patterns")
+    script.note("patterns through the host port")
+    for address in range(512):
+        script.write_pattern(address, patterns[address])
+    script.refresh()
+
+    # One-shot search of two telegrams, one of them cut above bin 47
+    print("make_vectors: one-shot search with full grant")
+    script.configure(0x1FFFF, 3, 0b100110, 0)
+    place_telegram(script, rng, 5, 7, 1000, 9, 0.05)
+    place_telegram(script, rng, 31, 22, 1000, 8, -0.11)
+    place_telegram(script, rng, 12, 23, 1000, 7, 0.21)
+    noise = scores_at(script, 1000)
+    peak = noise[(5, 7)]
+    ordered = sorted(noise.values(), reverse=True)
+    threshold = ordered[6] + 1
+    print(f"  telegram score {peak}, pattern 31 cut {noise[(31, 22)]}, threshold {threshold}")
+    script.configure(threshold, 3, 0b100110, 0)
+    script.grant_mode(0)
+    script.note("one-shot search, full grant")
+    script.one_shot(1000)
+    script.emit("M", 1)
+    script.take_ready()
+    script.check_counts()
+
+    # Same search with random grants and demodulator pattern reads
+    print("make_vectors: one-shot search with random grant")
+    script.grant_mode(1)
+    script.note("one-shot search, random grant")
+    script.one_shot(1000)
+    script.take_ready()
+    script.check_counts()
+
+    # Low threshold near the noise: full list, replacement, drops
+    print("make_vectors: one-shot search near the noise")
+    noise = scores_at(script, 300)
+    ordered = sorted(noise.values(), reverse=True)
+    script.configure(ordered[40], 0, 0b000000, 0)
+    script.note("one-shot search near the noise floor")
+    script.one_shot(300)
+    script.take_ready()
+    script.check_counts()
+
+    # Streaming searches around a telegram at column 700
+    print("make_vectors: triggered searches")
+    script.configure(0x1FFFF, 2, 0b110000, 5)
+    place_telegram(script, rng, 9, 3, 700, 9, 0.0)
+    around = {anchor: scores_at(script, anchor) for anchor in (699, 700, 701)}
+    others = max(score for anchor in around for key, score in around[anchor].items() if key[0] != 9)
+    threshold = max(others, around[699][(9, 3)] // 2) + 1
+    print(f"  telegram {around[700][(9, 3)]}, at 699 {around[699][(9, 3)]}, at 701 {around[701][(9, 3)]}, "
+          f"others {others}, threshold {threshold}")
+    script.configure(threshold, 2, 0b110000, 5)
+    script.receiver(True)
+    script.note("searches at 698 to 701")
+    for anchor in (698, 699, 700, 701):
+        script.search_at(anchor)
+        script.take_ready()
+    script.note("search 701 again: the taken telegram at 700 suppresses its neighbour")
+    script.search_at(701)
+    script.take_ready()
+    script.note("searches move to 703, then back to 701: the history entry has expired")
+    script.search_at(703)
+    script.take_ready()
+    script.search_at(701)
+    script.take_ready()
+    script.check_counts()
+
+    print("make_vectors: skipped search and receiver disable")
+    script.note("three columns during one search: one skipped")
+    script.column(700 + 1 + 5)
+    script.idle(300)
+    script.column(701 + 1 + 5)
+    script.idle(300)
+    script.column(702 + 1 + 5)
+    script.wait_idle()
+    script.emit("L", script.list.count())
+    script.note("receiver disable makes pending entries ready")
+    script.receiver(False)
+    script.take_ready()
+    script.check_counts()
+
+    print("make_vectors: history clear and receiver reset")
+    script.receiver(True)
+    script.search_at(700)
+    script.search_at(701)
+    script.take_ready()
+    script.history_clear()
+    script.note("after a history clear the neighbour at 701 is listed")
+    script.search_at(701)
+    script.take_ready()
+    script.note("receiver reset in the middle of a search")
+    script.column(700 + 1 + 5)
+    script.idle(5000)
+    script.receiver_reset()
+    script.emit("L", 0)
+    script.emit("V", 0)
+    script.search_at(700)
+    script.receiver(False)
+    script.take_ready()
+    script.check_counts()
+
+    events = script.list.events
+    print("make_vectors: list events " + ", ".join(f"{name} {count}" for name, count in events.items()))
+    missing = [name for name, count in events.items() if count == 0]
+    if missing:
+        print("make_vectors: scenario does not reach " + ", ".join(missing))
+        sys.exit(1)
+    print(f"make_vectors: {script.searches} searches")
+
+    with open(f"{folder}/ring.hex", "w") as output:
+        for bank in range(8):
+            for column in range(COLUMNS):
+                output.write(format(int(ring[bank][column]), "016x") + "\n")
+    with open(f"{folder}/commands.txt", "w") as output:
+        output.write("\n".join(script.lines) + "\nQ\n")
+
+
+if __name__ == "__main__":
+    main()

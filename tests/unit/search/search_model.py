@@ -1,0 +1,193 @@
+"""Reference model of the search engine: candidate scores, list and history."""
+
+import numpy as np
+
+COLUMNS = 2048
+BANKS = 8
+PATTERNS = 32
+OFFSETS = 24
+BURSTS = 24
+PILOTS = 6
+
+FREE = "free"
+PENDING_NEW = "pending new"
+PENDING_OLD = "pending old"
+READY = "ready"
+
+
+def signed5(value):
+    """Two's complement value of a 5-bit field."""
+    return np.where(value >= 16, value - 32, value)
+
+
+def ring_bins(ring):
+    """Complex bins of every column, bins 48 to 63 zero (read as zero)."""
+    real = np.zeros((COLUMNS, 64), dtype=np.int64)
+    imag = np.zeros((COLUMNS, 64), dtype=np.int64)
+    for bank in range(BANKS):
+        words = ring[bank]
+        for position in range(6):
+            real[:, 6 * bank + position] = signed5((words >> np.uint64(10 * position)) & np.uint64(31)).astype(np.int64)
+            imag[:, 6 * bank + position] = signed5((words >> np.uint64(10 * position + 5)) & np.uint64(31)).astype(np.int64)
+    return real, imag
+
+
+def burst_entry(patterns, pattern, burst):
+    """Distance and base bin of one burst of a pattern."""
+    word = patterns[16 * pattern + burst // 2]
+    entry = (word >> (16 * (burst % 2))) & 0xFFFF
+    return entry & 0x7FF, entry >> 11
+
+
+def search(real, imag, patterns, anchor, pilot_position, pilot_bits):
+    """Score and frequency sums of all 768 candidates, in loop order."""
+    offsets = np.arange(OFFSETS)
+    results = []
+    for pattern in range(PATTERNS):
+        score = np.zeros(OFFSETS, dtype=np.int64)
+        freq_i = np.zeros(OFFSETS, dtype=np.int64)
+        freq_q = np.zeros(OFFSETS, dtype=np.int64)
+        for burst in range(BURSTS):
+            distance, base_bin = burst_entry(patterns, pattern, burst)
+            columns = (anchor - distance + pilot_position + np.arange(PILOTS)) % COLUMNS
+            bins = base_bin + offsets
+            b_i = real[columns][:, bins]
+            b_q = imag[columns][:, bins]
+            sum_i = np.zeros(OFFSETS, dtype=np.int64)
+            sum_q = np.zeros(OFFSETS, dtype=np.int64)
+            for pilot in range(1, PILOTS):
+                bi, bq = b_i[pilot], b_q[pilot]
+                ai, aq = b_i[pilot - 1], b_q[pilot - 1]
+                x = bi * ai + bq * aq
+                y = bq * ai - bi * aq
+                same = ((pilot_bits >> pilot) & 1) == ((pilot_bits >> (pilot - 1)) & 1)
+                if same:
+                    sum_i += y
+                    sum_q -= x
+                else:
+                    sum_i -= y
+                    sum_q += x
+            larger = np.maximum(np.abs(sum_i), np.abs(sum_q))
+            smaller = np.minimum(np.abs(sum_i), np.abs(sum_q))
+            score += larger + (smaller >> 1)
+            freq_i += sum_i
+            freq_q += sum_q
+        for offset in range(OFFSETS):
+            results.append((pattern, offset, int(score[offset]), int(freq_i[offset]), int(freq_q[offset])))
+    return results
+
+
+def anchors_near(first, second):
+    return (first - second) % COLUMNS in (0, 1, COLUMNS - 1)
+
+
+class CandidateList:
+    """List of 4 entries and history of 8 taken detections."""
+
+    def __init__(self):
+        self.entries = [None] * 4
+        self.history = [None] * 8
+        self.pointer = 0
+        self.presented = None
+        self.anchor = 0
+        self.dropped = 0
+        self.events = {"inserted": 0, "suppressed by list": 0, "suppressed by history": 0,
+                       "removed": 0, "replaced": 0, "dropped": 0, "history expired": 0,
+                       "history far": 0}
+
+    def clear(self):
+        self.entries = [None] * 4
+        self.presented = None
+        self.clear_history()
+
+    def clear_history(self):
+        self.history = [None] * 8
+        self.pointer = 0
+
+    def start(self, anchor, one_shot):
+        if one_shot:
+            self.clear_history()
+        for entry in self.history:
+            if entry is not None and entry["valid"] and not anchors_near(entry["anchor"], anchor):
+                entry["valid"] = False
+                self.events["history expired"] += 1
+        self.anchor = anchor
+
+    @staticmethod
+    def neighbours(entry, pattern, offset, anchor):
+        return (entry["pattern"] == pattern and anchors_near(entry["anchor"], anchor)
+                and abs(entry["offset"] - offset) <= 1)
+
+    def detect(self, pattern, offset, score, freq_i, freq_q):
+        anchor = self.anchor
+        for entry in self.entries:
+            if entry is not None and self.neighbours(entry, pattern, offset, anchor) and entry["score"] >= score:
+                self.events["suppressed by list"] += 1
+                return
+        for entry in self.history:
+            if entry is None:
+                continue
+            if not entry["valid"] and self.neighbours(entry, pattern, offset, anchor) and entry["score"] >= score:
+                self.events["history far"] += 1
+            if entry["valid"] and self.neighbours(entry, pattern, offset, anchor) and entry["score"] >= score:
+                self.events["suppressed by history"] += 1
+                return
+        for index, entry in enumerate(self.entries):
+            if entry is not None and index != self.presented and self.neighbours(entry, pattern, offset, anchor):
+                self.entries[index] = None
+                self.events["removed"] += 1
+        new = {"state": PENDING_NEW, "score": score, "pattern": pattern, "offset": offset,
+               "anchor": anchor, "freq_i": freq_i, "freq_q": freq_q}
+        free = [index for index, entry in enumerate(self.entries) if entry is None]
+        if free:
+            self.entries[free[0]] = new
+            self.events["inserted"] += 1
+            return
+        candidates = [index for index in range(4) if index != self.presented]
+        lowest = min(candidates, key=lambda index: (self.entries[index]["score"], index))
+        if self.entries[lowest]["score"] < score:
+            self.entries[lowest] = new
+            self.events["replaced"] += 1
+        else:
+            self.dropped += 1
+            self.events["dropped"] += 1
+
+    def present(self):
+        if self.presented is None:
+            for index, entry in enumerate(self.entries):
+                if entry is not None and entry["state"] == READY:
+                    self.presented = index
+                    return
+
+    def finish(self, release_all):
+        for entry in self.entries:
+            if entry is None:
+                continue
+            if release_all and entry["state"] in (PENDING_NEW, PENDING_OLD):
+                entry["state"] = READY
+            elif not release_all and entry["state"] == PENDING_OLD:
+                entry["state"] = READY
+            elif not release_all and entry["state"] == PENDING_NEW:
+                entry["state"] = PENDING_OLD
+        self.present()
+
+    def release(self):
+        self.finish(True)
+
+    def take(self):
+        index = self.presented
+        entry = self.entries[index]
+        self.history[self.pointer] = {"valid": anchors_near(entry["anchor"], self.anchor),
+                                      "score": entry["score"], "pattern": entry["pattern"],
+                                      "offset": entry["offset"], "anchor": entry["anchor"]}
+        self.pointer = (self.pointer + 1) % 8
+        self.entries[index] = None
+        self.presented = None
+        self.present()
+        return entry
+
+    def count(self):
+        return sum(entry is not None for entry in self.entries)
+
+    def ready_count(self):
+        return sum(entry is not None and entry["state"] == READY for entry in self.entries)
