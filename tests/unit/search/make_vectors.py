@@ -58,11 +58,14 @@ class Script:
         self.emit("W", bank, column, data)
 
     def receiver(self, enable):
-        if self.rx_enable and not enable:
-            self.finish_all()
+        # A running search goes on, and only starts its detections after the fall
+        self.rx_enable = enable
+        if not enable:
             self.pending = None
             self.list.release()
-        self.rx_enable = enable
+            if self.running is not None:
+                self.run(self.running, False)
+                self.running = None
         self.emit("R", int(enable))
 
     def run(self, anchor, one_shot):
@@ -74,8 +77,14 @@ class Script:
                 self.list.detect(pattern, offset, score, freq_i, freq_q)
         self.list.finish(one_shot or not self.rx_enable)
 
-    def one_shot(self, anchor):
+    def one_shot(self, anchor, stream=False):
         self.emit("Z", anchor, self.pilot_position)
+        if stream:
+            results = model.search(self.real, self.imag, self.patterns, anchor, self.pilot_position, self.pilot_bits)
+            detections = [result for result in results if result[2] > self.threshold]
+            self.emit("Y", len(detections))
+            for pattern, offset, score, freq_i, freq_q in detections:
+                self.emit("F", pattern, offset, score, freq_i & 0x1FFFF, freq_q & 0x1FFFF)
         self.emit("O", anchor)
         self.run(anchor, True)
 
@@ -172,7 +181,7 @@ def make_ring(rng):
     return ring
 
 
-def place_telegram(script, rng, pattern, offset, anchor, amplitude, turn):
+def place_telegram(script, rng, pattern, offset, anchor, amplitude, turn, noise=True):
     """Write one telegram: symbol n carries (1 - 2a) i^n, turned by `turn` cycles per column."""
     bits = rng.integers(0, 2, size=36)
     for pilot in range(6):
@@ -187,8 +196,10 @@ def place_telegram(script, rng, pattern, offset, anchor, amplitude, turn):
             column = (anchor - distance + symbol) % COLUMNS
             phase = 1j ** symbol * np.exp(2j * np.pi * turn * (COLUMNS - distance + symbol))
             value = amplitude * (1 - 2 * int(bits[symbol])) * phase
-            value_i = int(np.clip(np.rint(value.real) + rng.integers(-1, 2), -16, 15)) & 31
-            value_q = int(np.clip(np.rint(value.imag) + rng.integers(-1, 2), -16, 15)) & 31
+            noise_i = int(rng.integers(-1, 2)) if noise else 0
+            noise_q = int(rng.integers(-1, 2)) if noise else 0
+            value_i = int(np.clip(np.rint(value.real) + noise_i, -16, 15)) & 31
+            value_q = int(np.clip(np.rint(value.imag) + noise_q, -16, 15)) & 31
             word = int(script.ring[bank][column])
             word &= ~(0x3FF << (10 * position))
             word |= (value_i | (value_q << 5)) << (10 * position)
@@ -241,6 +252,49 @@ def main():
     script.take_ready()
     script.check_counts()
 
+    # Every candidate but the lowest, which scores exactly the threshold
+    print("make_vectors: one-shot search at the lowest score")
+    lowest = min(scores_at(script, 1000).values())
+    script.configure(lowest, 3, 0b100110, 0)
+    script.note("one-shot search with the lowest score as threshold, every detection checked")
+    script.one_shot(1000, stream=True)
+    script.take_ready()
+    script.check_counts()
+
+    # Neighbours in offset: the weaker one is dropped or removed
+    print("make_vectors: neighbours in offset")
+    script.configure(0x1FFFF, 1, 0b011001, 0)
+    place_telegram(script, rng, 20, 10, 1500, 9, 0.02)
+    place_telegram(script, rng, 20, 11, 1500, 6, 0.02)
+    place_telegram(script, rng, 21, 4, 1500, 6, -0.03)
+    place_telegram(script, rng, 21, 5, 1500, 9, -0.03)
+    noise = scores_at(script, 1500)
+    quiet = max(score for key, score in noise.items() if key[0] not in (20, 21))
+    print(f"  pattern 20: {noise[(20, 10)]} {noise[(20, 11)]}, pattern 21: {noise[(21, 4)]} {noise[(21, 5)]}, others {quiet}")
+    script.configure(quiet + 1, 1, 0b011001, 0)
+    script.note("one-shot search with neighbours in offset")
+    script.one_shot(1500)
+    script.take_ready()
+    script.check_counts()
+
+    # Two lowest entries with equal scores: the lower index is replaced
+    print("make_vectors: equal scores")
+    script.configure(0x1FFFF, 1, 0b011001, 0)
+    place_telegram(script, rng, 22, 6, 1300, 9, 0.0)
+    place_telegram(script, rng, 23, 6, 1300, 9, 0.0)
+    place_telegram(script, rng, 24, 2, 1300, 6, 0.0, noise=False)
+    place_telegram(script, rng, 24, 12, 1300, 6, 0.0, noise=False)
+    place_telegram(script, rng, 24, 20, 1300, 8, 0.0)
+    noise = scores_at(script, 1300)
+    quiet = max(score for key, score in noise.items() if key[0] not in (22, 23, 24))
+    print(f"  tied {noise[(24, 2)]} {noise[(24, 12)]}, higher {noise[(24, 20)]}, others {quiet}")
+    assert noise[(24, 2)] == noise[(24, 12)] < noise[(24, 20)]
+    script.configure(quiet + 1, 1, 0b011001, 0)
+    script.note("one-shot search with a tie at the lowest score")
+    script.one_shot(1300)
+    script.take_ready()
+    script.check_counts()
+
     # Low threshold near the noise: full list, replacement, drops
     print("make_vectors: one-shot search near the noise")
     noise = scores_at(script, 300)
@@ -271,6 +325,14 @@ def main():
     script.take_ready()
     script.note("searches move to 703, then back to 701: the history entry has expired")
     script.search_at(703)
+    script.take_ready()
+    script.search_at(701)
+    script.take_ready()
+    script.note("history entry at 700 again, then a move by 8 columns and back")
+    script.search_at(700)
+    script.search_at(701)
+    script.take_ready()
+    script.search_at(709)
     script.take_ready()
     script.search_at(701)
     script.take_ready()
@@ -309,6 +371,38 @@ def main():
     script.receiver(False)
     script.take_ready()
     script.check_counts()
+
+    print("make_vectors: neighbours in offset across columns")
+    place_telegram(script, rng, 14, 8, 1800, 9, 0.0)
+    place_telegram(script, rng, 14, 7, 1801, 6, 0.0)
+    place_telegram(script, rng, 14, 16, 1800, 6, 0.0)
+    place_telegram(script, rng, 14, 15, 1801, 9, 0.0)
+    place_telegram(script, rng, 14, 21, 1850, 9, 0.0)
+    around = {anchor: scores_at(script, anchor) for anchor in (1800, 1801, 1850)}
+    quiet = max(score for anchor in around for key, score in around[anchor].items() if key[0] != 14)
+    print(f"  at 1800 {around[1800][(14, 8)]} {around[1800][(14, 16)]}, "
+          f"at 1801 {around[1801][(14, 7)]} {around[1801][(14, 15)]}, others {quiet}")
+    script.configure(quiet + 1, 2, 0b110000, 5)
+    script.receiver(True)
+    script.note("searches at 1800 and 1801 with neighbours one offset apart")
+    script.search_at(1800)
+    script.search_at(1801)
+    script.search_at(1802)
+    script.take_ready()
+    script.note("receiver disable while a search runs and another waits")
+    script.column(1850 + 1 + 5)
+    script.idle(20)
+    script.column(1851 + 1 + 5)
+    script.idle(20)
+    script.receiver(False)
+    script.wait_idle()
+    script.take_ready()
+    script.check_counts()
+    script.note("the waiting column was dropped with the receiver")
+    script.receiver(True)
+    script.idle(30)
+    script.emit("I")
+    script.receiver(False)
 
     events = script.list.events
     print("make_vectors: list events " + ", ".join(f"{name} {count}" for name, count in events.items()))

@@ -325,6 +325,38 @@ module search_engine_tb;
     end
   end
 
+  // Every detection of a search, in order
+  int          stream_pattern [$];
+  int          stream_offset [$];
+  int          stream_score [$];
+  int          stream_freq_i [$];
+  int          stream_freq_q [$];
+  int          stream_errors = 0;
+  int          stream_seen = 0;
+
+  always_ff @(posedge clk) begin
+    if (dut.det_valid) begin
+      if (stream_score.size() != 0) begin
+        stream_seen <= stream_seen + 1;
+        if ((int'(dut.det_pattern) != stream_pattern[0]) || (int'(dut.det_offset) != stream_offset[0])
+            || (int'(dut.det_score) != stream_score[0]) || (int'(dut.det_freq_i) != stream_freq_i[0])
+            || (int'(dut.det_freq_q) != stream_freq_q[0])) begin
+          stream_errors <= stream_errors + 1;
+          if (stream_errors < 4) begin
+            $display("FAIL: detection pattern %0d offset %0d score %0d freq %0h %0h, expected %0d %0d %0d %0h %0h",
+                     dut.det_pattern, dut.det_offset, dut.det_score, dut.det_freq_i, dut.det_freq_q,
+                     stream_pattern[0], stream_offset[0], stream_score[0], stream_freq_i[0], stream_freq_q[0]);
+          end
+        end
+        void'(stream_pattern.pop_front());
+        void'(stream_offset.pop_front());
+        void'(stream_score.pop_front());
+        void'(stream_freq_i.pop_front());
+        void'(stream_freq_q.pop_front());
+      end
+    end
+  end
+
   // Command script
   task automatic wait_cycles(input int count);
     repeat (count) @(negedge clk);
@@ -413,6 +445,21 @@ module search_engine_tb;
           expected_anchor.push_back(value[0]);
           expected_pilot.push_back(value[1]);
         end
+        "Y": begin
+          int count;
+          void'($fscanf(script, "%h", count));
+          stream_errors = 0;
+          stream_seen = 0;
+          for (int n = 0; n < count; n++) begin
+            void'($fscanf(script, "%s %h %h %h %h %h", command, value[0], value[1], value[2], value[3], value[4]));
+            stream_pattern.push_back(value[0]);
+            stream_offset.push_back(value[1]);
+            stream_score.push_back(value[2]);
+            stream_freq_i.push_back(value[3]);
+            stream_freq_q.push_back(value[4]);
+          end
+          value[5] = count;
+        end
         "O": begin
           void'($fscanf(script, "%h", value[0]));
           @(negedge clk);
@@ -421,6 +468,13 @@ module search_engine_tb;
           @(negedge clk);
           one_shot_start = 1'b0;
           wait_idle();
+          if (stream_seen != 0 || stream_score.size() != 0) begin
+            check((stream_errors == 0) && (stream_score.size() == 0),
+                  $sformatf("detections: %0d seen, %0d wrong, %0d missing", stream_seen, stream_errors, stream_score.size()));
+            $display("  %0d detections match the reference", stream_seen);
+            stream_score.delete();
+            stream_seen = 0;
+          end
         end
         "D": begin
           void'($fscanf(script, "%h", value[0]));
@@ -492,6 +546,9 @@ module search_engine_tb;
           rx_reset = 1'b0;
           wait_cycles(1);
           check(!busy && !srch_req, "receiver reset stops the search");
+        end
+        "I": begin
+          check(!busy, "no search starts");
         end
         "H": begin
           @(negedge clk);
