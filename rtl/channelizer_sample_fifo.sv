@@ -1,0 +1,75 @@
+// Channelizer sample FIFO
+
+module channelizer_sample_fifo (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        flush,
+  input  logic        push,
+  input  logic [11:0] push_i,
+  input  logic [11:0] push_q,
+  input  logic        pop,
+  output logic        not_empty,
+  output logic [11:0] head_i,
+  output logic [11:0] head_q
+);
+
+  logic [1:0]  write_pointer;
+  logic [1:0]  read_pointer;
+  logic [2:0]  count;
+  logic        full;
+  logic        write;
+  logic [23:0] entries [4];
+
+  assign full = count[2];
+  assign not_empty = |count;
+  assign write = push & ~full;
+
+  // Track pointers and fill level
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      count <= '0;
+    end else if (flush) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      count <= '0;
+    end else begin
+      if (write) begin
+        write_pointer <= write_pointer + 2'd1;
+      end
+      if (pop) begin
+        read_pointer <= read_pointer + 2'd1;
+      end
+      if (write & ~pop) begin
+        count <= count + 3'd1;
+      end else if (pop & ~write) begin
+        count <= count - 3'd1;
+      end
+    end
+  end
+
+  // Store each entry on its own gated clock
+  for (genvar e = 0; e < 4; e++) begin : g_entry
+    logic        entry_clk;
+    logic [23:0] entry;
+
+    clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(write && (write_pointer == e)),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= {push_q, push_i};
+    end
+
+    assign entries[e] = entry;
+  end
+
+  assign head_i = entries[read_pointer][11:0];
+  assign head_q = entries[read_pointer][23:12];
+
+endmodule
