@@ -19,7 +19,7 @@ module channelizer_sample_fifo (
   logic [2:0]  count;
   logic        full;
   logic        write;
-  logic [23:0] entries [4];
+  logic [23:0] head;
 
   assign full = count[2];
   assign not_empty = |count;
@@ -51,13 +51,16 @@ module channelizer_sample_fifo (
   end
 
   // Store each entry on its own gated clock
-  for (genvar e = 0; e < 4; e++) begin : g_entry
+  for (genvar index = 0; index < 4; index++) begin : g_entry
+    logic        entry_load;
     logic        entry_clk;
     logic [23:0] entry;
 
+    assign entry_load = write & (write_pointer == 2'(index));
+
     clock_gate u_entry_gate (
       .clk(clk),
-      .enable(write && (write_pointer == e)),
+      .enable(entry_load),
       .test_enable(scan_en),
       .gated_clk(entry_clk)
     );
@@ -65,11 +68,12 @@ module channelizer_sample_fifo (
     always_ff @(posedge entry_clk) begin
       entry <= {push_q, push_i};
     end
-
-    assign entries[e] = entry;
   end
 
-  assign head_i = entries[read_pointer][11:0];
-  assign head_q = entries[read_pointer][23:12];
+  // Present the oldest entry
+  assign head = read_pointer[1] ? (read_pointer[0] ? g_entry[3].entry : g_entry[2].entry) : (read_pointer[0] ? g_entry[1].entry : g_entry[0].entry);
+
+  assign head_i = head[11:0];
+  assign head_q = head[23:12];
 
 endmodule

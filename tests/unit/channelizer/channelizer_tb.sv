@@ -274,11 +274,14 @@ module channelizer_tb;
   end
 
   // Measure the transform and output time of each column
+  logic col_req_before;
+
   always @(posedge clk) begin
+    col_req_before <= col_req;
     if (rst_n && u_channelizer.transform_start) begin
       transform_begin <= cycle;
     end
-    if (rst_n && col_req && !$past(col_req)) begin
+    if (rst_n && col_req && !col_req_before) begin
       if (cycle - transform_begin > longest_column) begin
         longest_column <= int'(cycle - transform_begin);
       end
