@@ -62,6 +62,7 @@ module candidate_list (
   // List entries
   logic [1:0]  entry_state [ENTRIES];
   logic [1:0]  entry_place [ENTRIES];
+  logic [1:0]  start_place [ENTRIES];
   logic [16:0] entry_score [ENTRIES];
   logic [4:0]  entry_pattern [ENTRIES];
   logic [4:0]  entry_offset [ENTRIES];
@@ -95,7 +96,6 @@ module candidate_list (
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
       in_use[i] = (entry_state[i] != FREE);
-      locked[i] = cand_valid & (present == 2'(i));
       list_near[i] = in_use[i] & (entry_place[i] != FAR) & (entry_pattern[i] == det_pattern) & offsets_near(entry_offset[i], det_offset);
       list_higher[i] = (entry_score[i] >= det_score);
     end
@@ -202,13 +202,15 @@ module candidate_list (
       end
     end
 
+    assign start_place[i] = place_of(entry_anchor[i], start_anchor);
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         entry_place[i] <= FAR;
       end else if (insert[i]) begin
         entry_place[i] <= SAME;
       end else if (search_start) begin
-        entry_place[i] <= place_of(entry_anchor[i], start_anchor);
+        entry_place[i] <= start_place[i];
       end
     end
 
@@ -222,7 +224,7 @@ module candidate_list (
     logic [16:0] score;
     logic [4:0]  pattern;
     logic [4:0]  offset;
-    logic [10:0] entry_column;
+    logic [10:0] column;
     logic [16:0] freq_i;
     logic [16:0] freq_q;
 
@@ -230,7 +232,7 @@ module candidate_list (
       score <= det_score;
       pattern <= det_pattern;
       offset <= det_offset;
-      entry_column <= anchor;
+      column <= anchor;
       freq_i <= det_freq_i;
       freq_q <= det_freq_q;
     end
@@ -238,7 +240,7 @@ module candidate_list (
     assign entry_score[i] = score;
     assign entry_pattern[i] = pattern;
     assign entry_offset[i] = offset;
-    assign entry_anchor[i] = entry_column;
+    assign entry_anchor[i] = column;
     assign entry_freq_i[i] = freq_i;
     assign entry_freq_q[i] = freq_q;
   end
@@ -257,16 +259,20 @@ module candidate_list (
     end
   end
 
-  // Skip cycles with a detection, which could remove a ready entry
+  // Skip cycles with a detection, which could remove a ready entry. The
+  // presented entry is also kept one-hot, off the wide output select.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cand_valid <= 1'b0;
       present <= 2'd0;
+      locked <= '0;
     end else if (rx_reset | take) begin
       cand_valid <= 1'b0;
+      locked <= '0;
     end else if (~cand_valid & (|ready) & ~det_valid) begin
       cand_valid <= 1'b1;
       present <= first_ready;
+      locked <= ENTRIES'(1) << first_ready;
     end
   end
 
@@ -295,7 +301,7 @@ module candidate_list (
   assign move_near = (move <= 11'd2) | (move >= 11'd2046);
   assign move_step = move[2:0];
   assign history_reset = rx_reset | history_clear | one_shot_start;
-  assign taken_place = search_start ? place_of(cand_anchor, start_anchor) : entry_place[present];
+  assign taken_place = search_start ? start_place[present] : entry_place[present];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -226,8 +226,8 @@ module search_sequencer #(
       word_ready <= 1'b0;
     end else begin
       pat_req <= search_start | (accept & burst_done & ~burst[0]);
-      read_wait <= pat_req;
-      read_capture <= read_wait;
+      read_wait <= pat_req & ~rx_reset;
+      read_capture <= read_wait & ~rx_reset;
       word_ready <= read_capture & state_fetch;
     end
   end

@@ -29,6 +29,7 @@ class Script:
         self.skipped = 0
         self.dropped = 0
         self.searches = 0
+        self.take_at_start = False
 
     def emit(self, *fields):
         self.lines.append(" ".join(str(field) if isinstance(field, str) else format(field, "x") for field in fields))
@@ -70,6 +71,9 @@ class Script:
 
     def run(self, anchor, one_shot):
         self.list.start(anchor, one_shot)
+        if self.take_at_start:
+            self.list.take()
+            self.take_at_start = False
         self.searches += 1
         for pattern, offset, score, freq_i, freq_q in model.search(
                 self.real, self.imag, self.patterns, anchor, self.pilot_position, self.pilot_bits):
@@ -98,6 +102,17 @@ class Script:
                 self.skipped += 1
             self.pending = anchor
         self.emit("D", col_ptr)
+
+    def column_with_take(self, col_ptr):
+        """A column that starts a search in the cycle the presented entry is taken."""
+        assert self.running is None and self.pending is None
+        entry = self.list.entries[self.list.presented]
+        self.emit("Z", (col_ptr - 1 - self.lag) % COLUMNS, self.pilot_position)
+        self.emit("J", col_ptr)
+        self.emit("E", entry["score"], entry["pattern"], entry["offset"], entry["anchor"],
+                  entry["freq_i"] & 0x1FFFF, entry["freq_q"] & 0x1FFFF)
+        self.running = (col_ptr - 1 - self.lag) % COLUMNS
+        self.take_at_start = True
 
     def finish_all(self):
         if self.running is not None:
@@ -396,6 +411,19 @@ def main():
     script.idle(20)
     script.receiver(False)
     script.wait_idle()
+    script.take_ready()
+    script.check_counts()
+    print("make_vectors: take in the first cycle of a search")
+    script.receiver(True)
+    script.history_clear()
+    script.search_at(700)
+    script.search_at(701)
+    script.search_at(702)
+    script.note("take the telegram at 700 as the search at 701 starts")
+    script.column_with_take(701 + 1 + 5)
+    script.wait_idle()
+    script.emit("L", script.list.count())
+    script.receiver(False)
     script.take_ready()
     script.check_counts()
     script.note("the waiting column was dropped with the receiver")

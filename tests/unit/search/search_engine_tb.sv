@@ -484,6 +484,22 @@ module search_engine_tb;
           @(negedge clk);
           col_done = 1'b0;
         end
+        "J": begin
+          void'($fscanf(script, "%h", value[0]));
+          @(negedge clk);
+          col_done = 1'b1;
+          col_ptr = 11'(value[0]);
+          @(negedge clk);
+          col_done = 1'b0;
+          void'($fscanf(script, "%s %h %h %h %h %h %h", command, value[0], value[1], value[2], value[3], value[4], value[5]));
+          check(cand_valid && !busy && (cand_score == 17'(value[0])) && (cand_pattern == 5'(value[1]))
+                && (cand_offset == 5'(value[2])) && (cand_anchor == 11'(value[3])),
+                "entry taken as a search starts");
+          cand_take = 1'b1;
+          @(negedge clk);
+          cand_take = 1'b0;
+          check(busy, "search started with the take");
+        end
         "B": begin
           wait_idle();
         end
