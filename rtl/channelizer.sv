@@ -248,6 +248,7 @@ module channelizer (
   assign issue_read_bin = state_output & (output_count < 6'd48);
   assign issue_store = store_step[3];
 
+  // Pick the address, with each sample stored at its bit-reversed index
   always_comb begin
     if (issue_read_b) begin
       next_address = address_b;
