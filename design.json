@@ -7,6 +7,27 @@
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
     "rtl/sram_wrapper.sv",
+    "rtl/async_fifo.sv",
+    "rtl/candidate_list.sv",
+    "rtl/channelizer_bin_scale.sv",
+    "rtl/channelizer_sample_fifo.sv",
+    "rtl/channelizer_window_rom.sv",
+    "rtl/cordic_iterative.sv",
+    "rtl/crc16_reverse.sv",
+    "rtl/demodulator_soft_memory.sv",
+    "rtl/fft_butterfly.sv",
+    "rtl/fft_multiplier.sv",
+    "rtl/fft_twiddle_rom.sv",
+    "rtl/packet_counter.sv",
+    "rtl/pattern_memory.sv",
+    "rtl/search_burst_end.sv",
+    "rtl/search_lane.sv",
+    "rtl/search_sequencer.sv",
+    "rtl/search_window_select.sv",
+    "rtl/viterbi_acs.sv",
+    "rtl/viterbi_branch_metric.sv",
+    "rtl/viterbi_metric_bank.sv",
+    "rtl/viterbi_traceback.sv",
     "rtl/sample_capture.sv",
     "rtl/channelizer.sv",
     "rtl/spectrogram_ring.sv",
@@ -20,11 +41,27 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 11.111, "target_ns": 11.111},
-    {"port": "hst_clk", "period_ns": 40.0, "target_ns": 40.0},
-    {"port": "smp_clk", "period_ns": 6566.0, "target_ns": 6566.0}
+    {
+      "port": "core_clk",
+      "period_ns": 11.111,
+      "target_ns": 11.111
+    },
+    {
+      "port": "hst_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    },
+    {
+      "port": "smp_clk",
+      "period_ns": 6566.0,
+      "target_ns": 6566.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": null,
   "spec": "doc/specification.rst",
   "model": "model/malambo_model.py",
@@ -36,7 +73,20 @@
     "RM_IHPSG13_1P_512x16_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/malambo.sdc"]},
-  "goal": {"figure": "bench_search_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["State Assignment (Encoding)"]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/malambo.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_search_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "State Assignment (Encoding)"
+    ]
+  }
 }
