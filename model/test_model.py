@@ -1,0 +1,144 @@
+#!/usr/bin/env python3
+# Reference model self-test
+
+import math
+import os
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import packets as pk  # noqa: E402
+from channelizer import WINDOW, fft_columns  # noqa: E402
+from demodulator import rotate, vector_angle  # noqa: E402
+from malambo_model import read_hex, replay  # noqa: E402
+from viterbi import bytes_to_bits, check, crc16, decode, decode_exact, encode, frame_bits  # noqa: E402
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, "tests", "cases")
+
+# Set MODEL_TEST_BREAK to a check's name to feed it a bad input and see it fail
+BREAK = os.environ.get("MODEL_TEST_BREAK", "")
+
+
+def test_crc():
+    message = b"123456780" if BREAK == "crc" else b"123456789"
+    value = crc16(bytes_to_bits(message))
+    assert value == 0x29B1, f"CRC of {message.decode()} is {value:04x}"
+
+
+def test_code_round_trip():
+    rng = np.random.default_rng(7)
+    for trial in range(20):
+        payload = bytes(rng.integers(0, 256, 27).tolist())
+        bits = frame_bits(payload)
+        code = encode(bits)
+        soft = np.where(np.array(code) == 1, 5, -6)
+        # Flip a few soft bits, well inside the free distance
+        for position in rng.choice(720, size=4, replace=False):
+            soft[position] = -soft[position]
+        if BREAK == "viterbi":
+            soft[300:330] = -soft[300:330]
+        decoded = decode(list(soft))
+        assert decoded == bits, f"trial {trial} decodes wrongly"
+        assert check(decoded) == (payload, True)
+
+
+def test_decoder_against_unbounded_metrics():
+    rng = np.random.default_rng(8)
+    for _ in range(20):
+        bits = frame_bits(bytes(rng.integers(0, 256, 27).tolist()))
+        code = np.array(encode(bits))
+        soft = np.clip(np.round(np.where(code == 1, 2.0, -3.0) + rng.normal(0, 4, 720)), -8, 7).astype(int)
+        assert decode(list(soft)) == decode_exact(list(soft))
+
+
+def test_cordic_angles():
+    rng = np.random.default_rng(9)
+
+    # Check vectoring per magnitude range, since the shifts truncate small vectors
+    for low, high, limit in ((256, 1024, 128), (1024, 4096, 40), (4096, 65536, 8)):
+        worst = 0
+        for _ in range(1000):
+            radius = rng.uniform(low, high)
+            angle = rng.uniform(-math.pi, math.pi)
+            x = int(radius * math.cos(angle))
+            y = int(radius * math.sin(angle))
+            reference = math.atan2(y, x) / (2 * math.pi) * 65536
+            measured = vector_angle(x, y) + (64 if BREAK == "cordic" else 0)
+            error = (measured - reference + 32768) % 65536 - 32768
+            worst = max(worst, abs(error))
+        assert worst < limit, f"vectoring error {worst:.1f} units at magnitude {low} to {high}"
+
+    worst = 0
+    for _ in range(2000):
+        x, y = (int(v) for v in rng.integers(-240, 241, 2))
+        turn = int(rng.integers(0, 65536))
+        rx, ry = rotate(x, y, turn)
+        ideal = complex(x, y) * 1.6468 * complex(math.cos(2 * math.pi * turn / 65536),
+                                                 math.sin(2 * math.pi * turn / 65536))
+        worst = max(worst, abs(complex(rx, ry) - ideal))
+    assert worst < 12, f"rotation error {worst:.1f}"
+
+
+def test_fft_against_numpy():
+    rng = np.random.default_rng(10)
+    samples_i = rng.integers(-2048, 2048, (50, 64))
+    samples_q = rng.integers(-2048, 2048, (50, 64))
+    xr, xi = fft_columns(samples_i, samples_q)
+    window = np.array(WINDOW)
+    windowed_i = (samples_i * window) >> 12
+    if BREAK == "fft":
+        windowed_i[:, 5] += 40
+    reference = np.fft.fft(windowed_i + 1j * ((samples_q * window) >> 12), axis=1)
+    error = max(np.abs(xr - reference.real).max(), np.abs(xi - reference.imag).max())
+    assert error < 32, f"FFT error {error:.1f} LSB"
+
+
+def test_packets():
+    data = pk.config_packet({"rx_enable": 1, "threshold": 0x1ABCD, "pilot_position": 15, "pilot_bits": 0x30,
+                             "search_lag": 1234, "fft_shift": 8, "freq_shift": 1})
+    assert sum(data) & 0xFF == 0 and len(data) == 13
+    assert pk.parse_config(data[2:12])["threshold"] == 0x1ABCD
+
+
+def test_cases():
+    folders = sorted(f for f in os.listdir(CASES) if os.path.isdir(os.path.join(CASES, f)))
+    assert folders, "no generated cases"
+    for folder in folders:
+        path = os.path.join(CASES, folder)
+        expected = read_hex(os.path.join(path, "expect.hex"))
+        if BREAK == "cases":
+            expected[5] ^= 1
+        chip = replay(path)
+        produced = [byte for data in chip.output for byte in data]
+        assert sorted(pk.split_packets(produced)) == sorted(pk.split_packets(expected)), f"{folder} differs"
+
+        # Every report of a generated telegram decodes without errors
+        bad_crc_expected = folder == "bad_crc"
+        for detection, crc_ok, payload, _ in chip.decoded:
+            if payload.startswith(folder.encode()):
+                assert crc_ok != bad_crc_expected, f"{folder}: CRC flag {crc_ok}"
+        names = [p.startswith(folder.encode()) for _, _, p, _ in chip.decoded]
+        assert all(names) or folder == "workload", f"{folder}: undecodable report"
+        print(f"  {folder}: {len(chip.output)} packets match, {sum(names)} telegram(s) decoded", flush=True)
+
+
+def main():
+    tests = [(name, function) for name, function in globals().items() if name.startswith("test_")]
+    failed = 0
+    for name, function in tests:
+        print(f"{name} ...", flush=True)
+        try:
+            function()
+            print(f"{name} passed", flush=True)
+        except AssertionError as error:
+            failed += 1
+            print(f"{name} FAILED: {error}", flush=True)
+    print(f"{len(tests) - failed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
