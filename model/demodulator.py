@@ -2,10 +2,10 @@
 
 import math
 
-from patterns import BURSTS, PILOTS, SYMBOLS
-from search import magnitude, pair_sums
-
 import numpy as np
+
+from patterns import BURSTS, PILOTS, SYMBOLS, pattern_table
+from search import pair_sums
 
 TURN = 65536
 QUARTER = 16384
@@ -79,7 +79,6 @@ def demodulate_burst(symbols, pilot_position, pilot_bits, freq_i, freq_q, freq_s
 
 def demodulate(ring, pattern_memory, detection, config, trace=None):
     """720 soft bits in code bit order for one detection."""
-    from patterns import pattern_table
     distance, base_bin = pattern_table(pattern_memory)
     soft = [0] * (BURSTS * 30)
     for k in range(BURSTS):
@@ -92,18 +91,3 @@ def demodulate(ring, pattern_memory, detection, config, trace=None):
             soft[24 * m + k] = value
     return soft
 
-
-def soft_memory_words(soft, half):
-    """Soft-bit memory words (address, word) of one half, four nibbles a word."""
-    words = []
-    for w in range(len(soft) // 4):
-        word = 0
-        for nibble in range(4):
-            word |= (soft[4 * w + nibble] & 15) << (4 * nibble)
-        words.append((256 * half + w, word))
-    return words
-
-
-def burst_score(symbols, pilot_position, pilot_bits):
-    pilots = np.array(symbols[pilot_position:pilot_position + PILOTS], dtype=np.int64)
-    return int(magnitude(pair_sums(pilots, pilot_bits)))

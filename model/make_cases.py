@@ -12,10 +12,10 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import packets as pk  # noqa: E402
 from channelizer import BINS_PER_BANK, channelize, pack_column  # noqa: E402
-from malambo_model import Chip, read_hex  # noqa: E402
+from malambo_model import Chip  # noqa: E402
 from patterns import BURSTS, PILOTS, SYMBOLS, memory_image, pattern_set  # noqa: E402
 from ring import COLUMNS  # noqa: E402
-from telegram import Telegram, spectrogram, synthesize, telegram_columns  # noqa: E402
+from telegram import Telegram, spectrogram, synthesize  # noqa: E402
 from viterbi import decode, decode_exact  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -124,7 +124,8 @@ class Case:
 
     def idle_host(self, cycles):
         self.steps.append((IDLE_HOST, cycles, ""))
-        self.chip.gap_timeout() if cycles >= 256 else None
+        if cycles >= 256:
+            self.chip.gap_timeout()
         self.cycles += cycles * CORE_PER_BYTE
 
     def wait_core(self, cycles):
@@ -206,7 +207,7 @@ def describe(telegram, label):
 
 def new_telegram(case, label, pattern, anchor, offset, fraction=0.0, es_n0_db=TEST_ES_N0, shift=0, phase=0.7,
                  crc_error=0):
-    telegram = Telegram(payload_text(f"{case.name} {label}"), PATTERNS[pattern], anchor, 0, offset, fraction,
+    telegram = Telegram(payload_text(f"{case.name} {label}"), PATTERNS[pattern], anchor, offset, fraction,
                         es_n0_db, shift, phase, crc_error)
     case.telegrams.append((label, telegram))
     return telegram
@@ -348,7 +349,7 @@ def case_history_turn():
                                 "are reported.")
     anchor = 1200
     strong = new_telegram(case, "telegram", 11, anchor, 5, 0.2)
-    weak = Telegram(strong.payload, strong.pattern, anchor, 0, 5, 0.2, TEST_ES_N0 - 2.0, 0, 0.7)
+    weak = Telegram(strong.payload, strong.pattern, anchor, 5, 0.2, TEST_ES_N0 - 2.0, 0, 0.7)
     case.telegrams.append(("weaker copy", weak))
     case.host().preamble(config())
     case.preload(telegram_words([strong], 701), "telegram")

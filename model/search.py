@@ -1,10 +1,10 @@
 # Search engine
 
-from dataclasses import dataclass, field
+from dataclasses import dataclass
 
 import numpy as np
 
-from patterns import BURSTS, PATTERNS, PILOTS, pattern_table
+from patterns import PATTERNS, PILOTS, pattern_table
 from ring import COLUMNS
 
 OFFSETS = 24
@@ -69,10 +69,6 @@ class Detection:
     freq_q: int
     found: int = 0
     ready: bool = False
-    extra: dict = field(default_factory=dict)
-
-    def key(self):
-        return (self.anchor, self.pattern, self.offset)
 
 
 def neighbours(a, b):
@@ -85,13 +81,11 @@ def neighbours(a, b):
 class CandidateList:
     """Candidate list, detection history and the ready rule."""
 
-    def __init__(self, take_immediately=True):
+    def __init__(self):
         self.entries = []
         self.history = []
         self.search_count = 0
         self.dropped_full = 0
-        self.taken = []
-        self.take_immediately = take_immediately
 
     def clear_history(self):
         self.history = []
@@ -131,8 +125,6 @@ class CandidateList:
 
     def take_ready(self):
         """The demodulator takes every ready entry into the history, in list order."""
-        if not self.take_immediately:
-            return []
         taken = [e for e in self.entries if e.ready]
         self.entries = [e for e in self.entries if not e.ready]
         for entry in taken:

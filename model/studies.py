@@ -48,7 +48,7 @@ def random_telegram(rng, es_n0_db, fraction=None, drift=0.0):
     if fraction is None:
         fraction = float(rng.uniform(-0.5, 0.5))
     payload = bytes(rng.integers(0, 256, 27).tolist())
-    return Telegram(payload, PATTERNS[pattern], ANCHOR, 0, int(rng.integers(1, 23)), fraction, es_n0_db,
+    return Telegram(payload, PATTERNS[pattern], ANCHOR, int(rng.integers(1, 23)), fraction, es_n0_db,
                     phase=float(rng.uniform(0, 2 * math.pi)), drift=drift), pattern
 
 

@@ -15,8 +15,7 @@ class Telegram:
     payload: bytes
     pattern: list           # 24 (distance, base_bin) entries
     anchor: int             # absolute column of the last symbol
-    bin: int                # bin of burst 0 at offset 0 plus the offset, i.e. base_bin + offset
-    offset: int             # frequency offset index 0 to 23
+    offset: int             # frequency offset 0 to 23
     fraction: float = 0.0   # sub-bin offset d, in bins
     es_n0_db: float = 8.0
     shift: int = 0          # timing offset in samples, 32 for half a symbol
