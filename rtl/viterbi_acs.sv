@@ -3,6 +3,7 @@
 module viterbi_acs (
   input  logic       start,
   input  logic       start_high,
+  input  logic       hold_even,
   input  logic [9:0] metric_even,
   input  logic [9:0] metric_odd,
   input  logic [5:0] branch_even,
@@ -27,7 +28,7 @@ module viterbi_acs (
   // difference needs one carry chain that runs beside the two adds.
   assign delta_wide = {{3{branch_delta[6]}}, branch_delta};
   assign difference = metric_odd - metric_even + delta_wide;
-  assign decision = difference[9];
+  assign decision = difference[9] & ~hold_even;
 
   // Select
   assign survivor = decision ? sum_odd : sum_even;

@@ -53,6 +53,7 @@ module viterbi_decoder (
   logic [2:0] cycle;
   logic [2:0] next_cycle;
   logic       prologue;
+  logic       early_step;
   logic [7:0] step;
   logic       read_bank;
 
@@ -310,11 +311,17 @@ module viterbi_decoder (
     assign metric_read[p] = metric_bank[read_bank][{cycle, 3'(p)}];
   end
 
+  // Keep the even predecessor in the first six steps
+  // Every path then starts in state 0 whatever the start metrics are, because
+  // six even choices shift the start state's bits out of every survivor.
+  assign early_step = (step < 8'd6);
+
   // Run four butterflies: old states 2j and 2j+1 to new states j and j+32
   for (genvar q = 0; q < 4; q++) begin : g_butterfly
     viterbi_acs u_lower (
       .start(prologue),
       .start_high(q != 0 || !cycle_hot[0]),
+      .hold_even(early_step),
       .metric_even(metric_read[2 * q]),
       .metric_odd(metric_read[2 * q + 1]),
       .branch_even(cost_code[q]),
@@ -327,6 +334,7 @@ module viterbi_decoder (
     viterbi_acs u_upper (
       .start(prologue),
       .start_high(1'b1),
+      .hold_even(early_step),
       .metric_even(metric_read[2 * q]),
       .metric_odd(metric_read[2 * q + 1]),
       .branch_even(cost_complement[q]),

@@ -66,6 +66,9 @@ def viterbi(soft_bits, modulo):
                 candidates = [c % 1024 for c in candidates]
             else:
                 odd_wins = candidates[1] < candidates[0]
+            # Keep the even predecessor in the first six steps, so every path starts in state 0
+            if step < 6:
+                odd_wins = False
             step_decisions[state] = int(odd_wins)
             new_metrics[state] = candidates[int(odd_wins)]
         metrics = new_metrics
