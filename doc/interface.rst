@@ -232,7 +232,7 @@ Receiver configuration payload:
    * - 8
      - 6:4
      - ``freq_shift``
-     - 3
+     - 1
      - Right shift of the telegram-wide frequency sum before it is added to a
        burst's own
    * - 9

@@ -349,7 +349,7 @@ module packet_engine (
       pilot_bits <= 6'd0;
       search_lag <= 11'd0;
       fft_shift <= 4'd8;
-      freq_shift <= 3'd3;
+      freq_shift <= 3'd1;
     end else begin
       rx_enable <= slot[0][0];
       threshold <= {slot[3][0], slot[2], slot[1]};

@@ -504,7 +504,7 @@ module packet_tb;
   logic [5:0]  m_pilot_bits = 6'd0;
   logic [10:0] m_search_lag = 11'd0;
   logic [3:0]  m_fft_shift = 4'd8;
-  logic [2:0]  m_freq_shift = 3'd3;
+  logic [2:0]  m_freq_shift = 3'd1;
   int          m_counter[8];
   logic [63:0] m_ring [int];
   packet_t     expected_replies[$];
@@ -529,7 +529,7 @@ module packet_tb;
     m_pilot_bits = 6'd0;
     m_search_lag = 11'd0;
     m_fft_shift = 4'd8;
-    m_freq_shift = 3'd3;
+    m_freq_shift = 3'd1;
     for (int i = 0; i < 8; i++) begin
       m_counter[i] = 0;
     end
