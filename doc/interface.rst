@@ -112,7 +112,10 @@ Bytes are grouped into packets in both directions:
      - Check byte, chosen so that the 8-bit sum of all L+3 bytes is zero
 
 Multi-byte fields are sent least significant byte first. A host packet takes
-effect only after its check byte has arrived and the sum is zero.
+effect only after its check byte has arrived and the sum is zero. Host packets
+take effect in order: the next packet is read only once the previous one has
+acted, so a bank write is in the ring before a one-shot search that follows it
+starts.
 
 Framing always follows the length byte. A packet with a wrong check, a length
 other than its type's, or an unknown type is read to its end, discarded, and

@@ -102,7 +102,10 @@ Output
   ``fft_shift`` (arithmetic) and saturated to -16 to 15.
 
 Each butterfly reads two words and writes two, so the FFT takes 768 buffer
-cycles, and the 48 output reads about 50 more. The column then goes to the ring
+cycles, and the 48 output reads about 50 more. Two multipliers of 20 x 12 bits
+serve the butterfly, each taking two of the four real products in the four
+cycles of a butterfly, and the window multiply shares them. Four would have
+used the whole cell budget of the unit. The column then goes to the ring
 as one write to all eight banks. About 830 cycles are needed against 591 cycles
 between samples, so up to two samples of the next column arrive during the FFT.
 They wait in a four-entry FIFO and are written once the output reads are done.
