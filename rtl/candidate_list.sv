@@ -133,8 +133,10 @@ module candidate_list (
     end
     for (int i = 0; i < ENTRIES; i++) begin
       first_open[i] = open[i];
-      for (int j = 0; j < i; j++) begin
-        first_open[i] = first_open[i] & ~open[j];
+      for (int j = 0; j < ENTRIES; j++) begin
+        if (j < i) begin
+          first_open[i] = first_open[i] & ~open[j];
+        end
       end
     end
   end

@@ -6,47 +6,67 @@ module search_burst_end #(
   parameter int OUTPUT_DELAY = 0,
   parameter int FIRST_LANE = 0
 ) (
-  input  logic               clk,
-  input  logic               rst_n,
-  input  logic               scan_en,
-  input  logic               rx_reset,
-  input  logic               burst_valid,
-  input  logic               burst_first,
-  input  logic               burst_last,
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                scan_en,
+  input  logic                rx_reset,
+  input  logic                burst_valid,
+  input  logic                burst_first,
+  input  logic                burst_last,
   input  logic [LANES*13-1:0] burst_sum_i,
   input  logic [LANES*13-1:0] burst_sum_q,
-  input  logic [16:0]        threshold,
-  input  logic [4:0]         offset_base,
-  output logic               hit,
-  output logic [4:0]         hit_offset,
-  output logic [16:0]        score,
-  output logic [16:0]        freq_i,
-  output logic [16:0]        freq_q,
-  output logic               active
+  input  logic [16:0]         threshold,
+  input  logic [4:0]          offset_base,
+  output logic                hit,
+  output logic [4:0]          hit_offset,
+  output logic [16:0]         score,
+  output logic [16:0]         freq_i,
+  output logic [16:0]         freq_q,
+  output logic                active
 );
 
   // Delay the start so that units emit their detections in lane order
-  logic [START_DELAY:0] start_valid;
-  logic [START_DELAY:0] start_first;
-  logic [START_DELAY:0] start_last;
+  logic start_valid;
+  logic start_first;
+  logic start_last;
+  logic start_active;
 
-  assign start_valid[0] = burst_valid;
-  assign start_first[0] = burst_first;
-  assign start_last[0] = burst_last;
+  if (START_DELAY == 0) begin : g_start_direct
+    assign start_valid = burst_valid;
+    assign start_first = burst_first;
+    assign start_last = burst_last;
+    assign start_active = 1'b0;
+  end else begin : g_start_delay
+    logic [START_DELAY-1:0] delay_valid;
+    logic [START_DELAY-1:0] delay_first;
+    logic [START_DELAY-1:0] delay_last;
 
-  for (genvar d = 1; d <= START_DELAY; d++) begin : g_start_delay
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        start_valid[d] <= 1'b0;
+        delay_valid <= '0;
+      end else if (rx_reset) begin
+        delay_valid <= '0;
       end else begin
-        start_valid[d] <= start_valid[d - 1] & ~rx_reset;
+        delay_valid[0] <= burst_valid;
+        for (int d = 1; d < START_DELAY; d++) begin
+          delay_valid[d] <= delay_valid[d - 1];
+        end
       end
     end
 
     always_ff @(posedge clk) begin
-      start_first[d] <= start_first[d - 1];
-      start_last[d] <= start_last[d - 1];
+      delay_first[0] <= burst_first;
+      delay_last[0] <= burst_last;
+      for (int d = 1; d < START_DELAY; d++) begin
+        delay_first[d] <= delay_first[d - 1];
+        delay_last[d] <= delay_last[d - 1];
+      end
     end
+
+    assign start_valid = delay_valid[START_DELAY - 1];
+    assign start_first = delay_first[START_DELAY - 1];
+    assign start_last = delay_last[START_DELAY - 1];
+    assign start_active = |delay_valid;
   end
 
   // Step through the lanes, one per cycle
@@ -60,14 +80,14 @@ module search_burst_end #(
     end else if (rx_reset) begin
       step <= '0;
     end else begin
-      step <= {step[LANES-2:0], start_valid[START_DELAY]};
+      step <= {step[LANES-2:0], start_valid};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (start_valid[START_DELAY]) begin
-      step_first <= start_first[START_DELAY];
-      step_last <= start_last[START_DELAY];
+    if (start_valid) begin
+      step_first <= start_first;
+      step_last <= start_last;
     end
   end
 
@@ -222,6 +242,6 @@ module search_burst_end #(
   assign score = chain_score[LANES - 1];
   assign freq_i = chain_freq_i[LANES - 1];
   assign freq_q = chain_freq_q[LANES - 1];
-  assign active = (|start_valid) | (|step) | mag_valid | delay_active | hit;
+  assign active = start_active | (|step) | mag_valid | delay_active | hit;
 
 endmodule

@@ -42,6 +42,10 @@ module search_lane (
   logic [4:0]  aq;
   logic [7:0]  rows_i [6];
   logic [7:0]  rows_q [6];
+  logic [12:0] terms_i [6];
+  logic [12:0] terms_q [6];
+  logic [12:0] flips_i [6];
+  logic [12:0] flips_q [6];
   logic [12:0] pair_i;
   logic [12:0] pair_q;
   logic [12:0] sum_i;
@@ -55,24 +59,27 @@ module search_lane (
   // Differential product b(j) conj(b(j-1)) = x + iy, turned to (y, -x) where
   // the pilot bits agree and to (-y, x) where they differ:
   // x = bi ai + bq aq, y = bq ai - bi aq
-  always_comb begin
-    for (int k = 0; k < 3; k++) begin
-      rows_i[k] = booth_row(bq, k, ai, sample_ratio);
-      rows_i[k + 3] = booth_row(bi, k, aq, ~sample_ratio);
-      rows_q[k] = booth_row(bi, k, ai, ~sample_ratio);
-      rows_q[k + 3] = booth_row(bq, k, aq, ~sample_ratio);
-    end
+  for (genvar k = 0; k < 3; k++) begin : g_digit
+    assign rows_i[k] = booth_row(bq, k, ai, sample_ratio);
+    assign rows_i[k + 3] = booth_row(bi, k, aq, ~sample_ratio);
+    assign rows_q[k] = booth_row(bi, k, ai, ~sample_ratio);
+    assign rows_q[k + 3] = booth_row(bq, k, aq, ~sample_ratio);
+  end
+
+  for (genvar r = 0; r < 6; r++) begin : g_row
+    assign terms_i[r] = 13'(rows_i[r][6:0]) << (2 * (r % 3));
+    assign terms_q[r] = 13'(rows_q[r][6:0]) << (2 * (r % 3));
+    assign flips_i[r] = 13'(rows_i[r][7]) << (2 * (r % 3));
+    assign flips_q[r] = 13'(rows_q[r][7]) << (2 * (r % 3));
   end
 
   // Add to the pair sum, restarted at the first pair of a burst
-  always_comb begin
-    sum_i = (sample_first ? 13'd0 : pair_i) + SIGN_CONSTANT;
-    sum_q = (sample_first ? 13'd0 : pair_q) + SIGN_CONSTANT;
-    for (int r = 0; r < 6; r++) begin
-      sum_i = sum_i + (13'(rows_i[r][6:0]) << (2 * (r % 3))) + (13'(rows_i[r][7]) << (2 * (r % 3)));
-      sum_q = sum_q + (13'(rows_q[r][6:0]) << (2 * (r % 3))) + (13'(rows_q[r][7]) << (2 * (r % 3)));
-    end
-  end
+  assign sum_i = (sample_first ? 13'd0 : pair_i) + SIGN_CONSTANT
+               + terms_i[0] + terms_i[1] + terms_i[2] + terms_i[3] + terms_i[4] + terms_i[5]
+               + flips_i[0] + flips_i[1] + flips_i[2] + flips_i[3] + flips_i[4] + flips_i[5];
+  assign sum_q = (sample_first ? 13'd0 : pair_q) + SIGN_CONSTANT
+               + terms_q[0] + terms_q[1] + terms_q[2] + terms_q[3] + terms_q[4] + terms_q[5]
+               + flips_q[0] + flips_q[1] + flips_q[2] + flips_q[3] + flips_q[4] + flips_q[5];
 
   logic pair_clk;
   logic burst_clk;

@@ -74,18 +74,23 @@ module search_window_select #(
   logic [9:0]  window_bin [WINDOW];
   logic [9:0]  lane_bin [LANES];
 
-  always_comb begin
-    for (int b = 0; b < 8; b++) begin
-      bank_word[b] = bank_q[64 * b +: 64];
-    end
-    for (int s = 0; s < SLOTS; s++) begin
-      channel_upper[s] = bank_word[{1'b0, slot_bank[s][1:0]}];
-      channel_lower[s] = bank_word[{1'b1, slot_bank[s][1:0]}];
-      window_word[s] = slot_bank[s][2] ? channel_lower[s] : channel_upper[s];
-    end
-    for (int i = 0; i < WINDOW; i++) begin
-      window_bin[i] = window_word[i / 6][10 * (i % 6) +: 10];
-    end
+  for (genvar b = 0; b < 8; b++) begin : g_bank
+    assign bank_word[b] = bank_q[64 * b +: 64];
+  end
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+    logic [1:0] bank_select;
+    logic       channel_select;
+
+    assign bank_select = slot_bank[s][1:0];
+    assign channel_select = slot_bank[s][2];
+    assign channel_upper[s] = bank_word[{1'b0, bank_select}];
+    assign channel_lower[s] = bank_word[{1'b1, bank_select}];
+    assign window_word[s] = channel_select ? channel_lower[s] : channel_upper[s];
+  end
+
+  for (genvar i = 0; i < WINDOW; i++) begin : g_window
+    assign window_bin[i] = window_word[i / 6][10 * (i % 6) +: 10];
   end
 
   // Select each lane's bin

@@ -17,16 +17,32 @@ $(BUILD)/vectors/commands.txt: make_vectors.py search_model.py
 	mkdir -p $(BUILD)/vectors
 	python3 make_vectors.py $(BUILD)/vectors
 
+$(BUILD)/lane/search_lane_tb: search_lane_tb.sv $(ROOT)/rtl/search_lane.sv
+	verilator --binary --timing -j 4 --threads 1 -Wno-fatal -Wno-lint -Wno-style --top-module search_lane_tb \
+	  -Mdir $(BUILD)/lane -o search_lane_tb search_lane_tb.sv $(ROOT)/rtl/search_lane.sv $(ROOT)/rtl/clock_gate.sv \
+	  $(ROOT)/tests/models/kit_cells.sv > $(BUILD)/lane.build.log
+
 $(BUILD)/lanes%/search_engine_tb: search_engine_tb.sv $(RTL)
 	verilator --binary --timing -j 4 --threads 1 -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL \
 	  -GLANES=$* -GFOLDER='"$(abspath $(BUILD))/vectors"' --top-module search_engine_tb \
 	  -Mdir $(BUILD)/lanes$* -o search_engine_tb search_engine_tb.sv $(RTL) $(MODELS) > $(BUILD)/lanes$*.build.log
 
-run: $(BUILD)/vectors/commands.txt $(foreach lanes,$(LANE_COUNTS),$(BUILD)/lanes$(lanes)/search_engine_tb)
-	@for lanes in $(LANE_COUNTS); do \
-	  echo "== LANES = $$lanes"; \
-	  $(BUILD)/lanes$$lanes/search_engine_tb || exit 1; \
-	done
+# Each run ends with its count line; the last line sums them
+run: $(BUILD)/vectors/commands.txt $(BUILD)/lane/search_lane_tb $(foreach lanes,$(LANE_COUNTS),$(BUILD)/lanes$(lanes)/search_engine_tb)
+	@passed=0; failed=0; \
+	for run in lane $(addprefix lanes,$(LANE_COUNTS)); do \
+	  echo "== $$run"; \
+	  $(BUILD)/$$run/search_*_tb +verilator+quiet | tee $(BUILD)/$$run.log; \
+	  summary=$$(tail -n 1 $(BUILD)/$$run.log); \
+	  case "$$summary" in \
+	    *" passed, "*" failed") ;; \
+	    *) summary="0 passed, 1 failed" ;; \
+	  esac; \
+	  passed=$$((passed + $${summary%% passed*})); \
+	  failed=$$((failed + $$(echo "$$summary" | sed 's/.* passed, \([0-9]*\) failed/\1/'))); \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 clean:
 	rm -rf $(BUILD)
