@@ -69,7 +69,8 @@ module search_burst_end #(
     assign start_active = |delay_valid;
   end
 
-  // Step through the lanes, one per cycle
+  // Step through the lanes, one per cycle. Each lane holds its pair sum for
+  // six cycles after its burst end, which bounds a unit to six lanes.
   logic [LANES-1:0] step;
   logic             step_first;
   logic             step_last;
@@ -188,7 +189,8 @@ module search_burst_end #(
     assign delay_active = |delay_valid;
   end
 
-  // Stage 7: score and frequency sums, rotating through the lanes
+  // Stage 7: score and frequency sums. The sums rotate by one lane a step,
+  // so each lane is at the head in its own step and back in place at the end.
   logic        add_first;
   logic        add_last;
   logic [4:0]  add_lane;
