@@ -21,3 +21,51 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+
+# Modes, one SDC for both
+[[mode]]
+name = "func"
+sdc = ["constraints/malambo.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/malambo.sdc"]
+
+# Pad views at each corner
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# Status outputs, sampled on core_clk by the system
+[[timing.port]]
+name = "sts_*"
+modes = ["func"]
+output_ns = [0.0, 2.0]
+against = "mean"
+
+# Scan shift: every port on core_clk
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [2.0, 16.0]
+output_ns = [0.0, 28.0]
+against = "mean"
+
+# Board load on the output pads
+[[timing.macro_pin]]
+name = ["u_pad_hst_out_data*/pad", "u_pad_hst_out_valid/pad", "u_pad_hst_in_ready/pad", "u_pad_sts_*/pad"]
+reason = "The output pads drive the 10 pF board load that the specification gives; their Liberty tables reach 30 pF, their stated limit does not."
+
+# Scan, added in layout
+[[inserted]]
+hold = { tst_scan_en = 0 }
+stage = "layout"
+reason = "Every flop is replaced by its scan twin after synthesis, and the chains are stitched by placement; functional mode holds the scan enable low."

@@ -1,0 +1,95 @@
+# Malambo-UNB build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+BUILD := build/flow
+THREADS := 8
+OPENROAD := openroad -no_init -threads $(THREADS) -exit
+PYTHON ?= python3
+
+RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC := constraints/malambo.sdc
+ORFS_SYNTH := $(BUILD)/synth/orfs/results/ihp-sg13g2/malambo/base
+
+.PHONY: all synth floorplan scan pdn place early check-floorplan clean-flow FORCE
+all: place
+
+# Content stamps
+# A stage runs again only when the digest of its inputs and settings changes,
+# never on file dates alone: $(call stamp,files,settings)
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+# Synthesis (ORFS)
+synth: $(BUILD)/synth/malambo_chip.v
+
+$(BUILD)/synth/inputs.sha256: FORCE
+	$(call stamp,design.json $(RTL) flow/config.mk,$(shell yosys -V))
+
+# Only the Yosys steps of ORFS run; the SDC plays no part in them.
+$(BUILD)/synth/malambo_chip.v: $(BUILD)/synth/inputs.sha256
+	rm -rf $(BUILD)/synth/orfs
+	env -u MAKEFLAGS $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	  WORK_HOME=$(CURDIR)/$(BUILD)/synth/orfs NUM_CORES=$(THREADS) \
+	  YOSYS_EXE=$$(command -v yosys) OPENROAD_EXE=$$(command -v openroad) \
+	  TMPDIR=/tmp $(CURDIR)/$(ORFS_SYNTH)/1_2_yosys.v 2>&1 | tee $(BUILD)/synth/synth.log
+	cp $(ORFS_SYNTH)/1_2_yosys.v $@
+	cp $(BUILD)/synth/orfs/reports/ihp-sg13g2/malambo/base/synth_stat.txt $(BUILD)/synth/
+
+# OpenROAD stages
+# Each reads the previous stage's database and writes its own.
+STAGE_ENV := BUILD=$(BUILD) SYNTH_NETLIST=$(BUILD)/synth/malambo_chip.v QT_QPA_PLATFORM=offscreen
+OPENROAD_VERSION := $(shell openroad -version 2>/dev/null)
+COMMON := flow/common.tcl $(SDC)
+
+# A query in the SDC that matches nothing fails the stage.
+define openroad_stage
+	@mkdir -p $(@D)
+	$(STAGE_ENV) $(OPENROAD) flow/$(1).tcl 2>&1 | tee $(@D)/$(1).log
+	@! grep -E 'WARNING STA-[0-9]+\].*(not found|matches nothing|no match)' $(@D)/$(1).log
+endef
+
+floorplan: $(BUILD)/floorplan/malambo_chip.odb
+scan: $(BUILD)/scan/malambo_chip.odb
+pdn: $(BUILD)/pdn/malambo_chip.odb
+place: $(BUILD)/place/malambo_chip.odb
+
+$(BUILD)/floorplan/inputs.sha256: $(BUILD)/synth/malambo_chip.v FORCE
+	$(call stamp,$< $(COMMON) flow/floorplan.tcl,$(OPENROAD_VERSION) $(THREADS))
+$(BUILD)/floorplan/malambo_chip.odb: $(BUILD)/floorplan/inputs.sha256
+	$(call openroad_stage,floorplan)
+
+$(BUILD)/scan/inputs.sha256: $(BUILD)/floorplan/malambo_chip.odb FORCE
+	$(call stamp,$< $(COMMON) flow/scan.tcl,$(OPENROAD_VERSION) $(THREADS))
+$(BUILD)/scan/malambo_chip.odb: $(BUILD)/scan/inputs.sha256
+	$(call openroad_stage,scan)
+
+$(BUILD)/pdn/inputs.sha256: $(BUILD)/scan/malambo_chip.odb FORCE
+	$(call stamp,$< $(COMMON) flow/pdn.tcl,$(OPENROAD_VERSION) $(THREADS))
+$(BUILD)/pdn/malambo_chip.odb: $(BUILD)/pdn/inputs.sha256
+	$(call openroad_stage,pdn)
+
+$(BUILD)/place/global/inputs.sha256: $(BUILD)/pdn/malambo_chip.odb FORCE
+	$(call stamp,$< $(COMMON) flow/global_place.tcl flow/stitch.tcl,$(OPENROAD_VERSION) $(THREADS))
+$(BUILD)/place/global/malambo_chip.odb: $(BUILD)/place/global/inputs.sha256
+	$(call openroad_stage,global_place)
+
+$(BUILD)/place/inputs.sha256: $(BUILD)/place/global/malambo_chip.odb FORCE
+	$(call stamp,$< $(COMMON) flow/place.tcl flow/report.tcl flow/checks.tcl,$(OPENROAD_VERSION) $(THREADS))
+$(BUILD)/place/malambo_chip.odb: $(BUILD)/place/inputs.sha256
+	$(call openroad_stage,place)
+
+# Checks on the placed design
+early: $(BUILD)/place/malambo_chip.odb
+	signoff run signoff/malambo.toml --early $< --out $(BUILD)/early
+
+check-floorplan: $(BUILD)/place/malambo_chip.odb
+	openroad -python -no_init -exit scripts/check_floorplan.py $<
+
+clean-flow:
+	rm -rf $(BUILD)
