@@ -1,0 +1,196 @@
+Design review
+=============
+
+The plan was reviewed twice before the RTL was written, each time from the
+requirements and the plan alone. Each finding below has a failing case that was
+worked by hand, its severity, the fix that the specification now carries, and the
+test or run that covers it. Bench runs are named by their ``+test`` plusarg.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A tone a fraction d of a bin off centre turns by 2 pi d per column, so a
+       coherent sum of the six pilots vanishes at d = 1/6, 1/3 and 1/2 (397, 793
+       and 1,190 Hz). Three quarters of random offsets lose over 10 dB.
+     - high
+     - Differential pilot correlation over the five pilot pairs, magnitude per
+       burst, summed over 24 bursts
+     - model study R1 (doc/model.rst); bench ``offsets``
+   * - R2
+     - The frequency from one burst's five pairs alone gives a raw bit error rate
+       of 0.25 at 6 dB Es/N0, where the decoder needs less than about 0.1.
+     - high
+     - Each burst's frequency combines its own pairs with the telegram-wide sum
+       that the search carries; the phase stays per burst
+     - model study R2 (doc/model.rst); bench ``offsets`` decodes with a good CRC
+   * - R3
+     - A preloaded ring could never be searched, since enabling cleared the ring
+       and the newest column was always channelizer output, so no interferer
+       test could be written.
+     - high
+     - Explicit ring clear, loadable column pointer, search lag, one-shot search
+     - bench ``workload`` and ``oneshot``
+   * - R4
+     - In ``shift``, a 0 shifted into the second reset synchronizer stage resets
+       the core asynchronously and the chains flush zeros.
+     - high
+     - The reset synchronizer passes ``rst_n`` through while ``tst_mode`` is 1
+     - scan shift simulation of every chain with a 0101 pattern
+   * - R5
+     - Nearly all logic sat south of channel 1: channel 2 west at 100% and the
+       east logic at 123% of its region.
+     - high
+     - Banks 0 to 3 face channel 1 and banks 4 to 7 face channel 2, small
+       memories on bank backs, units spread over both channels and the centre
+     - placed density per region in the floorplan check
+   * - R6
+     - Path metrics cannot be updated in place: cycle 1 of a step needs metrics
+       that cycle 0 overwrote, under any fixed order.
+     - high
+     - Two metric banks used in turn, 16:1 read mux
+     - Viterbi unit test against an encoder with noisy soft bits; bench decodes
+   * - R7
+     - Burst end in one stage (accumulate, magnitude, add, compare, list update)
+       takes about 12 ns at the slow corner against 10.8 ns.
+     - medium
+     - Split over stages 5, 6 and 7
+     - placed timing report at the slow corner
+   * - R8
+     - A 2,420 um core gave 50% utilization, and the 30 um gaps were not needed.
+     - medium
+     - 2,384 um core with 15 um gaps and 252 um channels
+     - utilization in the floorplan check
+   * - R9
+     - A telegram half a symbol off is found at columns n and n+1. Once the
+       demodulator had taken the first, the second was not suppressed and was
+       reported twice.
+     - medium
+     - History of the last 8 detections in the duplicate check, and (S5) release
+       to the demodulator only after the next search
+     - bench ``offsets`` (half-symbol telegram, one report)
+   * - R10
+     - A truncated packet shifted the framing for good, and later payload bytes
+       acted as commands.
+     - medium
+     - Check byte, commit after the last byte, 256-cycle gap timeout, error
+       counter and error report
+     - bench ``packets``
+   * - R11
+     - Crossings bounded by one destination period (40 ns) let a core-side Gray
+       pointer that changes every 11.1 ns be read as a value never written.
+     - low
+     - Every crossing bounded by the smaller of the two periods
+     - sign-off timing (sdc and exceptions); bench ``packets`` FIFO traffic
+   * - R12
+     - The soft-bit and pattern memories are single-port, but two units used each
+       at once.
+     - low
+     - An arbiter on each: Viterbi before demodulator (one-word hold), search
+       before demodulator before host
+     - bench ``oneshot`` (back-to-back detections while decoding)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Two detections on pattern 3 are queued and the demodulator is at burst 10
+       of the first. The host disables the receiver and loads a new pattern 3,
+       which took effect at once. Bursts 10 to 23 and the second telegram are
+       read at the new hopping positions and both CRCs fail.
+     - high
+     - Pattern writes, column pointer loads and ring clears are accepted only
+       when the chip is idle, and are otherwise refused with a busy error
+     - bench ``packets`` (busy refusals)
+   * - S2
+     - Bank writes sent back to back while a search runs wait up to 18,432 core
+       cycles for the ring port. The next packet fills the input FIFO, ready
+       falls in mid-packet, and after 256 host cycles the gap rule aborted a
+       packet whose host never stopped offering bytes.
+     - high
+     - The gap counts only cycles in which ready is high and valid low, and
+       restarts at every byte taken
+     - bench ``packets`` (bank-write burst under backpressure)
+   * - S3
+     - A history entry had no age. A telegram one ring turn later at a
+       neighbouring column and offset with a lower score was dropped. Repeating
+       a one-shot search at one anchor dropped the second detection the same
+       way.
+     - medium
+     - A history entry counts only while the anchor is within one column of its
+       own. The history is cleared at a one-shot search, a column pointer load
+       and a receiver reset
+     - bench ``oneshot`` (repeated one-shot search reports twice)
+   * - S4
+     - Scan capture across the muxed clock branches was never timed for hold:
+       ``func`` removes the crossings' hold checks and ``shift`` held
+       ``tst_scan_en`` at 1, which hides the functional input.
+     - high
+     - ``shift`` fixes only ``tst_mode`` and leaves ``tst_scan_en`` free, with
+       no functional crossing exceptions, so shift and capture paths are timed
+       and hold-repaired at 20 MHz
+     - sign-off timing in ``shift`` at the fast corner
+   * - S5
+     - A telegram midway between offsets 5 and 6 scores 800 in offset group 0
+       and 810 in group 1, 144 cycles later. The idle demodulator had already
+       taken the first, so both were reported. The same happened across columns.
+     - medium
+     - A detection is released to the demodulator only after the next search
+       ends (or at the end of its own one-shot search, or when the receiver is
+       disabled), and until then a better neighbour replaces it
+     - bench ``oneshot`` (neighbour case, one report)
+
+Model study
+-----------
+
+The reference model's studies (doc/model.rst) found two weaknesses of the plan
+itself. Neither is fixed in this design, and both stay open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - M1
+     - A telegram scores 35 to 50% of its peak at every anchor 2 to 16 columns
+       away, because the pilot pairs then meet data symbols and five unit terms
+       never cancel. A telegram more than about 4 dB above the threshold also
+       gives detections at those anchors, which are demodulated and reported with
+       a bad CRC.
+     - medium
+     - Open. Widening the neighbour rule to a burst length (35 columns) would
+       need each detection held for 35 searches before release. The host can
+       drop reports by their CRC flag, and the status counts them
+     - bench ``workload`` (the second report, CRC flag 0)
+   * - M2
+     - A telegram that starts between two columns spreads each symbol over two
+       columns. Its CRC passes in 40% of cases at 8 dB when it is 24 samples
+       late and almost never at 32 samples, so about 40% of telegrams with a
+       random arrival time are lost at any Es/N0.
+     - high
+     - Open. Symbol timing needs overlapping columns (twice the column rate),
+       which doubles the ring and the search load and is outside this plan
+     - model study (doc/model.rst); bench ``half_symbol`` uses a timing at
+       which the telegram still decodes
