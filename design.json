@@ -62,7 +62,34 @@
     "active": "low",
     "sync": false
   },
-  "bench": null,
+  "bench": {
+    "top": "malambo_tb",
+    "files": [
+      "tb/malambo_pins.sv",
+      "tb/malambo_tb_pkg.sv",
+      "tb/malambo_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=telegrams",
+      "+test=detections",
+      "+test=packets",
+      "+test=idle",
+      "+test=rx_reset",
+      "+test=reset_traffic",
+      "+test=reset_min",
+      "+test=reset_sweep",
+      "+test=reset_random +seed=1",
+      "+test=reset_random +seed=2"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/malambo_model.py",
   "macros": [
