@@ -78,8 +78,8 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=telegrams",
-      "+test=detections",
+      "+test=offsets",
+      "+test=oneshot",
       "+test=packets",
       "+test=idle",
       "+test=rx_reset",

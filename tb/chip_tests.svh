@@ -100,8 +100,8 @@ class chip_tests;
       "reset_random": test_reset_random();
       "reset_sweep": test_reset_sweep();
       "workload": test_workload();
-      "telegrams": test_telegrams();
-      "detections": test_detections();
+      "offsets": test_offsets();
+      "oneshot": test_oneshot();
       default: bench_fail($sformatf("unknown test %s", test));
     endcase
     finish_pass();
@@ -308,8 +308,8 @@ class chip_tests;
   endtask
 
   function void finish_pass();
-    $display("%s: %0d host bytes in, %0d out, %0d reports, %0d core cycles", test, host.bytes_taken,
-             host.bytes_received, host.reports_received, state.core_cycle);
+    $display("%s: %0d host bytes in, %0d out, %0d reports, %0d core cycles, %0.0f us", test, host.bytes_taken,
+             host.bytes_received, host.reports_received, state.core_cycle, $realtime / 1000.0);
     $display("BENCH PASS");
     $finish;
   endfunction

@@ -178,13 +178,13 @@
     $display("FIGURE search_cycles %0d", state.busy_longest);
   endtask
 
-  task test_telegrams();
+  task test_offsets();
     run_case("offsets");
     run_case("half_symbol");
     run_case("bad_crc");
   endtask
 
-  task test_detections();
+  task test_oneshot();
     run_case("back_to_back");
     run_case("neighbour");
     run_case("noise_only");

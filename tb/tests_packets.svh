@@ -178,15 +178,6 @@
     int anchor;
     anchor = 1900;
 
-    // A ring clear in progress is not part of the idle condition
-    $display("idle: pattern write and pointer load behind a ring clear");
-    send(empty_packet(TYPE_RING_CLEAR));
-    send(pattern_write_packet(16 * 31 + 15, 32'hCAFE_F00D));
-    send(pointer_load_packet(12));
-    state.pointer_expected = 12;
-    status_check(STATE_IDLE, 8'hFF);
-    host.wait_responses(4000, "behind a ring clear");
-
     $display("idle: setup with crafted pilots at anchor %0d", anchor);
     host.out_stall_percent = 10;
     crafted_setup(anchor);
@@ -246,4 +237,13 @@
     bank_read(1000, 4, 64'h0);
     status_check(STATE_IDLE, 8'hFF);
     host.wait_responses(6000, "idle again");
+
+    // A ring clear in progress is not part of the idle condition
+    $display("idle: pattern write and pointer load behind a ring clear");
+    send(empty_packet(TYPE_RING_CLEAR));
+    send(pattern_write_packet(16 * 31 + 15, 32'hCAFE_F00D));
+    send(pointer_load_packet(12));
+    state.pointer_expected = 12;
+    status_check(STATE_IDLE, 8'hFF);
+    host.wait_responses(4000, "behind a ring clear");
   endtask
