@@ -26,6 +26,9 @@ class chip_tests;
   static const int CRAFTED_SCORE = 1125;
   static const int CRAFTED_LAST_DISTANCE = 35;
 
+  // First rising edge of hst_clk, as the top places it
+  static const real HOST_FIRST_EDGE = 23.7;
+
   // Cycle counts with margin
   static const int SEARCH_HOST_CYCLES = 12000;
   static const int TELEGRAM_HOST_CYCLES = 30000;

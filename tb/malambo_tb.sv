@@ -125,6 +125,7 @@ module malambo_tb;
     end
   end
 
+  // The first rising edge falls at 23.7 ns, which the reset runs rely on
   initial begin
     #3.7;
     forever begin

@@ -87,7 +87,7 @@
     @(posedge pins.hst_clk);
     #(9.0);
     pins.rst_n = 1'b0;
-    #(150.0);
+    #(140.0);
     pins.rst_n = 1'b1;
     forget_state();
     host.wait_cycles(8);

@@ -21,9 +21,22 @@
     host.send(empty_packet(TYPE_STATUS_REQUEST));
     host.expect_response(reset_status());
     #(length - 0.5);
+
+    // Keep the release off a host clock edge, where the edge count after the release would be a race
+    while (host_edge_distance() < 1.0) begin
+      #0.5;
+    end
     pins.rst_n = 1'b1;
     host.wait_responses(400, what);
   endtask
+
+  // Time to the nearest rising edge of hst_clk
+  function real host_edge_distance();
+    real phase;
+    phase = $realtime - HOST_FIRST_EDGE;
+    phase = phase - 40.0 * $floor(phase / 40.0);
+    return phase < 20.0 ? phase : 40.0 - phase;
+  endfunction
 
   function void error_for_counters();
     byte_queue_t bytes;
