@@ -178,10 +178,13 @@ Simulated time and processor time are for one run on this machine.
      - Pattern write, column pointer load, ring clear and one-shot search
        refused with a busy error while the receiver is enabled, while a search
        runs and while a detection is in the demodulator; accepted and acted on
-       once idle; pattern write and pointer load behind a running ring clear.
-     - S1
-     - 0.6 ms
-     - 0.8 s
+       once idle. Eleven crafted detections at offsets 0, 2 to 22 of one search
+       (none are neighbours): the list keeps the best four, the weakest, last
+       one is dropped and counted. Pattern write and pointer load behind a
+       running ring clear.
+     - S1, candidate list
+     - 1.0 ms
+     - 1.5 s
    * - ``rx_reset``
      - Receiver reset packet in mid-search and in mid-decode, each followed
        back to back by a status request: search stopped, detection dropped, no
@@ -229,16 +232,26 @@ and up to about 35 s when other jobs share it.
 Results
 -------
 
-On the RTL as it stands, eight runs pass and three fail, all for one cause. The
-chip counts a running ring clear as not idle, while the interface document
+On the RTL as it stands, eight runs pass and three fail, for two causes.
+
+The chip counts a running ring clear as not idle, while the interface document
 defines idle without it. A pattern write or column pointer load sent right
-after a ring clear is therefore refused with a busy error:
+after a ring clear is therefore refused with a busy error. This stops
+``workload`` and ``offsets`` in the host file that preloads a case:
 
 .. code-block:: text
 
    workload  BENCH FAIL response mismatch: 84 02 : 05 06 (at 140383.699 ns)
    offsets   BENCH FAIL response mismatch: 84 02 : 05 06 (at 3504943.699 ns)
-   idle      BENCH FAIL response mismatch: 84 02 : 05 02 (at 594663.699 ns)
+
+Detections of one offset group that are not neighbours displace each other in
+the candidate list. The crafted search of ``idle`` reports offsets 4, 10, 16
+and 22 (the last of each group) instead of the best four, 14, 16, 18 and 20:
+
+.. code-block:: text
+
+   idle      BENCH FAIL telegram report not in the expected set: 81 29 : 6c 07 00 04 b4 00 00 ...
+             (at 1025903.699 ns)
 
 With the model's host files reordered by hand so that the ring clear follows
 the pointer load, ``workload`` and ``offsets`` pass. The ``workload`` run then

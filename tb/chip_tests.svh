@@ -257,15 +257,15 @@ class chip_tests;
   endtask
 
   // The report fields that follow from the lane arithmetic; CRC flag and payload are not known
-  function chip_packet_t crafted_report(input int anchor);
+  function chip_packet_t crafted_report(input int anchor, input int offset = 0, input int score = CRAFTED_SCORE);
     byte_queue_t payload;
     chip_packet_t packet;
     put_field(payload, anchor, 2);
     put_field(payload, 0, 1);
-    put_field(payload, 0, 1);
-    put_field(payload, CRAFTED_SCORE, 3);
+    put_field(payload, offset, 1);
+    put_field(payload, score, 3);
     put_field(payload, 0, 3);
-    put_field(payload, 24'(-CRAFTED_SCORE), 3);
+    put_field(payload, 24'(-score), 3);
     for (int i = 0; i < 28; i++) begin
       payload.push_back(8'h00);
     end

@@ -238,6 +238,10 @@
     status_check(STATE_IDLE, 8'hFF);
     host.wait_responses(6000, "idle again");
 
+    // Eleven detections in one search: the list keeps the best four and drops what finds no place
+    $display("idle: more detections than the candidate list holds");
+    list_full(anchor);
+
     // A ring clear in progress is not part of the idle condition
     $display("idle: pattern write and pointer load behind a ring clear");
     send(empty_packet(TYPE_RING_CLEAR));
@@ -246,4 +250,32 @@
     state.pointer_expected = 12;
     status_check(STATE_IDLE, 8'hFF);
     host.wait_responses(4000, "behind a ring clear");
+  endtask
+
+  // Pilots at bins 0, 2, .. 22 of pattern 0, so that no two detections are neighbours. The amplitude
+  // rises with the offset, so later detections replace earlier ones, except the last, which is weakest.
+  task list_full(input int anchor);
+    int amplitude;
+    for (int k = 0; k < 12; k++) begin
+      amplitude = (k == 11) ? 3 : 4 + k;
+      for (int j = 0; j < 6; j++) begin
+        logic [63:0] word;
+        word = '0;
+        word[10 * ((2 * k) % 6) +: 5] = 5'(amplitude);
+        bank_write((anchor - CRAFTED_LAST_DISTANCE + j) & 2047, (2 * k) / 6, word);
+      end
+    end
+    host.wait_sent(4000, "list pilots");
+    host.report_mode = host_agent::REPORTS_EXPECTED;
+    for (int k = 7; k < 11; k++) begin
+      host.expect_report(crafted_report(anchor, 2 * k, 5 * (4 + k) * (4 + k)));
+      state.counters[COUNTER_TAKEN]++;
+    end
+    state.counters[COUNTER_LIST_FULL]++;
+    send(one_shot_packet(anchor));
+    host.wait_reports(2 * SEARCH_HOST_CYCLES + 4 * TELEGRAM_HOST_CYCLES, "list full");
+    count_reports();
+    wait_idle(20, "list full");
+    status_check(STATE_IDLE, 8'hFF);
+    host.wait_responses(1000, "list full");
   endtask

@@ -126,10 +126,13 @@
     host.out_stall_percent = 40;
     host.idle_percent = 10;
     samples.source = sample_source::SOURCE_NOISE;
+    samples.noise_amplitude = 2000;
     ring_clear();
     send(pointer_load_packet(1000));
     error_for_counters();
-    send(config_packet(1'b1, THRESHOLD_NEVER, 0, 0, 0, 8, 3));
+
+    // Strong noise and a small FFT shift drive the bins into saturation
+    send(config_packet(1'b1, THRESHOLD_NEVER, 0, 0, 0, 2, 3));
     queue_bank_traffic(40);
     wait_busy(1'b1, 50000, "first column search");
     core_cycles(500);
