@@ -38,6 +38,7 @@ class host_agent;
   int ready_low_run;
   int longest_ready_low;
   int edges_after_release;
+  bit asserted_once;
   bit released_once;
 
   // Output side parser
@@ -82,6 +83,7 @@ class host_agent;
     ready_low_run = 0;
     longest_ready_low = 0;
     edges_after_release = 1000;
+    asserted_once = 1'b0;
     released_once = 1'b0;
     parse_state = 0;
     parse_index = 0;
@@ -109,6 +111,7 @@ class host_agent;
 
   // Forget everything in flight when rst_n asserts
   function void reset_asserted();
+    asserted_once = 1'b1;
     send_bytes.delete();
     send_gaps.delete();
     offering = 1'b0;
@@ -119,9 +122,10 @@ class host_agent;
     expected_reports.delete();
   endfunction
 
+  // A rise of rst_n at time 0 from an unknown start is no release
   function void reset_released();
     edges_after_release = 0;
-    released_once = 1'b1;
+    released_once = asserted_once;
   endfunction
 
   // Time from the strobe to the next input change, within the hold and input delay limits
