@@ -24,7 +24,6 @@ module packet_engine (
   output logic          one_shot_start,
   output logic [10:0]   one_shot_anchor,
   input  logic [10:0]   col_ptr,
-  input  logic          clear_busy,
   input  logic          search_busy,
   input  logic [2:0]    list_count,
   input  logic          demod_busy,
@@ -200,7 +199,7 @@ module packet_engine (
   logic       error_taken;
   logic [2:0] error_next;
 
-  assign idle = ~rx_enable & ~search_busy & (list_count == 3'd0) & ~demod_busy & ~viterbi_busy & ~clear_busy;
+  assign idle = ~rx_enable & ~search_busy & (list_count == 3'd0) & ~demod_busy & ~viterbi_busy;
 
   assign take_check = in_pop & ~in_mark & (rx_state == RX_CHECK);
   assign take_abort = in_pop & in_mark & (rx_state != RX_TYPE);

@@ -163,7 +163,6 @@ module packet_tb;
     .one_shot_start(one_shot_start),
     .one_shot_anchor(one_shot_anchor),
     .col_ptr(col_ptr),
-    .clear_busy(clear_busy),
     .search_busy(search_busy),
     .list_count(list_count),
     .demod_busy(demod_busy),
@@ -560,7 +559,7 @@ module packet_tb;
   endfunction
 
   function automatic bit m_idle();
-    return !m_rx_enable && !search_busy && list_count == 3'd0 && !demod_busy && !viterbi_busy && !clear_busy;
+    return !m_rx_enable && !search_busy && list_count == 3'd0 && !demod_busy && !viterbi_busy;
   endfunction
 
   function automatic void count(input int index);
