@@ -1,7 +1,7 @@
 // Malambo-UNB core
 
 module malambo_core #(
-  parameter int LANES = 6
+  parameter int LANES = 4
 ) (
   input  logic        core_clk,
   input  logic        hst_clk,
