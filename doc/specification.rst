@@ -145,7 +145,9 @@ The search tests 32 patterns at 24 frequency offsets, 768 candidates, against an
 anchor column. A candidate is a telegram whose last symbol lies at the anchor.
 Lane l of ``LANES`` takes offset f = g ``LANES`` + l in offset group g. The loop
 order is pattern, offset group, burst, pilot, and each search cycle reads one
-column. With ``LANES`` = 6 a search takes 32 x 4 x 24 x 6 = 18,432 read cycles.
+column, so a search takes 32 x (24 / ``LANES``) x 24 x 6 read cycles. ``LANES``
+is 4 in this design: the first synthesis at 6 lanes gave 35,945 logic cells, and
+4 lanes come nearest the planned 31,000. A search then takes 27,648 read cycles.
 
 Triggers
   With ``rx_enable`` at 1, every column write starts a search at anchor
@@ -509,7 +511,7 @@ Budgets
    * - host output
      - about 7 ns of 12
 
-The search needs 18,432 read cycles and about 100 of pipeline fill. Of the
+The search needs 27,648 read cycles at 4 lanes and 16 of pipeline fill. Of the
 37,820 cycles between columns it loses only the column write and ring clears, so
-it ends with about 19,000 cycles to spare. The goal ``bench_search_cycles`` is
+it ends with about 10,000 cycles to spare. The goal ``bench_search_cycles`` is
 37,800.
