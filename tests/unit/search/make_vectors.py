@@ -196,12 +196,12 @@ def make_ring(rng):
     return ring
 
 
-def place_telegram(script, rng, pattern, offset, anchor, amplitude, turn, noise=True):
+def place_telegram(script, rng, pattern, offset, anchor, amplitude, turn, noise=True, bursts=24):
     """Write one telegram: symbol n carries (1 - 2a) i^n, turned by `turn` cycles per column."""
     bits = rng.integers(0, 2, size=36)
     for pilot in range(6):
         bits[script.pilot_position + pilot] = (script.pilot_bits >> pilot) & 1
-    for burst in range(24):
+    for burst in range(24 - bursts, 24):
         distance, base_bin = model.burst_entry(script.patterns, pattern, burst)
         bin_index = base_bin + offset
         if bin_index >= 48:
@@ -431,6 +431,24 @@ def main():
     script.idle(30)
     script.emit("I")
     script.receiver(False)
+
+    # Fill the list from one pattern at every second offset. The score rises with the
+    # number of bursts placed and the last telegram is the weakest, so it finds no place.
+    print("make_vectors: full list with a detection at every second offset")
+    script.configure(0x1FFFF, 4, 0b101101, 0)
+    for index in range(12):
+        bursts = 12 if index == 11 else 13 + index
+        place_telegram(script, rng, 2, 2 * index, 1200, 15, 0.0, noise=False, bursts=bursts)
+    noise = scores_at(script, 1200)
+    found = [noise[(2, 2 * index)] for index in range(12)]
+    quiet = max(score for key, score in noise.items() if key[0] != 2 or key[1] % 2 == 1)
+    print(f"  offsets 0 to 20: {found[:11]}, offset 22: {found[11]}, others {quiet}")
+    assert quiet < found[11] < found[0] and all(low < high for low, high in zip(found[:11], found[1:11]))
+    script.configure(quiet + 1, 4, 0b101101, 0)
+    script.note("one-shot search with twelve detections of one pattern two offsets apart")
+    script.one_shot(1200, stream=True)
+    script.take_ready()
+    script.check_counts()
 
     events = script.list.events
     print("make_vectors: list events " + ", ".join(f"{name} {count}" for name, count in events.items()))
