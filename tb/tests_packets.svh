@@ -256,13 +256,15 @@
   // rises with the offset, so later detections replace earlier ones, except the last, which is weakest.
   task list_full(input int anchor);
     int amplitude;
-    for (int k = 0; k < 12; k++) begin
-      amplitude = (k == 11) ? 3 : 4 + k;
+    for (int bank = 0; bank < 4; bank++) begin
       for (int j = 0; j < 6; j++) begin
         logic [63:0] word;
         word = '0;
-        word[10 * ((2 * k) % 6) +: 5] = 5'(amplitude);
-        bank_write((anchor - CRAFTED_LAST_DISTANCE + j) & 2047, (2 * k) / 6, word);
+        for (int k = 3 * bank; k < 3 * bank + 3; k++) begin
+          amplitude = (k == 11) ? 3 : 4 + k;
+          word[10 * ((2 * k) % 6) +: 5] = 5'(amplitude);
+        end
+        bank_write((anchor - CRAFTED_LAST_DISTANCE + j) & 2047, bank, word);
       end
     end
     host.wait_sent(4000, "list pilots");
