@@ -77,7 +77,7 @@ First review
      - medium
      - History of the last 8 detections in the duplicate check, and (S5) release
        to the demodulator only after the next search
-     - bench ``offsets`` (half-symbol telegram, one report)
+     - bench ``offsets`` (half-symbol case, one report)
    * - R10
      - A truncated packet shifted the framing for good, and later payload bytes
        acted as commands.
@@ -119,7 +119,7 @@ Second review
      - high
      - Pattern writes, column pointer loads and ring clears are accepted only
        when the chip is idle, and are otherwise refused with a busy error
-     - bench ``packets`` (busy refusals)
+     - bench ``idle`` (busy refusals)
    * - S2
      - Bank writes sent back to back while a search runs wait up to 18,432 core
        cycles for the ring port. The next packet fills the input FIFO, ready
@@ -138,7 +138,8 @@ Second review
      - A history entry counts only while the anchor is within one column of its
        own. The history is cleared at a one-shot search, a column pointer load
        and a receiver reset
-     - bench ``oneshot`` (repeated one-shot search reports twice)
+     - bench ``oneshot`` (history case: a repeated one-shot search reports
+       twice)
    * - S4
      - Scan capture across the muxed clock branches was never timed for hold:
        ``func`` removes the crossings' hold checks and ``shift`` held
@@ -192,5 +193,5 @@ itself. Neither is fixed in this design, and both stay open.
      - high
      - Open. Symbol timing needs overlapping columns (twice the column rate),
        which doubles the ring and the search load and is outside this plan
-     - model study (doc/model.rst); bench ``half_symbol`` uses a timing at
-       which the telegram still decodes
+     - model study (doc/model.rst); the half-symbol case of bench
+       ``offsets`` uses a timing at which the telegram still decodes
