@@ -232,8 +232,9 @@ def case_workload():
     case.send()
     case.wait_packets()
     case.host()
-    for column, bank in ((pointer, 3), ((pointer + 1) % COLUMNS, 0), ((pointer + 2) % COLUMNS, 7)):
-        case.add(f"bank read of streamed column {column}, bank {bank}", pk.bank_read(column, bank))
+    for column in (pointer, (pointer + 1) % COLUMNS, (pointer + 2) % COLUMNS):
+        for bank in range(8):
+            case.add(f"bank read of streamed column {column}, bank {bank}", pk.bank_read(column, bank))
     case.add("status request", pk.status_request())
     case.send()
     case.wait_packets()
