@@ -233,7 +233,8 @@ class chip_tests;
     end
   endtask
 
-  // Write all 32 patterns: pattern 0 with back-to-back bursts, the others reading the anchor columns alone
+  // Write all 32 patterns: pattern 0 with back-to-back bursts, the others reading the anchor columns alone.
+  // Burst 0 of pattern 0 sits at base bin 31, so that from offset 17 on its bin lies above 47 and reads as zero.
   task load_patterns();
     for (int pattern = 0; pattern < 32; pattern++) begin
       for (int word = 0; word < 12; word++) begin
@@ -242,6 +243,9 @@ class chip_tests;
         if (pattern == 0) begin
           data[10:0] = 11'(CRAFTED_LAST_DISTANCE + 36 * (23 - 2 * word));
           data[26:16] = 11'(CRAFTED_LAST_DISTANCE + 36 * (22 - 2 * word));
+          if (word == 0) begin
+            data[15:11] = 5'd31;
+          end
         end
         send(pattern_write_packet(16 * pattern + word, data));
       end

@@ -152,7 +152,9 @@ class host_agent;
         bench_fail("hst_out_valid is high while rst_n is low");
       end
     end
-    if (pins.rst_n && edges_after_release >= 1 && edges_after_release <= 4 && pins.hst_in_ready !== 1'b0) begin
+    // The host side leaves reset at the second edge, the core-ready flag then crosses two flops, and the
+    // ready pin is a flop of its own, so ready is still low at the fifth edge
+    if (pins.rst_n && edges_after_release >= 1 && edges_after_release <= 5 && pins.hst_in_ready !== 1'b0) begin
       bench_fail($sformatf("hst_in_ready is high at host edge %0d after rst_n rose", edges_after_release));
     end
 

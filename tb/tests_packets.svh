@@ -250,6 +250,73 @@
     state.pointer_expected = 12;
     status_check(STATE_IDLE, 8'hFF);
     host.wait_responses(4000, "behind a ring clear");
+
+    // Column searches one after the other, with the receiver streaming
+    $display("idle: a better neighbour one column later replaces two pending detections");
+    list_streaming();
+  endtask
+
+  // Pilots of pattern 0 at bins 4 and 6 (amplitude 9) for anchor a, and at bin 5 (amplitude 10) one column
+  // later. With a threshold of 404 the search at a lists offsets 4 and 6 (405 each) as pending, and the next
+  // search finds offset 5 at a + 1 (500), a better neighbour of both, which must take their place. Once
+  // taken, that detection suppresses its repeat by a later search at the same anchor.
+  task list_streaming();
+    int pointer;
+    int lag;
+    int anchor;
+    int threshold;
+    pointer = 100;
+    lag = 1000;
+    threshold = 404;
+    anchor = (pointer - lag) & 2047;
+    ring_clear();
+    send(pointer_load_packet(pointer));
+    state.pointer_expected = pointer;
+    for (int j = 0; j < 7; j++) begin
+      logic [63:0] low_word;
+      logic [63:0] high_word;
+      low_word = '0;
+      high_word = '0;
+      if (j < 6) begin
+        low_word[44:40] = 5'd9;
+        high_word[4:0] = 5'd9;
+      end
+      if (j > 0) begin
+        low_word[54:50] = 5'd10;
+      end
+      bank_write((anchor - CRAFTED_LAST_DISTANCE + j) & 2047, 0, low_word);
+      bank_write((anchor - CRAFTED_LAST_DISTANCE + j) & 2047, 1, high_word);
+    end
+    samples.source = sample_source::SOURCE_ZERO;
+    host.wait_sent(4000, "streaming pilots");
+
+    // Two column searches, then the receiver stops and releases the list
+    host.report_mode = host_agent::REPORTS_EXPECTED;
+    host.expect_report(crafted_report((anchor + 1) & 2047, 5, 500));
+    send(config_packet(1'b1, threshold, 0, 0, lag, 8, 3));
+    for (int search = 0; search < 2; search++) begin
+      wait_busy(1'b1, 60000, "column search");
+      wait_busy(1'b0, 4 * SEARCH_HOST_CYCLES, "column search end");
+    end
+    send(config_packet(1'b0, threshold, 0, 0, lag, 8, 3));
+    host.wait_reports(TELEGRAM_HOST_CYCLES, "better neighbour");
+    state.counters[COUNTER_TAKEN]++;
+    count_reports();
+    state.pointer_expected = pointer + 2;
+    wait_idle(20, "better neighbour");
+    status_check(STATE_IDLE, 8'hFF);
+    host.wait_responses(1000, "better neighbour");
+
+    // One more column search at a + 1: the history drops the repeat
+    $display("idle: the taken detection suppresses its repeat one receiver start later");
+    send(config_packet(1'b1, threshold, 0, 0, lag + 1, 8, 3));
+    wait_busy(1'b1, 60000, "repeat search");
+    wait_busy(1'b0, 4 * SEARCH_HOST_CYCLES, "repeat search end");
+    send(config_packet(1'b0, threshold, 0, 0, lag + 1, 8, 3));
+    state.pointer_expected = pointer + 3;
+    wait_idle(20, "repeat");
+    status_check(STATE_IDLE, 8'hFF);
+    host.wait_responses(1000, "repeat");
   endtask
 
   // Pilots at bins 0, 2, .. 22 of pattern 0, so that no two detections are neighbours. The amplitude

@@ -109,6 +109,34 @@
     wait_idle(60, "receiver off");
     status_check(STATE_IDLE, 8'hFF);
     host.wait_responses(400, "final status");
+
+    // Receiver reset at each host cycle over the first two candidates of a search
+    $display("rx_reset: receiver reset swept over the last bursts of the first two candidates");
+    rx_reset_sweep(600);
+  endtask
+
+  // Every bin of the columns that burst 23 of pattern 0 reads holds (1, 0), so the first two candidates of a
+  // search (pattern 0, offset groups 0 and 1) end with a nonzero score in every lane, and threshold 0 makes
+  // each one a detection. A receiver reset that meets a candidate end in the burst end unit must leave no
+  // detection behind, so the list stays empty and the chip idle.
+  task rx_reset_sweep(input int anchor);
+    logic [63:0] ones;
+    ones = '0;
+    for (int i = 0; i < 6; i++) begin
+      ones[10 * i] = 1'b1;
+    end
+    for (int j = 0; j < 6; j++) begin
+      bank_write((anchor - CRAFTED_LAST_DISTANCE + j) & 2047, 0, ones);
+      bank_write((anchor - CRAFTED_LAST_DISTANCE + j) & 2047, 1, ones);
+    end
+    send(config_packet(1'b0, 0, 0, 0, 0, 8, 3));
+    host.out_stall_percent = 0;
+    for (int gap = 0; gap < 100; gap++) begin
+      send(one_shot_packet(anchor));
+      host.send_with_gap(empty_packet(TYPE_RX_RESET), 0, gap);
+      status_check(STATE_IDLE, 8'hFF);
+      host.wait_responses(400, $sformatf("receiver reset %0d host cycles after a search start", gap));
+    end
   endtask
 
   // Bank reads and writes in flight in both directions
