@@ -69,3 +69,14 @@ reason = "The output pads drive the 10 pF board load that the specification give
 hold = { tst_scan_en = 0 }
 stage = "layout"
 reason = "Every flop is replaced by its scan twin after synthesis, and the chains are stitched by placement; functional mode holds the scan enable low."
+
+# Coverage: code that no input reaches
+[[coverage.exclude]]
+module = "packet_engine"
+text = ["if (!in_mark) begin"]
+reason = "The host link writes an abort mark only while its own framing is inside a packet, and the packet engine follows the same framing over the same bytes, so a mark never arrives while the engine waits for a type byte."
+
+# Mutants: modules simulated as written
+[[mutants.keep]]
+module = "demodulator_soft_memory"
+reason = "tool: the mutant flow writes the soft-bit mask (ram_mask[4 * pending_lane +: 4] = 4'hF) as a part-select of 4'hF at the offset -4 * pending_lane, which Verilator takes as offset 0, so lanes 1 to 3 are never written and every decoded telegram fails its CRC with no mutant on. The RTL simulates correctly, and the demodulator unit test checks the memory bit for bit."
