@@ -86,8 +86,10 @@ These checks hold in every run:
        it is taken
    * - reset
      - while ``rst_n`` is low ``hst_in_ready``, ``hst_out_valid``, ``sts_busy``
-       and ``sts_irq`` are low, and ``hst_in_ready`` stays low at the first four
-       ``hst_clk`` edges after ``rst_n`` rises
+       and ``sts_irq`` are low, and ``hst_in_ready`` stays low at the first five
+       ``hst_clk`` edges after ``rst_n`` rises (the host side leaves reset at the
+       second edge, the core-ready flag crosses two flops and the pin is driven
+       from a flop)
    * - interrupt
      - ``sts_irq`` was high before each telegram report reaches the host
    * - watchdog
@@ -105,7 +107,8 @@ Crafted detection
 The idle, receiver reset and minimum reset runs need a detection that does not
 depend on the model. Pattern 0 is written with 24 back-to-back bursts (distance
 35 + 36 (23 - k) for burst k, base bin 0) and the other 31 patterns read only
-the anchor columns, which the ring clear leaves at zero. The six pilot columns
+the anchor columns, which the ring clear leaves at zero. Burst 0 has base bin 31
+instead, so that from offset 17 on its bin lies above 47 and reads as zero. The six pilot columns
 of the last burst hold I = 15, Q = 0 at bin 0, and ``threshold`` is 0. Each of
 the five pilot pairs then gives x = 225, y = 0, turned to (0, -225) for equal
 pilot bits, so the search finds exactly one candidate: pattern 0, offset 0, score
@@ -142,26 +145,27 @@ Simulated time and processor time are for one run on this machine.
      - Case ``workload``: a preloaded telegram is found while three columns
        stream from the sample bus at the real sample period, with a second
        detection that decodes with a bad CRC. Prints ``FIGURE search_cycles``,
-       the longest time ``sts_busy`` was high, in core cycles. Its activity is
-       the one for power.
+       the longest time ``sts_busy`` was high, in core cycles. All eight banks
+       of the three streamed columns are read back and compared bit for bit
+       with the model. Its activity is the one for power.
      - R3, throughput goal, M1
-     - 2.3 ms
-     - 2.0 s
+     - 2.5 ms
+     - 3.8 s
    * - ``offsets``
      - Cases ``offsets`` (sub-bin offsets 0, 1/6, 1/3 and 1/2, one report each),
        ``half_symbol`` (one report for a telegram half a column late) and
        ``bad_crc``.
      - R1, R2, R9
-     - 6.4 ms
-     - 5.1 s
+     - 7.0 ms
+     - 6.3 s
    * - ``oneshot``
      - Cases ``back_to_back`` (two detections decoded one after the other),
        ``neighbour`` (the better candidate comes second, one report),
        ``noise_only`` (no report) and ``history_turn`` (a repeated one-shot
        search reports twice).
      - R3, R12, S3, S5
-     - 6.5 ms
-     - 7.6 s
+     - 7.2 ms
+     - 7.4 s
    * - ``packets``
      - Round trips of bank write and read; wrong check bytes, lengths other
        than the type's and unknown types, each answered with its error and
@@ -172,8 +176,8 @@ Simulated time and processor time are for one run on this machine.
        low, none aborted and all read back; case ``packet_errors``. Host idles
        and output stalls are random.
      - R10, R11, S2
-     - 0.4 ms
-     - 0.4 s
+     - 0.5 ms
+     - 0.5 s
    * - ``idle``
      - Pattern write, column pointer load, ring clear and one-shot search
        refused with a busy error while the receiver is enabled, while a search
@@ -181,19 +185,25 @@ Simulated time and processor time are for one run on this machine.
        once idle. Eleven crafted detections at offsets 0, 2 to 22 of one search
        (none are neighbours): the list keeps the best four, the weakest, last
        one is dropped and counted. Pattern write and pointer load behind a
-       running ring clear.
-     - S1, candidate list
-     - 1.0 ms
-     - 1.5 s
+       running ring clear. With the receiver streaming, offsets 4 and 6 found
+       at one anchor are pending when offset 5 scores higher one column later,
+       and that better neighbour must take the place of both. After a receiver
+       restart at the same anchor the history must drop its repeat.
+     - S1, candidate list, history
+     - 3.8 ms
+     - 3.9 s
    * - ``rx_reset``
      - Receiver reset packet in mid-search and in mid-decode, each followed
        back to back by a status request: search stopped, detection dropped, no
        report, pointer, counters and configuration kept; with the receiver
-       enabled, the enable is kept and the next column starts a search; case
+       enabled, the enable is kept and the next column starts a search. A
+       receiver reset at each of 100 host cycles after a one-shot search start,
+       over the ends of the first two candidates, with every candidate above
+       the threshold: the list stays empty and the chip idle. Case
        ``rx_reset``.
      - receiver reset
-     - 3.6 ms
-     - 3.2 s
+     - 4.4 ms
+     - 4.3 s
    * - ``reset_traffic``
      - ``rst_n`` during a search with the receiver streaming and bank traffic in
        both directions, then again with responses held in the output FIFO. A
@@ -202,57 +212,193 @@ Simulated time and processor time are for one run on this machine.
        column 0.
      - chip reset in traffic
      - 0.9 ms
-     - 0.8 s
+     - 0.9 s
    * - ``reset_min``
      - 100 ns ``rst_n`` at seven phases of ``hst_clk``, during a search, and at
        twelve points around a receiver reset packet, from before its first byte
        to after it took effect; then a crafted search end to end.
      - minimum reset length
-     - 0.6 ms
-     - 0.5 s
+     - 0.7 ms
+     - 1.3 s
    * - ``reset_sweep``
      - 100 ns ``rst_n`` at each of 41 host cycles after a status request and at
        four phases within the cycle, so that the reset meets the request and its
        answer at every stage of both FIFOs, with and without output stalls.
      - R11, reset across the FIFOs
      - 0.6 ms
-     - 0.5 s
+     - 0.7 s
    * - ``reset_random``, seeds 1 and 2
      - Random host traffic (every packet type, errors, truncations, receiver on
        and off, one-shot searches) predicted by a model of the packet rules,
        with ``rst_n`` of random length and phase in the middle of it, six
        times, each followed by an access in the first cycle after the reset.
      - reset from a random state
-     - 1.2 ms, 0.8 ms
-     - 0.9 s, 0.6 s
+     - 1.5 ms, 0.9 ms
+     - 1.6 s, 1.4 s
 
-The eleven runs take about 23 s of processor time together on an idle machine,
-and up to about 35 s when other jobs share it.
+The eleven runs take about 32 s of processor time together, run one after the
+other on this machine, and about 38 s when coverage and mutants run beside them.
+The limit is 40 s.
 
 Results
 -------
 
-On the RTL as it stands, eight runs pass and three fail, for two causes.
+The figures below are for the RTL and testbench as committed, with the default
+draw of mutants. Every command runs from the root of the checkout, and each wall
+time is for ``-j 6`` on this machine.
 
-The chip counts a running ring clear as not idle, while the interface document
-defines idle without it. A pattern write or column pointer load sent right
-after a ring clear is therefore refused with a busy error. This stops
-``workload`` and ``offsets`` in the host file that preloads a case:
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+     - Wall time
+   * - ``signoff run signoff/malambo.toml --only lock,design,bench``
+     - 16 of 16 bench items, ``bench_search_cycles`` 27,662
+     - 24 s
+   * - ``signoff run signoff/malambo.toml --only coverage --out build/verif/coverage``
+     - lines 100 % (1,661 of 1,661), branches 100 % (712 of 712)
+     - 30 s
+   * - ``signoff run signoff/malambo.toml --only mutants --out build/verif/mutants``
+     - 28 of 30 caught (93.3 %), control 19 of 20 (95 %)
+     - 5 min
+   * - ``signoff run signoff/malambo.toml --only lock,design,bench,coverage,mutants``
+     - all five pass
+     - 4 min 54 s
+
+Bench
+~~~~~
+
+All eleven runs pass. The workload run reports a longest search of 27,662 core
+cycles at 4 lanes, against the goal of 37,800. The two faults that the first
+runs found, a running ring clear counted in the idle rule and detections of one
+offset group displacing each other in the candidate list, are fixed in the RTL.
+
+Coverage
+~~~~~~~~
+
+The first coverage run already passed, with four places missed:
 
 .. code-block:: text
 
-   workload  BENCH FAIL response mismatch: 84 02 : 05 06 (at 140383.699 ns)
-   offsets   BENCH FAIL response mismatch: 84 02 : 05 06 (at 3504943.699 ns)
+   rtl/candidate_list.sv:196  candidate_list  elsif     end else if (remove[i]) begin
+   rtl/candidate_list.sv:334  candidate_list  if        if ((history_place[h] != FAR) & move_near & ...
+   rtl/demodulator.sv:239     demodulator     cond_then assign ring_symbol = zero_bin ? 10'd0 : ...
+   rtl/packet_engine.sv:151   packet_engine   else      if (!in_mark) begin
 
-Detections of one offset group that are not neighbours displace each other in
-the candidate list. The crafted search of ``idle`` reports offsets 4, 10, 16
-and 22 (the last of each group) instead of the best four, 14, 16, 18 and 20:
+The first three are now reached by the tests that the run table lists: the
+streaming list test of ``idle`` removes an entry that does not take the new
+detection, and its repeat search keeps a history entry near the next anchor,
+while burst 0 of the crafted pattern reads a bin above 47. The last cannot be
+reached. The host link writes an abort mark only while its own framing is inside
+a packet, and the packet engine follows the same framing over the same bytes,
+so a mark never meets a type byte. It is excluded in ``signoff/malambo.toml``,
+which takes both arms of that ``if`` (2 branch points) out of the count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First run
+     - Now
+   * - lines
+     - 99.76 % (1,661 of 1,665)
+     - 100 % (1,661 of 1,661)
+   * - branches
+     - 99.44 % (710 of 714)
+     - 100 % (712 of 712)
+
+Mutants
+~~~~~~~
+
+The first mutant run could not judge a mutant. With no mutant on, ``workload``,
+``offsets``, ``oneshot`` and ``rx_reset`` failed on the RTL as Yosys reads it,
+because every telegram decoded with a bad CRC:
 
 .. code-block:: text
 
-   idle      BENCH FAIL telegram report not in the expected set: 81 29 : 6c 07 00 04 b4 00 00 ...
-             (at 1025903.699 ns)
+   error run: with no mutant on, run test=workload of malambo_tb does not pass on the RTL
+   as Yosys reads it: BENCH FAIL telegram report not in the expected set: 81 29 : fd 07 00
+   09 90 19 00 23 13 00 a9 0c 00 00 63 1d 98 ...
 
-With the model's host files reordered by hand so that the ring clear follows
-the pointer load, ``workload`` and ``offsets`` pass. The ``workload`` run then
-reports a longest search of 18,448 core cycles against the goal of 37,800.
+The soft-bit memory sets its write mask with ``ram_mask[4 * pending_lane +: 4]
+= 4'hF``. The mutant flow writes this as a part-select of the constant 4'hF at
+the offset -4 times ``pending_lane``, and Verilator takes a negative offset as 0,
+so nibbles 1 to 3 of every soft-bit word stay unwritten. The demodulator read
+through the same Yosys script fails its unit test (14 passed, 5 failed, soft
+words such as 0003 where e323 is expected), while the RTL passes it (19 passed).
+The Viterbi decoder read the same way passes its own unit test. The RTL is
+correct, so ``demodulator_soft_memory`` is simulated as written
+(``[[mutants.keep]]`` in ``signoff/malambo.toml``, with the reason), and the
+demodulator unit test stands in for mutants inside it. Writing the mask as a
+shift of ``16'hF`` would remove the need for that entry.
+
+The next run, with the same draw, caught 25 of 30 and 19 of 20. Three of the
+survivors were answered with new checks, and the run after them catches 28 of 30
+and 19 of 20. Mutants 9 and 105 were proved to change no output and were
+replaced.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 32 30
+
+   * - Mutant
+     - Change
+     - Why the bench missed it
+     - Caught now by
+   * - 7
+     - ``fft_butterfly.sv:62``, bit 1 of the captured ``b_i`` inverted
+     - The workload read back one bank of each streamed column, and the bins
+       that the change moves lie in other banks
+     - ``workload``, which reads all eight banks of the three columns
+   * - 17
+     - ``search_burst_end.sv:131``, ``~rx_reset`` stuck at 0 in ``mag_valid``
+     - No receiver reset met the last burst of a candidate, where the stale
+       magnitude completes a detection after the reset
+     - ``rx_reset``, the sweep of receiver resets over two candidate ends
+   * - 19
+     - ``reset_sync.sv:13``, first stage of the host reset synchronizer stuck
+       at 1
+     - ``hst_in_ready`` then rises one edge early, still after the fourth edge
+       that the bench checked
+     - every run, which now requires ``hst_in_ready`` low at the first five
+       edges
+
+Three survivors remain:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - Mutant
+     - Change
+     - Why it remains
+   * - 14
+     - ``packet_counter.sv:15``, bit 9 stuck at 0 in the saturation test of the
+       list-full counter
+     - It shows only at 0xFFFF, after 65,535 detections dropped from a full
+       list, each of them a search of 27,648 cycles.
+   * - 15
+     - ``clock_gate.sv:10``, test enable of a Viterbi metric bank clock gate
+       stuck at 0
+     - It shows only with ``tst_scan_en`` at 1, which the interface keeps at 0
+       in use, and the proof that would set it aside did not finish on a design
+       of this size. It belongs to the scan shift simulation through every chain,
+       which is not written yet.
+   * - 104 (control)
+     - ``spectrogram_ring.sv:55``, ``clear_busy | col_grant`` stuck at 1, so
+       every bank reads in every cycle without a write
+     - No output changes. Each reader (search, demodulator, host) takes
+       ``bank_q`` exactly three cycles after its grant, and a read granted
+       later reaches the output register a cycle after that, so only power
+       differs. The proof did not finish, because the banks are cut out.
+
+Each new check was seen to fail once. On the mutant netlist, mutant 7 fails
+``workload`` (``response mismatch: 82 0b : 00 00 02 1f 90 80 ...``), mutant 17
+fails ``rx_reset`` (a status with one list entry and not idle) and mutant 19
+fails ``reset_min`` (``hst_in_ready is high at host edge 5``). With the branch
+that frees a removed entry taken out of a copy of ``candidate_list.sv``,
+``idle`` reports the pending offset 6 at anchor 1148. With the history shift
+taken out, the repeat search gives a second detection and the status check
+fails. The bin above 47 is read only for coverage, since the report fields that
+it changes (CRC flag and payload) are not compared in crafted reports.
