@@ -58,11 +58,11 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X $inputs
 set_load 10.0 [all_outputs]
 
 # Port budgets
-source /opt/signoff/sdc.tcl
+# Every port is a pad, so its budget counts from the clock's edge at the pin.
 set host_in [get_ports {hst_in_data[*] hst_in_valid hst_out_ready}]
 set host_out [get_ports {hst_out_data[*] hst_out_valid hst_in_ready}]
 set status_out [get_ports {sts_busy sts_irq}]
-set core_ref [at_mean_arrival core_clk]
+set core_ref [list -clock core_clk]
 
 # Host link, at the pins against hst_clk; in shift it carries the scan chains
 # on core_clk
@@ -88,8 +88,10 @@ if {$mode eq "shift"} {
   set_input_delay -clock smp_clk -clock_fall -add_delay -min 2.0 $sample_in
 }
 
-# Status outputs, sampled on core_clk by the system
-set_output_delay {*}$core_ref -max 2.0 $status_out
+# Status outputs, sampled on core_clk by the system; in shift the tester
+# strobes them with the scan outputs
+set status_budget [expr {$mode eq "shift" ? 28.0 : 2.0}]
+set_output_delay {*}$core_ref -max $status_budget $status_out
 set_output_delay {*}$core_ref -min 0.0 $status_out
 
 # Scan enable, from the tester on core_clk
@@ -99,6 +101,10 @@ if {$mode eq "shift"} {
 } elseif {$mode eq "flow"} {
   set_input_delay {*}$core_ref -max 2.0 [get_ports tst_scan_en]
   set_input_delay {*}$core_ref -min 2.0 [get_ports tst_scan_en]
+  # The flow repairs scan enable hold only. Its setup belongs to the 50 ns
+  # shift clock, which shift mode judges; the 11.111 ns flow clock would
+  # overstate it four times over a tree that spans the die.
+  set_false_path -setup -from [get_ports tst_scan_en]
 }
 
 # Asynchronous reset

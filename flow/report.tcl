@@ -46,14 +46,11 @@ proc named_path {title file from to} {
   }
   report_checks -scenes slow -path_delay max -from $from -to $to -digits 3 \
     -fields {slew cap fanout} > $::report_dir/$file
-  set paths [find_timing_paths -path_delay max -from $from -to $to]
-  if {[llength $paths]} {
-    set path [lindex $paths 0]
-    figure [file rootname $file]_slack_ns [format %.3f [sta::time_sta_ui [$path slack]]]
-    set text [read [set file_id [open $::report_dir/$file]]]
-    close $file_id
-    regexp {Startpoint: (\S+)} $text -> start
-    puts "report: $title from $start to [get_full_name [$path pin]]"
+  set text [read [set file_id [open $::report_dir/$file]]]
+  close $file_id
+  if {[regexp {Startpoint: (\S+).*?Endpoint: (\S+).*?(-?[0-9.]+)\s+slack} $text -> start end slack]} {
+    figure [file rootname $file]_slack_ns $slack
+    puts "report: $title from $start to $end"
   }
 }
 set banks [get_cells -quiet -filter "ref_name == RM_IHPSG13_1P_2048x64_c2_bm_bist" *]
@@ -78,4 +75,4 @@ figure cells $cells
 figure cell_area_um2 [format %.0f $cell_area]
 
 # Picture of the placed layout
-save_image -resolution 4.0 $::env(BUILD)/place/malambo_chip.png
+save_image -width 600 $::env(BUILD)/place/malambo_chip.png

@@ -54,12 +54,19 @@ proc serpentine {flops} {
   return [lmap entry [lsort -integer -index 0 $sorted] {lindex $entry 3}]
 }
 
-# Find the flop that a net feeds on its D pin
+# Find the flop that a net feeds on its D pin, through buffers
 proc loaded_flop {net} {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "D"} {
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_sdf* $master] && [[$iterm getMTerm] getName] eq "D"} {
       return $inst
+    }
+    if {[string match sg13g2_buf* $master] && [$iterm isInputSignal]} {
+      set found [loaded_flop [[$inst findITerm X] getNet]]
+      if {$found ne ""} {
+        return $found
+      }
     }
   }
   return ""
@@ -73,7 +80,11 @@ set tails {}
 for {set n 0} {$n < $chain_count} {incr n} {
   set scan_in [pad_net u_pad_hst_in_data$n p2c]
   lappend scan_ins $scan_in
-  lappend heads [loaded_flop $scan_in]
+  set head [loaded_flop $scan_in]
+  if {$head eq ""} {
+    error "hst_in_data\[$n\] feeds no pad register"
+  }
+  lappend heads $head
   set tail [driving_flop [pad_net u_pad_hst_out_data$n c2p]]
   if {$tail eq ""} {
     error "hst_out_data\[$n\] is not driven by a scan flop"

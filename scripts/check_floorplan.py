@@ -112,6 +112,23 @@ def inside(point, region):
     return region[0] <= point[0] <= region[2] and region[1] <= point[1] <= region[3]
 
 
+def scan_source(net):
+    """('flop' or 'pad', instance) that drives a net through buffers and inverter pairs, else ('none', None)."""
+    while net is not None:
+        drivers = [i.getInst() for i in net.getITerms() if i.isOutputSignal()]
+        if not drivers:
+            return ("none", None)
+        master = drivers[0].getMaster().getName()
+        if re.match(r"sg13g2_s?df", master):
+            return ("flop", drivers[0])
+        if master.startswith("sg13g2_IOPad"):
+            return ("pad", drivers[0])
+        if not master.startswith(("sg13g2_buf", "sg13g2_inv")):
+            return (master, drivers[0])
+        net = drivers[0].findITerm("A").getNet()
+    return ("none", None)
+
+
 def main(path):
     db = odb.dbDatabase.create()
     odb.read_db(db, path)
@@ -252,22 +269,26 @@ def main(path):
     flops = [c for c in cells if re.match(r"sg13g2_s?df", c.getMaster().getName())]
     plain = [c for c in flops if not c.getMaster().getName().startswith("sg13g2_sdf")]
     check(flops and not plain, f"{len(flops)} flops, {len(plain)} without scan")
-    stitched = 0
+    sources = {}
     for flop in flops:
         scan_in = flop.findITerm("SCD")
-        net = scan_in.getNet() if scan_in else None
-        if net and not any(i.getInst().getMaster().getName().startswith("sg13g2_tie") for i in net.getITerms()):
-            stitched += 1
-    if stitched:
-        heads = 0
-        for flop in flops:
-            net = flop.findITerm("SCD").getNet()
-            drivers = [i.getInst() for i in net.getITerms() if i.isOutputSignal()] if net else []
-            if net and (net.getBTerms() or not any(re.match(r"sg13g2_s?df", d.getMaster().getName()) for d in drivers)):
-                heads += 1
-        check(heads == CHAINS, f"{heads} scan chains (plan {CHAINS})")
-    else:
+        sources[flop.getName()] = scan_source(scan_in.getNet() if scan_in else None)
+    kinds = [kind for kind, _ in sources.values()]
+    if kinds.count("none") == len(flops):
         print("note: scan chains are not stitched yet", flush=True)
+    else:
+        heads = sorted(inst.getName() for kind, inst in sources.values() if kind == "pad")
+        fed = {inst.getName() for kind, inst in sources.values() if kind == "flop"}
+        tails = sorted(f.getName() for f in flops if f.getName() not in fed)
+        stray = [name for name, (kind, _) in sources.items() if kind not in ("pad", "flop")]
+        check(not stray, f"every scan input comes from a flop or a scan-in pad ({len(stray)} do not"
+              + (f", such as {stray[0]}" if stray else "") + ")")
+        check(len(heads) == CHAINS and all(re.match(r"u_pad_hst_in_data\d$", h) for h in heads),
+              f"{len(heads)} scan chains start at hst_in_data pads (plan {CHAINS})")
+        outputs = {scan_source(block.findInst(f"u_pad_hst_out_data{n}").findITerm("c2p").getNet())[1].getName()
+                   for n in range(CHAINS)}
+        check(set(tails) == outputs, f"{len(tails)} chains end at the hst_out_data registers")
+        check(not any("first_stage" in name for name in tails), "no chain ends on a synchronizer's first stage")
 
     # Supply layers
     for net_name in ("VDD", "VSS"):

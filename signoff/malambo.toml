@@ -49,7 +49,6 @@ extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_fast_1p32V_3p6V_m40C
 name = "sts_*"
 modes = ["func"]
 output_ns = [0.0, 2.0]
-against = "mean"
 
 # Scan shift: every port on core_clk
 [[timing.port]]
@@ -57,7 +56,6 @@ name = "*"
 modes = ["shift"]
 input_ns = [2.0, 16.0]
 output_ns = [0.0, 28.0]
-against = "mean"
 
 # Board load on the output pads
 [[timing.macro_pin]]
@@ -69,6 +67,40 @@ reason = "The output pads drive the 10 pF board load that the specification give
 hold = { tst_scan_en = 0 }
 stage = "layout"
 reason = "Every flop is replaced by its scan twin after synthesis, and the chains are stitched by placement; functional mode holds the scan enable low."
+
+# Clock domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_host_link.u_in_fifo.wr_gray", "u_core.u_host_link.u_in_fifo.rd_gray",
+        "u_core.u_host_link.u_out_fifo.wr_gray", "u_core.u_host_link.u_out_fifo.rd_gray"]
+reason = "Gray pointers of the two host FIFOs, each through a sync_2ff into the other side"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_host_link.core_up", "u_core.u_sample_capture.hold_toggle"]
+reason = "core-ready flag into the host side and the sample toggle into the core, each through a sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_host_link.u_in_fifo.g_entry*.value", "u_core.u_host_link.u_out_fifo.g_entry*.value"]
+reason = "FIFO words, read only once the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_sample_capture.hold_i", "u_core.u_sample_capture.hold_q"]
+reason = "sample hold register, copied by the core one cycle after the synchronized toggle changes"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "chip reset, asserted asynchronously and released through one reset_sync per domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in test mode the reset synchronizers pass rst_n straight through, so that shifted data cannot reset the chains; rst_n is held high while shifting"
 
 # Coverage: code that no input reaches
 [[coverage.exclude]]
