@@ -49,6 +49,7 @@ module reset_states_tb;
   bit judging = 1'b0;
   int unknowns = 0;
   int received = 0;
+  string packet = "";
 
   // Report an unknown control output once per signal and edge
   task automatic judge(string edge_name);
@@ -71,7 +72,7 @@ module reset_states_tb;
     judge("hst_clk");
     if (judging && hst_out_valid === 1'b1 && hst_out_ready) begin
       received++;
-      $display("reset: byte %0d from the chip: %h", received, hst_out_data);
+      packet = {packet, $sformatf(" %h", hst_out_data)};
     end
   end
 
@@ -114,6 +115,7 @@ module reset_states_tb;
     join_any
     disable fork;
     repeat (20) @(posedge hst_clk);
+    $display("reset: answer%s", packet);
 
     if (received != STATUS_BYTES) begin
       unknowns++;
