@@ -402,3 +402,152 @@ that frees a removed entry taken out of a copy of ``candidate_list.sv``,
 taken out, the repeat search gives a second detection and the status check
 fails. The bin above 47 is read only for coverage, since the report fields that
 it changes (CRC flag and payload) are not compared in crafted reports.
+
+Own checks
+----------
+
+Sign-off traces no scan chain, judges no current density, no clock-path slew
+and no bank clock rule, and does not hold the layout to the floorplan's
+utilization. The scripts in ``scripts/own`` do. You run them all on the final
+database and netlist, after sign-off has written its SPEF and its ``ir``
+tables:
+
+.. code-block:: sh
+
+   scripts/own/run_all.sh build/flow/final/malambo_chip.odb \
+     build/flow/final/malambo_chip.v build/signoff/malambo
+
+The three paths can also be given as ``ODB``, ``NETLIST`` and ``SIGNOFF``, and
+the flow's folder as ``BUILD``. Without them the final files are used. Each
+check prints its progress and keeps its log in ``build/own``. The last line is
+``N passed, N failed``, and the script exits with 0 only when every check
+passes. A check whose input is missing fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 68
+
+   * - Check
+     - Script
+     - Passes when
+   * - ``scan``
+     - ``scan_shift.sh``
+     - With ``tst_mode`` and ``tst_scan_en`` at 1 and ``core_clk`` at 20 MHz,
+       each ``hst_out_data[n]`` repeats ``hst_in_data[n]`` after exactly the
+       length of chain n, first for a 0101 pattern and then for random bits,
+       and the eight lengths add up to the flops of the netlist.
+   * - ``reset``
+     - ``reset_states.sh``
+     - With all three clocks running and ``tst_mode`` at 0, ``rst_n`` is low
+       for 100 ns and a status request follows. From the release on,
+       ``hst_in_ready``, ``hst_out_valid``, ``sts_busy`` and ``sts_irq`` are
+       never unknown, nor is ``hst_out_data`` while ``hst_out_valid`` is high,
+       and the whole status answer arrives.
+   * - ``current``
+     - ``supply_current.py``
+     - Every segment of sign-off's ``ir/NET.current.csv`` carries at most the
+       ``DCCURRENTDENSITY AVERAGE`` of its layer in the technology LEF: its
+       current over the width of the widest shape of the net under both ends,
+       or over the cuts of its via. A segment on no shape of the net fails.
+   * - ``slew``
+     - ``clock_slew.sh``
+     - Where the SDC sets ``set_max_transition -clock_path``, the slew at every
+       pin of a clock net (buffers, gates, muxes, clock pins) is within its
+       clocks' limit, at each corner and mode. The SDC sets no such limit, so
+       the check passes with a note.
+   * - ``latency``
+     - ``clock_latency.sh``
+     - At each corner, the clock of every bank output register arrives no
+       earlier than its bank's ``A_CLK``. The script also prints the insertion
+       delay at the host, status and sample port registers and at the SRAM
+       clock pins. Their skew is judged by sign-off's ``clocks`` check.
+   * - ``floorplan``
+     - ``scripts/check_floorplan.py``
+     - The CI floorplan and scan check passes on the final database, with
+       utilization within 56 +- 4% and every region's density within 75%.
+   * - ``pads``
+     - ``pad_table.py``
+     - ``doc/pads.rst`` equals the table generated from the database.
+
+Both simulations take their cell models from the kit's typical Liberty, read
+by Yosys, and the SRAMs from the PDK's models with ``FUNCTIONAL``. Yosys makes
+no model of the clock gate, whose Liberty function is a statetable, so
+``tests/cases/own/sg13g2_slgcp_1.v`` gives it. The scan run uses Verilator, the
+reset run Icarus in four states. The timing scripts load one corner in each
+OpenROAD session, with sign-off's ``parasitics/CORNER.spef``. Where that file
+is missing, they estimate parasitics from placement and say so.
+
+The chip is flat, so there is no timing across a hierarchy to check, and its
+IR drop limit is not shared between levels.
+
+Each check was seen to fail on a bad input:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 50 38
+
+   * - Check
+     - Bad input
+     - Result
+   * - ``scan``
+     - placed netlist with the scan input of one flop of chain 0 tied to 0
+     - chain 0 reported broken
+   * - ``reset``
+     - placed netlist with the D pin of the ``sts_busy`` register left open
+     - ``sts_busy`` unknown from the first ``core_clk`` edge after the release
+   * - ``current``
+     - ``tests/cases/own/supply_current``, a hand-made VDD table with 20 mA/um
+       on a TopMetal2 strap
+     - that segment at 125% of the 16 mA/um limit
+   * - ``slew``
+     - SDC with ``set_max_transition -clock_path 0.15 [all_clocks]`` added
+     - 6,747 to 6,758 clock pins over the limit at each corner and mode of
+       the placed database, which has no tree
+   * - ``latency``
+     - placed database with twelve delay cells in front of bank 0's ``A_CLK``
+     - bank 0 clocked 7.3 ns after its registers at the slow corner
+   * - ``floorplan``
+     - the placed database itself
+     - utilization 50.8%
+   * - ``pads``
+     - placed database with the ``sts_irq`` bond pad on no net, and a table
+       with one coordinate changed
+     - the generator stops, and the comparison shows the line
+
+On the placed database, with a netlist written from it, the checks give:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 70 18
+
+   * - Check
+     - Result
+     - Time
+   * - ``scan``
+     - pass, eight chains of 810 flops, 6,480 in all
+     - 32 s
+   * - ``reset``
+     - pass, status answer ``83 14 04 00 ... 00 65``
+     - 8 s
+   * - ``current``
+     - fails, since sign-off's ``ir`` tables exist only for the final database
+     - 1 s
+   * - ``slew``
+     - pass, no clock-path limit in the SDC
+     - 0 s
+   * - ``latency``
+     - pass, with parasitics estimated from placement and no tree
+     - 19 s
+   * - ``floorplan``
+     - fails, utilization 50.8% against 56 +- 4%
+     - 6 s
+   * - ``pads``
+     - pass
+     - 1 s
+
+The current check was also run on a table that OpenROAD's own
+``analyze_power_grid`` wrote for VDD of the placed database, at the typical
+corner with the timer's default activity and the grid fed at its top straps,
+so the figures are estimates. The worst segment was a Metal1 rail at
+1.02 mA/um against 1 mA/um, next to a TopMetal1 strap, and every other layer
+stayed below 40% of its limit.
