@@ -14,6 +14,7 @@ SDC := constraints/malambo.sdc
 ORFS_SYNTH := $(BUILD)/synth/orfs/results/ihp-sg13g2/malambo/base
 
 .PHONY: all synth floorplan scan pdn place early check-floorplan clean-flow FORCE
+.PHONY: unit model-test function own-checks ci
 all: place
 
 # Content stamps
@@ -93,3 +94,22 @@ check-floorplan: $(BUILD)/place/malambo_chip.odb
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# Unit tests, reference model and function checks
+UNITS := search viterbi channelizer ring demodulator packet
+
+unit:
+	@for unit in $(UNITS); do echo "unit: $$unit"; $(MAKE) --no-print-directory -C tests/unit/$$unit || exit 1; done
+
+model-test:
+	$(PYTHON) model/test_model.py
+
+function:
+	signoff run signoff/malambo.toml -j 6 --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+# Own checks on the final layout, after a full sign-off run
+own-checks:
+	scripts/own/run_all.sh $(BUILD)/final/malambo_chip.odb $(BUILD)/final/malambo_chip.v build/signoff/malambo
+
+# Continuous integration: function checks, then the flow through placement
+ci: unit model-test function place early check-floorplan
