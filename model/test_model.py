@@ -104,7 +104,8 @@ def test_packets():
 
 
 def test_cases():
-    folders = sorted(f for f in os.listdir(CASES) if os.path.isdir(os.path.join(CASES, f)))
+    # Replay the model's own cases, the folders that hold an expect.hex
+    folders = sorted(f for f in os.listdir(CASES) if os.path.isfile(os.path.join(CASES, f, "expect.hex")))
     assert folders, "no generated cases"
     for folder in folders:
         path = os.path.join(CASES, folder)
