@@ -146,8 +146,9 @@ anchor column. A candidate is a telegram whose last symbol lies at the anchor.
 Lane l of ``LANES`` takes offset f = g ``LANES`` + l in offset group g. The loop
 order is pattern, offset group, burst, pilot, and each search cycle reads one
 column, so a search takes 32 x (24 / ``LANES``) x 24 x 6 read cycles. ``LANES``
-is 4 in this design: the first synthesis at 6 lanes gave 35,945 logic cells, and
-4 lanes come nearest the planned 31,000. A search then takes 27,648 read cycles.
+is 4 in this design: the first synthesis at 6 lanes gave 34,670 logic cells, and
+4 lanes (32,562) come nearest the planned 31,000. A search then takes 27,648
+read cycles.
 
 Triggers
   With ``rx_enable`` at 1, every column write starts a search at anchor
