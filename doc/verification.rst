@@ -55,7 +55,7 @@ Testbench
    * - ``tb/sample_source.svh``
      - sample bus driver: zero, noise or a case's ``samples.hex``
    * - ``tb/chip_tests.svh``, ``tb/chip_state.svh``
-     - the runs, their helpers and the status that the chip must report
+     - the runs, their common tasks and the status that the chip must report
    * - ``tb/tests_*.svh``
      - the runs by group: packets and idle rule, resets, model cases
 
