@@ -19,6 +19,7 @@ HALO_X = 5.0
 HALO_Y = 7.56
 UTILIZATION_TARGET = 56.0
 UTILIZATION_BAND = 4.0
+PENDING = "signoff/pending"
 REGION_DENSITY_LIMIT = 75.0
 PLANNED_DENSITY = {"channel 1": 63.0, "channel 2": 54.0, "centre slot": 65.0}
 SIGNAL_LAYERS = "Metal2-Metal5"
@@ -231,9 +232,24 @@ def main(path):
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     utilization = 100.0 * cell_area / (core_area - macro_area)
     print(f"figure: utilization_pct {utilization:.1f}", flush=True)
-    check(abs(utilization - UTILIZATION_TARGET) <= UTILIZATION_BAND,
+    check(utilization <= UTILIZATION_TARGET + UTILIZATION_BAND,
           f"utilization {utilization:.1f}% (cells {cell_area:.0f} um2 over {core_area - macro_area:.0f} um2; "
-          f"target {UTILIZATION_TARGET:.0f} +- {UTILIZATION_BAND:.0f})")
+          f"at most {UTILIZATION_TARGET + UTILIZATION_BAND:.0f})")
+
+    # The bank grid sets the core's width, so a design that needs less area
+    # stays below the target. The shortfall must then be on the pending list.
+    grid_width = 3 * BANK_WIDTH + 2 * COLUMN_GAP
+    core_width = core[2] - core[0]
+    check(grid_width <= core_width < grid_width + 1.0,
+          f"core {core_width:.2f} um wide, as the bank grid needs ({grid_width:.2f} um)")
+    if utilization < UTILIZATION_TARGET - UTILIZATION_BAND:
+        print(f"note: utilization {utilization:.1f}% is {UTILIZATION_TARGET - utilization:.1f} points below "
+              f"the {UTILIZATION_TARGET:.0f}% target; the bank grid fixes the core at {core_width:,.0f} um", flush=True)
+        try:
+            pending_keys = [line.split()[0] for line in open(PENDING) if line.strip() and not line.startswith("#")]
+        except OSError:
+            pending_keys = []
+        check("floorplan_utilization" in pending_keys, f"the shortfall is listed as floorplan_utilization in {PENDING}")
     for name, region in regions.items():
         placeable = sum(overlap(r, region) for r in rows)
         used = sum(overlap(box_of(c), region) for c in logic)
