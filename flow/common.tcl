@@ -63,7 +63,7 @@ proc load_constraints {} {
   set_dont_use $::dont_use_cells
 }
 
-# Write the stage's database and a short report of what it holds
+# Write the stage's database
 proc save_stage {stage} {
   set folder $::env(BUILD)/$stage
   file mkdir $folder

@@ -48,7 +48,7 @@ make_io_sites -horizontal_site IOLibSite -vertical_site IOLibSite \
 # Pad order
 # West and east run from the bottom, south and north from the left. Supply
 # pads are spread along each side, and every output pad has an I/O supply pad
-# within three places.
+# within four places.
 set pad_order {
   IO_WEST {
     iovss_w0 smp_data0 smp_data1 vdd_w0 smp_data2 smp_data3 smp_data4

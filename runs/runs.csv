@@ -4,3 +4,4 @@ pdn-connect-to-pads,2026-12-23,ec8f9bc,power grid (failed: north and south suppl
 place-6lanes-sdc-before-chains,2026-12-23,ec8f9bc,detailed placement,-7.459,-14.519,-0.290,,,790928
 place-6lanes,2026-12-23,c35a68f,detailed placement,-0.020,-0.070,-0.286,,,792055
 place-4lanes,2026-12-24,c35a68f,detailed placement,-0.188,-0.339,-0.286,,,753622
+groute-trial,2026-12-24,c35a68f,global route (trial; failed: overflow),,,,20335,,
