@@ -24,6 +24,7 @@ run: build
 build: $(BUILD)/Vpacket_tb
 
 $(BUILD)/Vpacket_tb: $(SOURCES)
+	mkdir -p $(BUILD)
 	verilator --binary --timing --timescale 1ns/1ps -j 4 --threads 1 -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY -Wno-ZERODLY \
 		--top-module packet_tb -Mdir $(BUILD)/obj -o ../Vpacket_tb $(SOURCES)
 
