@@ -35,12 +35,15 @@ The 17,958 congested cells of the report lie here:
      - 124
 
 Every congested cell in the pad ring has a capacity of 0 and a usage of 1, so
-the router reaches pins inside the pads: the nets from the bond pads' ports
-to the pads' outer pins, and the core-side pins, which lie up to 22 um inside
-the pads. The channels themselves carry little overflow.
+the router runs wires inside the pads. A second, short trial (5 congestion
+iterations, 25 s) named the nets: the pads' core-side nets, such as
+``smp_data_core[4]`` and ``tst_mode_core`` with 54 congested cells each, whose
+pins lie up to 22 um inside the pads. The port nets between bond pad and pad
+are special nets already and take no part. The channels themselves carry
+little overflow.
 
-Next steps for the routing stage, not yet run: take the 40 port nets between
-bond pad and pad out of signal routing (they join by abutment), check the
-access to the pads' core-side pins, route with lighter adjustments, and look at
-the centre slot's top edge, where the two memories leave a 131 um gap, and at
-the Metal5 crossings over banks 3 and 4.
+Next steps for the routing stage, not yet run: make the pads' core-side pins
+reachable from the gap between pads and core (pin access, or a short fixed
+stub to the pad edge), route with lighter adjustments, and look at the centre
+slot's top edge, where the two memories leave a 131 um gap, and at the Metal5
+crossings over banks 3 and 4.
