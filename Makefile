@@ -13,8 +13,8 @@ RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.
 SDC := constraints/malambo.sdc
 ORFS_SYNTH := $(BUILD)/synth/orfs/results/ihp-sg13g2/malambo/base
 
-.PHONY: all synth floorplan scan pdn place early check-floorplan clean-flow FORCE
-.PHONY: unit model-test function own-checks ci
+.PHONY: all synth floorplan scan pdn place cts grt route final early check-floorplan clean-flow FORCE
+.PHONY: unit model-test function own-checks ci views signoff
 all: place
 
 # Content stamps
@@ -84,6 +84,70 @@ $(BUILD)/place/inputs.sha256: $(BUILD)/place/global/malambo_chip.odb FORCE
 	$(call stamp,$< $(COMMON) flow/place.tcl flow/report.tcl flow/checks.tcl,$(OPENROAD_VERSION) $(THREADS))
 $(BUILD)/place/malambo_chip.odb: $(BUILD)/place/inputs.sha256
 	$(call openroad_stage,place)
+
+cts: $(BUILD)/cts/malambo_chip.odb
+
+$(BUILD)/cts/inputs.sha256: $(BUILD)/place/malambo_chip.odb FORCE
+	$(call stamp,$< $(COMMON) flow/cts.tcl flow/clocks.tcl flow/stage_report.tcl,$(OPENROAD_VERSION) $(THREADS))
+$(BUILD)/cts/malambo_chip.odb: $(BUILD)/cts/inputs.sha256
+	$(call openroad_stage,cts)
+
+grt: $(BUILD)/grt/malambo_chip.odb
+route: $(BUILD)/route/malambo_chip.odb
+final: $(BUILD)/final/malambo_chip.gds
+
+$(BUILD)/grt/inputs.sha256: $(BUILD)/cts/malambo_chip.odb FORCE
+	$(call stamp,$< $(COMMON) flow/grt.tcl flow/stage_report.tcl,$(OPENROAD_VERSION) $(THREADS))
+$(BUILD)/grt/malambo_chip.odb: $(BUILD)/grt/inputs.sha256
+	$(call openroad_stage,grt)
+
+$(BUILD)/route/inputs.sha256: $(BUILD)/grt/malambo_chip.odb FORCE
+	$(call stamp,$< $(COMMON) flow/route.tcl flow/stage_report.tcl,$(OPENROAD_VERSION) $(THREADS))
+$(BUILD)/route/malambo_chip.odb: $(BUILD)/route/inputs.sha256
+	$(call openroad_stage,route)
+
+# Final database, GDS, fill and seal ring
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+DIE_UM := 3096
+KIT_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+KLAYOUT_PATH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+SRAM_NAMES := $(shell sed -n '/^set srams {/,/^}/p' flow/common.tcl | grep RM_)
+KIT_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/sg13g2_io.gds \
+           $(PLATFORM_DIR)/gds/bondpad_70x70.gds $(foreach m,$(SRAM_NAMES),$(KIT_SRAM)/gds/$(m).gds)
+KIT_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+           $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
+           $(foreach m,$(SRAM_NAMES),$(KIT_SRAM)/lef/$(m).lef)
+
+$(BUILD)/final/inputs.sha256: $(BUILD)/route/malambo_chip.odb FORCE
+	$(call stamp,$< $(COMMON) flow/finish.tcl flow/stage_report.tcl flow/stream.py flow/fill.py,$(OPENROAD_VERSION) $(THREADS) $(shell klayout -v))
+$(BUILD)/final/malambo_chip.gds: $(BUILD)/final/inputs.sha256
+	$(call openroad_stage,finish)
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+	  --output $(BUILD)/final/klayout.lyt --lef-files $(KIT_LEF) \
+	  --reference-dir $(CURDIR)/$(BUILD)/final --map-files $(PLATFORM_DIR)/sg13g2.map
+	klayout -zz -rd def_file=$(BUILD)/final/malambo_chip.def -rd lyt=$(BUILD)/final/klayout.lyt \
+	  -rd gds_files="$(KIT_GDS)" -rd output=$(BUILD)/final/unfilled.gds \
+	  -r flow/stream.py 2>&1 | tee $(BUILD)/final/stream.log
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_PATH) klayout -n sg13g2 -zz \
+	  -rd width=$(DIE_UM) -rd height=$(DIE_UM) -rd output=$(BUILD)/final/sealring.gds \
+	  -r $(KLAYOUT_PATH)/tech/scripts/sealring.py 2>&1 | tee $(BUILD)/final/sealring.log
+	klayout -zz -rd input=$(BUILD)/final/unfilled.gds -rd seal=$(BUILD)/final/sealring.gds \
+	  -rd output=$@ -r flow/fill.py 2>&1 | tee $(BUILD)/final/fill.log
+
+# Hand-off views, one corner per session
+VIEW_DIR := build/views
+views: $(BUILD)/final/malambo_chip.gds
+	@mkdir -p $(VIEW_DIR)
+	for corner in typ slow fast; do \
+	  BUILD=$(BUILD) VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl \
+	    2>&1 | tee $(VIEW_DIR)/views_$$corner.log || exit 1; \
+	done
+	cp $< $(VIEW_DIR)/malambo_chip.gds
+
+# Full sign-off of the final layout, then the own checks
+signoff: $(BUILD)/final/malambo_chip.gds
+	signoff run signoff/malambo.toml --out build/signoff/malambo
+	$(MAKE) --no-print-directory own-checks
 
 # Checks on the placed design
 early: $(BUILD)/place/malambo_chip.odb
