@@ -94,16 +94,14 @@ for name, layer in (("TopMetal1", 126), ("TopMetal2", 134)):
     fill(name, layer, keep_out, [(5.0, 10.0, 3.05, 3.05)])
 
 # Activ and GatPoly
-# Only outside the cells: the rows leave no room between the well edges.
-nwell = design_shapes(31, 0)
-well_edges = nwell.sized(um(1.0)) - nwell.sized(-um(1.0))
-front = hard + cells + trans + well_edges
-activ_keep_out = front + design_shapes(5, 0).sized(um(1.1)) + design_shapes(6, 0).sized(um(1.1)) \
-    + design_shapes(1, 0).sized(um(0.42))
-fill("Activ", 1, activ_keep_out, [(3.4, 3.4, 1.6, 1.6)])
-poly_keep_out = front + design_shapes(5, 0).sized(um(0.8)) + design_shapes(1, 0).sized(um(1.1)) \
-    + design_shapes(1, 22).sized(um(1.1)) + design_shapes(6, 0).sized(um(1.1))
-fill("GatPoly", 5, poly_keep_out, [(5.0, 1.4, 5.0, 1.1)])
+# Only outside the cells, whose rows leave no room between the well edges.
+# Every front-end shape outside the macros and pads lies in a cell, so the
+# cell outlines, widened by the largest spacing rule (1.1 um), are the only
+# keep-out.
+front = hard + cells.sized(um(1.1))
+fill("Activ", 1, front, [(3.4, 3.4, 1.6, 1.6)])
+activ_fill = pya.Region(top.begin_shapes_rec(layout.layer(1, 22)))
+fill("GatPoly", 5, front + activ_fill.sized(um(1.1)), [(5.0, 1.4, 5.0, 1.1)])
 
 layout.write(output)
 log(f"wrote {output}")

@@ -10,23 +10,37 @@ load_constraints
 # pin access only. Metal2 loses most capacity to the cells' pins and the
 # rails' vias, so it is derated hardest.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+set_global_routing_layer_adjustment Metal2 0.45
+set_global_routing_layer_adjustment Metal3 0.35
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.1
 
 # Global route
+# The route is kept even with overflow, so that its congestion can be read,
+# but the stage then fails and detailed routing does not start.
 set report_dir $::env(BUILD)/grt/reports
 file mkdir $report_dir
-global_route -congestion_iterations 50 -congestion_report_file $report_dir/congestion.rpt \
-  -verbose
+global_route -congestion_iterations 15 -congestion_report_file $report_dir/congestion.rpt \
+  -allow_congestion -verbose
+
+# Total overflow from the congestion report
+set overflow 0
+if {[file exists $report_dir/congestion.rpt]} {
+  set file_id [open $report_dir/congestion.rpt]
+  foreach {-> count} [regexp -all -inline {overflow:(\d+)} [read $file_id]] {
+    incr overflow $count
+  }
+  close $file_id
+}
 
 # Antenna repair
-# Diodes go in as cells, so the placement is legalized and the route redone
-# for the touched nets.
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
-check_placement -verbose
-global_connect
+# Diodes go in as cells, so the placement is checked and the supplies joined
+# again.
+if {$overflow == 0} {
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+  check_placement -verbose
+  global_connect
+}
 
 # Timing on the global route
 estimate_parasitics -global_routing
@@ -35,15 +49,8 @@ save_stage grt
 set report_stage grt
 file delete $report_dir/figures.txt
 source [file join $flow_dir stage_report.tcl]
+figure overflow $overflow
 stage_report grt
-set overflow 0
-if {[file exists $report_dir/congestion.rpt]} {
-  set file_id [open $report_dir/congestion.rpt]
-  foreach line [split [read $file_id] \n] {
-    if {[string match *violation* $line] || [string match *overflow* $line]} {
-      incr overflow
-    }
-  }
-  close $file_id
+if {$overflow > 0} {
+  error "global route overflow $overflow: detailed routing not started"
 }
-figure congestion_markers $overflow

@@ -14,14 +14,14 @@ global_connect
 
 # Detailed route
 # The router follows the guides stored by global routing. Signals stay on
-# Metal1 to Metal5, below the grid's TopMetal layers.
+# Metal2 to Metal5, below the grid's TopMetal layers, and Metal1 serves pin access.
 set report_dir $::env(BUILD)/route/reports
 file mkdir $report_dir
 if {![grt::have_routes]} {
   error "no global route in the database"
 }
-detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
-  -output_drc $report_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
 
 # Antenna check after routing
 check_antennas -report_file $report_dir/antenna.rpt

@@ -28,7 +28,10 @@ for path in gds_files.split():
 result = pya.Layout()
 result.dbu = layout.dbu
 result.create_cell("malambo_chip").copy_tree(top)
-empty = [cell.name for cell in result.each_cell() if cell.is_empty()]
+# Some kit SRAM leaf cells are empty in the kit's own GDS; only a placed
+# master without layout is an error.
+masters = {result.cell(index).name for index in result.top_cell().each_child_cell()}
+empty = [cell.name for cell in result.each_cell() if cell.is_empty() and cell.name in masters]
 orphans = [cell.name for cell in result.each_cell() if cell.name != "malambo_chip" and cell.parent_cells() == 0]
 for name in empty:
     print(f"stream: cell {name} has no layout", flush=True)
