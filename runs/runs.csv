@@ -5,3 +5,6 @@ place-6lanes-sdc-before-chains,2026-12-23,ec8f9bc,detailed placement,-7.459,-14.
 place-6lanes,2026-12-23,c35a68f,detailed placement,-0.020,-0.070,-0.286,,,792055
 place-4lanes,2026-12-24,c35a68f,detailed placement,-0.188,-0.339,-0.286,,,753622
 groute-trial,2026-12-24,c35a68f,global route (trial; failed: overflow),,,,20335,,
+cts-first,2026-12-24,7a7921a,clock tree,-0.206,-0.274,0.022,,,897268
+grt-metal2-5,2026-12-24,4c4ec89,global route (failed: overflow; detailed routing not started),-47.076,-29223.230,-18.267,20416,,897268
+grt-topmetal1-trial,2026-12-24,4c4ec89,global route trial with TopMetal1 open to signals (not in the flow),-0.740,,-0.470,870,,
