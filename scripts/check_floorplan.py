@@ -114,7 +114,7 @@ def inside(point, region):
 
 
 def scan_source(net):
-    """('flop' or 'pad', instance) that drives a net through buffers and inverter pairs, else ('none', None)."""
+    """('flop' or 'pad', instance) that drives a net through buffers, hold delay cells and inverter pairs, else ('none', None)."""
     while net is not None:
         drivers = [i.getInst() for i in net.getITerms() if i.isOutputSignal()]
         if not drivers:
@@ -124,7 +124,7 @@ def scan_source(net):
             return ("flop", drivers[0])
         if master.startswith("sg13g2_IOPad"):
             return ("pad", drivers[0])
-        if not master.startswith(("sg13g2_buf", "sg13g2_inv")):
+        if not master.startswith(("sg13g2_buf", "sg13g2_inv", "sg13g2_dlygate")):
             return (master, drivers[0])
         net = drivers[0].findITerm("A").getNet()
     return ("none", None)
