@@ -131,6 +131,39 @@ as the global route trial record found; most of the rest lie at the top of
 the centre slot. The floorplan keeps signals below TopMetal1, so this trial
 was not taken into the flow.
 
+The trial went on to ``repair_design`` and one setup pass on the global
+route (WNS -0.74 ns, hold -0.47 ns before any hold repair), fill cells and
+detailed routing on 8 threads. It was stopped after four iterations, 37
+minutes in, far from converging:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Violations
+     - Time
+   * - 0
+     - 47,159
+     - 8.7 min
+   * - 1
+     - 25,260
+     - 8.5 min
+   * - 2
+     - 23,985
+     - 8.3 min
+   * - 3
+     - 12,002
+     - 11.8 min
+
+The violations of iteration 2 are shorts (8,545 on Metal2, 4,478 on Metal4,
+3,102 on Metal5, 1,783 on Metal3) and metal spacing (3,884 on Metal2,
+1,046 on Metal4)::
+
+  Viol/Layer      Metal2   Via2 Metal3 Metal4   Via4 Metal5 To..a1 To..l1
+  Cut Spacing          0      1      0      0    298      0      0      0
+  Metal Spacing     3884      0     92   1046      0    471      0    200
+  Short             8545      4   1783   4478      0   3102      6     72
+
 What is open
 ------------
 

@@ -7,4 +7,4 @@ place-4lanes,2026-12-24,c35a68f,detailed placement,-0.188,-0.339,-0.286,,,753622
 groute-trial,2026-12-24,c35a68f,global route (trial; failed: overflow),,,,20335,,
 cts-first,2026-12-24,7a7921a,clock tree,-0.206,-0.274,0.022,,,897268
 grt-metal2-5,2026-12-24,4c4ec89,global route (failed: overflow; detailed routing not started),-47.076,-29223.230,-18.267,20416,,897268
-grt-topmetal1-trial,2026-12-24,4c4ec89,global route trial with TopMetal1 open to signals (not in the flow),-0.740,,-0.470,870,,
+grt-topmetal1-trial,2026-12-24,4c4ec89,global route trial with TopMetal1 open to signals (not in the flow; detailed route stopped at 12002 violations after 4 iterations),-0.740,,-0.470,870,12002,
