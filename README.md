@@ -21,7 +21,9 @@ Each figure names the run that made it; runs are listed in `runs/runs.csv`.
 | Logic cells (plan about 31,000) | LANES 4 to 8, nearest 31,000 | 32,562 at LANES = 4 | runs/synthesis_first.rst, fd5181a |
 | Core utilization | 56% | 50.8% after placement (the bank grid fixes the core at 2,384 um) | place-4lanes, c35a68f |
 | Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 16 of 16 items; 100% and 100%; 28 of 30 and 19 of 20 | doc/verification.rst, a21b011 |
-| Routing, DRC, LVS, IR drop, sign-off | SIGNOFF PASS | not yet run | |
+| Clock tree | hold met at fast | setup WNS -0.206 ns at slow, hold +0.022 ns at fast, core_clk sinks spread 1.9 ns | cts-first, 7a7921a |
+| Global route on Metal2 to Metal5 | no overflow | 20,416 overflow; detailed routing not started | grt-metal2-5, 4c4ec89 |
+| DRC, LVS, antennas, IR drop, full sign-off | SIGNOFF PASS | not run: they need a routed database | |
 
 ## Status
 
@@ -31,8 +33,17 @@ coverage and mutants, constraints for the `func` and `shift` modes, and the
 flow from synthesis through a placed design with scan chains and clock gates,
 which meets its clock within 5% at the slow corner.
 
-Open: clock tree, routing, fill, seal ring and GDS, the full sign-off run and
-RTL freeze. The design is not signed off. Two weaknesses of the plan, listed in
+The clock tree stage is in. Global routing overflows between the two
+channels: the banks block Metal1 to Metal4, so vertical wires between the
+channels can only use the 131 um left in the centre slot beside its two
+memories and the two 15 um gaps, and the rest detours through the pad ring. A
+trial with TopMetal1 open to signals fell to 870 overflow, which shows the
+cause, but the requirements keep signals on Metal1 to Metal5, so the floorplan
+must give the channels more vertical room (`runs/cts_route_global_first.rst`).
+
+Open: detailed routing, fill, seal ring and GDS, the full sign-off run and RTL
+freeze. The design is not signed off, and `signoff/pending` lists every check
+that cannot pass yet with its cause. Two weaknesses of the plan, listed in
 `doc/design_review.rst` (M1, M2), stay open: strong telegrams also give bad-CRC
 reports at nearby anchors, and telegrams that start between columns are often
 lost.
@@ -55,6 +66,8 @@ kit in `$PDK_ROOT`.
 | `make place` | synthesis, floorplan with pad ring and macros, scan, power grid, placement |
 | `make unit` | the unit testbenches in `tests/unit` |
 | `make function` | the sign-off function checks |
+| `make cts`, `make grt` | clock tree and global route (stops on overflow) |
+| `make signoff` | every stage to GDS, the full sign-off run and the own checks |
 | `make own-checks` | the project's own checks on the final layout (`scripts/own`) |
 
 Build results go to `build/`, which you may make a link to a cache folder.
