@@ -1,4 +1,4 @@
-// Testbench constants and packet helpers
+// Testbench constants and packet builders
 
 package malambo_tb_pkg;
 

@@ -441,7 +441,7 @@ module demodulator_tb;
     end
   end
 
-  // Scenario helpers
+  // Scenario tasks
   task automatic present(input int index);
     int start_takes;
     start_takes = takes;
