@@ -25,6 +25,9 @@ module channelizer (
   logic               fifo_not_empty;
   logic [11:0]        head_i;
   logic [11:0]        head_q;
+  logic               held_clk;
+  logic [11:0]        held_i;
+  logic [11:0]        held_q;
   logic [3:0]         store_step;
   logic               store_start;
   logic [5:0]         sample_count;
@@ -103,6 +106,22 @@ module channelizer (
     .head_i(head_i),
     .head_q(head_q)
   );
+
+  // Hold the oldest sample one step ahead of its product
+  // The FIFO's read select then ends in this register, not in the multiplier.
+  // The read pointer moves only at store_step[1], so the sample held at
+  // store_step[0] is the one that the FIFO pops at store_step[1].
+  clock_gate u_held_gate (
+    .clk(clk),
+    .enable(store_step[0]),
+    .test_enable(scan_en),
+    .gated_clk(held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_i <= head_i;
+    held_q <= head_q;
+  end
 
   // Step through weight load, multiply, product and write for each sample
   assign last_sample = sample_count == 6'd63;
@@ -338,8 +357,8 @@ module channelizer (
     .capture_b(phase[2] | output_pipe[1]),
     .coefficient(coefficient),
     .operand_sample(store_step[1]),
-    .sample_i(head_i),
-    .sample_q(head_q),
+    .sample_i(held_i),
+    .sample_q(held_q),
     .turn_load(phase[1]),
     .subtract(phase[3]),
     .result_i(result_i),
