@@ -193,18 +193,19 @@ foreach name [macros_of RM_IHPSG13_1P_256x64_c2_bm_bist] {
 }
 
 # Place the centre slot's memories
-# Both sit against the slot's top edge, the pattern memory in the west corner
-# with its pins down to the search engine and the soft-bit memory in the east
-# corner with its pins up to the demodulator and decoder in channel 1. The
-# 131 um between them and the slot below stay open between the channels.
+# Both stand against the slot's east side, back to back: the soft-bit memory
+# at the top with its pins up to the demodulator and decoder in channel 1,
+# and the pattern memory under it with its pins down to the search engine in
+# the slot and channel 2. The slot's west part, 368 um wide, stays open from
+# channel 1 to channel 2 for the bank read data and the wires between the
+# two channels' logic.
 set slot_top [expr {$row_b + $bank_height}]
-set slot_x0 [lindex $column_x 1]
-set slot_x1 [expr {$slot_x0 + $bank_width}]
-foreach name [macros_of RM_IHPSG13_1P_512x32_c2_bm_bist] {
-  put_macro $name $slot_x0 [expr {$slot_top - 191.34}] R0
-}
+set slot_x1 [expr {[lindex $column_x 1] + $bank_width}]
 foreach name [macros_of RM_IHPSG13_1P_512x16_c2_bm_bist] {
   put_macro $name [expr {$slot_x1 - 236.80}] [expr {$slot_top - 191.34}] MX
+}
+foreach name [macros_of RM_IHPSG13_1P_512x32_c2_bm_bist] {
+  put_macro $name [expr {$slot_x1 - 416.64}] [expr {$slot_top - 2 * 191.34 - $strip_gap}] R0
 }
 
 # Rows

@@ -5,6 +5,47 @@ load_design $::env(BUILD)/cts/malambo_chip.odb
 set ::clock_tree_built 1
 load_constraints
 
+# Antenna diodes at the SRAMs
+# The SRAMs' abstracts carry no antenna figures, so the router cannot judge a
+# net that crosses a macro's edge. Each SRAM input gets a diode beside its pin,
+# and each gate that an SRAM output drives gets one beside the gate.
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diode_count 0
+proc add_diode {net x y} {
+  set diode [odb::dbInst_create $::block $::diode_master sram_antenna_$::diode_count]
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect $net
+  incr ::diode_count
+}
+foreach macro [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$macro getMaster] getName]]} {
+    continue
+  }
+  foreach pin [$macro getITerms] {
+    set net [$pin getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[$pin isInputSignal]} {
+      lassign [$pin getAvgXY] found x y
+      add_diode $net $x $y
+    } elseif {[$pin isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+          lassign [[$load getInst] getLocation] x y
+          add_diode $net $x $y
+        }
+      }
+    }
+  }
+}
+puts "grt: $diode_count antenna diodes at the SRAMs"
+global_connect
+detailed_placement
+check_placement -verbose
+
 # Routing resources
 # Signals and the clock use Metal2 to Metal5; Metal1 carries the rails and
 # pin access only. Metal2 loses most capacity to the cells' pins and the
@@ -20,7 +61,7 @@ set_global_routing_layer_adjustment Metal5 0.1
 # but the stage then fails and detailed routing does not start.
 set report_dir $::env(BUILD)/grt/reports
 file mkdir $report_dir
-global_route -congestion_iterations 15 -congestion_report_file $report_dir/congestion.rpt \
+global_route -congestion_iterations 30 -congestion_report_file $report_dir/congestion.rpt \
   -allow_congestion -verbose
 
 # Total overflow from the congestion report
