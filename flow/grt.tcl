@@ -51,8 +51,8 @@ check_placement -verbose
 # pin access only. Metal2 loses most capacity to the cells' pins and the
 # rails' vias, so it is derated hardest.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.45
-set_global_routing_layer_adjustment Metal3 0.35
+set_global_routing_layer_adjustment Metal2 0.35
+set_global_routing_layer_adjustment Metal3 0.25
 set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.1
 
@@ -61,17 +61,41 @@ set_global_routing_layer_adjustment Metal5 0.1
 # but the stage then fails and detailed routing does not start.
 set report_dir $::env(BUILD)/grt/reports
 file mkdir $report_dir
+file delete {*}[glob -nocomplain $report_dir/congestion*.rpt]
 global_route -congestion_iterations 30 -congestion_report_file $report_dir/congestion.rpt \
   -allow_congestion -verbose
 
-# Total overflow from the congestion report
-set overflow 0
-if {[file exists $report_dir/congestion.rpt]} {
-  set file_id [open $report_dir/congestion.rpt]
-  foreach {-> count} [regexp -all -inline {overflow:(\d+)} [read $file_id]] {
-    incr overflow $count
+# Total overflow from a congestion report
+proc overflow_in {report} {
+  set overflow 0
+  if {[file exists $report]} {
+    set file_id [open $report]
+    foreach {-> count} [regexp -all -inline {overflow:(\d+)} [read $file_id]] {
+      incr overflow $count
+    }
+    close $file_id
   }
-  close $file_id
+  return $overflow
+}
+set overflow [overflow_in $report_dir/congestion.rpt]
+
+# Repair on the global route
+# Wires now have their routed lengths, so slews and setup are repaired again,
+# then hold at the fast corner. Each round routes the changed nets again.
+if {$overflow == 0} {
+  estimate_parasitics -global_routing
+  repair_design -verbose
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_repair_design.rpt
+
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+  repair_timing -hold -hold_margin 0.04 -verbose
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_repair_timing.rpt
+  set overflow [overflow_in $report_dir/congestion_repair_timing.rpt]
 }
 
 # Antenna repair
@@ -93,5 +117,6 @@ source [file join $flow_dir stage_report.tcl]
 figure overflow $overflow
 stage_report grt
 if {$overflow > 0} {
+  file copy -force $::env(BUILD)/grt/malambo_chip.odb $::env(BUILD)/grt/failed.odb
   error "global route overflow $overflow: detailed routing not started"
 }
