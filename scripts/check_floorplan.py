@@ -25,6 +25,7 @@ PLANNED_DENSITY = {"channel 1": 63.0, "channel 2": 54.0, "centre slot": 65.0}
 SIGNAL_LAYERS = "Metal2-Metal5"
 GRID_LAYERS = {"Metal1", "TopMetal1", "TopMetal2"}
 CHAINS = 8
+CORRIDOR_MIN = 350.0
 
 # Bank slots: row, column, orientation and the region its pins face
 BANK_SLOTS = {
@@ -207,6 +208,21 @@ def main(path):
         if overlap((x0, y0, x1, y1), slot):
             check(x1 - x0 < slot[2] - slot[0] - 2 * HALO_X - 20.0,
                   f"{inst.getName()} leaves the centre slot open across its width")
+
+    # Open corridor from channel 1 to channel 2 through the centre slot
+    edges = [slot[0], slot[2]]
+    for inst in macros:
+        x0, y0, x1, y1 = box_of(inst)
+        if overlap((x0, y0, x1, y1), slot):
+            edges += [x0 - HALO_X, x1 + HALO_X]
+    edges = sorted(e for e in edges if slot[0] <= e <= slot[2])
+    corridor = 0.0
+    for left, right in zip(edges, edges[1:]):
+        column = (left, slot[1], right, slot[3])
+        if not any(overlap(box_of(i), column) for i in macros):
+            corridor = max(corridor, right - left)
+    print(f"figure: slot_corridor_um {corridor:.1f}", flush=True)
+    check(corridor >= CORRIDOR_MIN, f"centre slot corridor {corridor:.1f} um wide (at least {CORRIDOR_MIN:.0f})")
 
     # Keep-outs
     halos = [(b[0] - HALO_X, b[1] - HALO_Y, b[2] + HALO_X, b[3] + HALO_Y) for b in map(box_of, macros)]
