@@ -122,10 +122,8 @@ $(BUILD)/final/inputs.sha256: $(BUILD)/route/malambo_chip.odb FORCE
 	$(call stamp,$< $(COMMON) flow/finish.tcl flow/stage_report.tcl flow/stream.py flow/fill.py,$(OPENROAD_VERSION) $(THREADS) $(shell klayout -v))
 $(BUILD)/final/malambo_chip.gds: $(BUILD)/final/inputs.sha256
 	$(call openroad_stage,finish)
-	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
-	  --output $(BUILD)/final/klayout.lyt --lef-files $(KIT_LEF) \
-	  --reference-dir $(CURDIR)/$(BUILD)/final --map-files $(PLATFORM_DIR)/sg13g2.map
-	klayout -zz -rd def_file=$(BUILD)/final/malambo_chip.def -rd lyt=$(BUILD)/final/klayout.lyt \
+	klayout -zz -rd def_file=$(BUILD)/final/malambo_chip.def -rd lyt=$(PLATFORM_DIR)/sg13g2.lyt \
+	  -rd map_file=$(PLATFORM_DIR)/sg13g2.map -rd lef_files="$(KIT_LEF)" \
 	  -rd gds_files="$(KIT_GDS)" -rd output=$(BUILD)/final/unfilled.gds \
 	  -r flow/stream.py 2>&1 | tee $(BUILD)/final/stream.log
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_PATH) klayout -n sg13g2 -zz \
