@@ -88,7 +88,7 @@ $(BUILD)/place/malambo_chip.odb: $(BUILD)/place/inputs.sha256
 cts: $(BUILD)/cts/malambo_chip.odb
 
 $(BUILD)/cts/inputs.sha256: $(BUILD)/place/malambo_chip.odb FORCE
-	$(call stamp,$< $(COMMON) flow/cts.tcl flow/clocks.tcl flow/stage_report.tcl,$(OPENROAD_VERSION) $(THREADS))
+	$(call stamp,$< $(COMMON) flow/cts.tcl flow/clock_trunk.tcl flow/clocks.tcl flow/stage_report.tcl,$(OPENROAD_VERSION) $(THREADS))
 $(BUILD)/cts/malambo_chip.odb: $(BUILD)/cts/inputs.sha256
 	$(call openroad_stage,cts)
 
