@@ -8,7 +8,12 @@ load_constraints
 estimate_parasitics -placement
 
 # Electrical repair
+# Case analysis holds tst_mode at 0, and repair_design would then leave its
+# net unbuffered, though it runs from the south pad to every test clock mux
+# and reset bypass on the die. The value is released for this step only.
+unset_case_analysis [get_ports tst_mode]
 repair_design -verbose
+set_case_analysis 0 [get_ports tst_mode]
 
 # Setup repair
 # Both corners are loaded; setup binds at the slow one. Hold waits for the
