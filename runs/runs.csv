@@ -8,3 +8,7 @@ groute-trial,2026-12-24,c35a68f,global route (trial; failed: overflow),,,,20335,
 cts-first,2026-12-24,7a7921a,clock tree,-0.206,-0.274,0.022,,,897268
 grt-metal2-5,2026-12-24,4c4ec89,global route (failed: overflow; detailed routing not started),-47.076,-29223.230,-18.267,20416,,897268
 grt-topmetal1-trial,2026-12-24,4c4ec89,global route trial with TopMetal1 open to signals (not in the flow; detailed route stopped at 12002 violations after 4 iterations),-0.740,,-0.470,870,12002,
+fp2-corridor-trial,2026-12-24,b4040c8,global route (trial on the previous netlist; failed: overflow),-11.598,-4501.163,-0.862,5,,885012
+grt-corridor,2026-12-24,b4040c8,global route (failed: overflow),-7.426,,-4.123,4,,884593
+grt-adjust,2026-12-24,5888dbb,global route (failed: detailed placement after hold repair),0.064,,-1.135,0,,
+grt-designed-tree,2026-12-24,dad1046,global route,0.090,0.000,-0.040,0,,856152
