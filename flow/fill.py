@@ -33,20 +33,27 @@ inside = seal_metal.holes().sized(-um(2.0))
 log(f"seal ring inner area {inside.bbox()}")
 
 # Blocked areas
-# Macros, pads, corners and bond pads carry their own density, so nothing is
-# filled over them. Activ and poly fill also stays off every core cell.
-hard_prefixes = ("RM_IHPSG13", "sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler", "bondpad")
-hard = pya.Region()
+# Pads, corners and bond pads carry their own density on every layer, so
+# nothing is filled over them. The SRAMs block Metal1 to Metal4 and the front
+# end, but have no Metal5 or TopMetal shapes, so those layers are filled over
+# them. Activ and poly fill also stays off every core cell.
+pad_prefixes = ("sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler", "bondpad")
+pads = pya.Region()
+macros = pya.Region()
 cells = pya.Region()
 for inst in top.each_inst():
     name = inst.cell.name
-    if name.startswith(hard_prefixes):
-        hard.insert(inst.bbox())
+    if name.startswith(pad_prefixes):
+        pads.insert(inst.bbox())
+    elif name.startswith("RM_IHPSG13"):
+        macros.insert(inst.bbox())
     elif not name.startswith(("VIA", "malambo_chip_sealring")):
         cells.insert(inst.bbox())
-hard = hard.merged().sized(um(1.0))
+pads = pads.merged().sized(um(1.0))
+macros = macros.merged().sized(um(1.0))
+hard = pads + macros
 cells = cells.merged()
-log(f"{hard.count()} blocked macro and pad areas, {cells.count()} cell areas")
+log(f"{pads.count()} pad ring areas, {macros.count()} macros, {cells.count()} cell areas")
 
 
 # Read a layer of the design outside macros and pads
@@ -60,48 +67,57 @@ def design_shapes(layer, datatype):
     return pya.Region(shapes)
 
 
-# Fill one layer with squares of one size, then smaller ones in what is left
-def fill(name, layer, keep_out, patterns):
-    target = layout.layer(layer, 22)
+# Fill a region with centred squares on one pitch, then smaller ones on a
+# finer pitch in what is left; each pattern is (shapes, pitch) with shapes
+# given as (layer, width, height)
+def fill(name, keep_out, patterns):
     region = inside - keep_out
-    total = 0
-    for width, height, gap_x, gap_y in patterns:
-        cell = layout.create_cell(f"malambo_fill_{name}_{width:g}x{height:g}")
-        cell.shapes(target).insert(pya.Box(0, 0, um(width), um(height)))
-        box = pya.Box(0, 0, um(width + gap_x), um(height + gap_y))
-        box.move(-um(gap_x / 2), -um(gap_y / 2))
+    targets = set()
+    for shapes, pitch_x, pitch_y in patterns:
+        cell = layout.create_cell(f"malambo_fill_{name}_{pitch_x:g}x{pitch_y:g}")
+        for layer, width, height in shapes:
+            target = layout.layer(layer, 22)
+            targets.add(target)
+            box = pya.Box(0, 0, um(width), um(height))
+            cell.shapes(target).insert(box.moved(um((pitch_x - width) / 2), um((pitch_y - height) / 2)))
         left = pya.Region()
-        before = top.child_instances()
-        top.fill_region(region, cell.cell_index(), box, None, left, pya.Vector(), None)
-        total += top.child_instances() - before
+        top.fill_region(region, cell.cell_index(), pya.Box(0, 0, um(pitch_x), um(pitch_y)),
+                        None, left, pya.Vector(), None)
         region = left
-    log(f"{name}: {total} fill shapes")
+    for target in sorted(targets):
+        squares = pya.Region(top.begin_shapes_rec(target))
+        area = squares.area() * dbu * dbu / 1e6
+        log(f"{name}: {squares.count()} squares on {layout.get_info(target)}, {area:.3f} mm2")
 
 
 # Metal1 to Metal5
 # Fill stays 0.42 um from drawn metal and 1 um from TRANS; large squares go
-# first, small ones into the remaining gaps.
+# first, small ones into the remaining gaps. Metal2 gets larger squares,
+# because the pads and SRAMs leave it short of its 35% minimum.
 trans = design_shapes(26, 0).sized(um(1.0))
 for name, layer in (("Metal1", 8), ("Metal2", 10), ("Metal3", 30), ("Metal4", 50), ("Metal5", 67)):
     metal = design_shapes(layer, 0) + design_shapes(layer, 2) + design_shapes(layer, 23)
-    keep_out = hard + trans + metal.sized(um(0.42))
-    fill(name, layer, keep_out, [(3.5, 3.5, 1.5, 1.5), (1.0, 1.0, 1.5, 1.5)])
+    blocked = pads if layer == 67 else hard
+    keep_out = blocked + trans + metal.sized(um(0.42))
+    size = 4.0 if layer == 10 else 3.5
+    fill(name, keep_out, [([(layer, size, size)], 5.0, 5.0), ([(layer, 1.0, 1.0)], 2.5, 2.5)])
 
 # TopMetal1 and TopMetal2
 for name, layer in (("TopMetal1", 126), ("TopMetal2", 134)):
     metal = design_shapes(layer, 0) + design_shapes(layer, 2)
-    keep_out = hard + metal.sized(um(3.0)) + trans.sized(um(3.9))
-    fill(name, layer, keep_out, [(5.0, 10.0, 3.05, 3.05)])
+    keep_out = pads + metal.sized(um(3.0)) + trans.sized(um(3.9))
+    fill(name, keep_out, [([(layer, 5.0, 10.0)], 8.05, 13.05)])
 
 # Activ and GatPoly
 # Only outside the cells, whose rows leave no room between the well edges.
 # Every front-end shape outside the macros and pads lies in a cell, so the
 # cell outlines, widened by the largest spacing rule (1.1 um), are the only
-# keep-out.
-front = hard + cells.sized(um(1.1))
-fill("Activ", 1, front, [(3.4, 3.4, 1.6, 1.6)])
-activ_fill = pya.Region(top.begin_shapes_rec(layout.layer(1, 22)))
-fill("GatPoly", 5, front + activ_fill.sized(um(1.1)), [(5.0, 1.4, 5.0, 1.1)])
+# keep-out. Each Activ square gets a poly square 0.2 um larger on every side
+# (the rule GFil.j allows poly fill over Activ fill), so both layers draw on
+# the same area and reach their density minimums together.
+front = hard.sized(um(0.1)) + trans.sized(um(0.1)) + cells.sized(um(1.1))
+fill("Activ", front, [([(1, 4.0, 4.0), (5, 4.4, 4.4)], 5.3, 5.3),
+                      ([(1, 1.4, 1.4), (5, 1.8, 1.8)], 2.7, 2.7)])
 
 layout.write(output)
 log(f"wrote {output}")
