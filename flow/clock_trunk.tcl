@@ -14,12 +14,14 @@ proc pin_location {pin} {
 # Insert one trunk buffer in front of the given loads of a net
 # The buffer is marked as a netlist cell, so that the tree builder treats it
 # as a sink of the net above and builds the net below it as a root of its own.
+# Its output net must not share the buffer's name: SPEF readers then take the
+# net's nodes (clock_entry:54) for pins of the instance.
 proc trunk_buffer {net loads x y name} {
   set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $::trunk_buffer -net $net \
-    -load_pins $loads -location [list $x $y] -buffer_name $name -net_name $name]]
+    -load_pins $loads -location [list $x $y] -buffer_name $name -net_name ${name}_net]]
   $buffer setSourceType NETLIST
   $buffer rename $name
-  [[$buffer getFirstOutput] getNet] rename $name
+  [[$buffer getFirstOutput] getNet] rename ${name}_net
   puts [format "clock trunk: %-24s at %7.1f %7.1f drives %4d pins" [$buffer getName] $x $y [llength $loads]]
   return [$buffer getName]
 }
@@ -152,7 +154,7 @@ dict for {tap loads} $tap_loads {
     lappend split_inputs [get_pins $buffer/A]
   }
   if {$kind eq "registers"} {
-    lappend register_tap_nets $buffer
+    lappend register_tap_nets ${buffer}_net
   } else {
     set groups [split_by_eight [get_nets -of_objects [get_pins $buffer/X]] sg13g2_buf_8 ${buffer}_group]
     puts "clock trunk: $buffer drives $groups group buffers"
