@@ -13,7 +13,7 @@ RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.
 SDC := constraints/malambo.sdc
 ORFS_SYNTH := $(BUILD)/synth/orfs/results/ihp-sg13g2/malambo/base
 
-.PHONY: all synth floorplan scan pdn place cts grt route final early check-floorplan clean-flow FORCE
+.PHONY: all synth floorplan scan pdn place cts grt route eco final early check-floorplan clean-flow FORCE
 .PHONY: unit model-test function own-checks ci views signoff
 all: place
 
@@ -94,6 +94,7 @@ $(BUILD)/cts/malambo_chip.odb: $(BUILD)/cts/inputs.sha256
 
 grt: $(BUILD)/grt/malambo_chip.odb
 route: $(BUILD)/route/malambo_chip.odb
+eco: $(BUILD)/eco/malambo_chip.odb
 final: $(BUILD)/final/malambo_chip.gds
 
 $(BUILD)/grt/inputs.sha256: $(BUILD)/cts/malambo_chip.odb FORCE
@@ -105,6 +106,12 @@ $(BUILD)/route/inputs.sha256: $(BUILD)/grt/malambo_chip.odb FORCE
 	$(call stamp,$< $(COMMON) flow/route.tcl flow/stage_report.tcl,$(OPENROAD_VERSION) $(THREADS))
 $(BUILD)/route/malambo_chip.odb: $(BUILD)/route/inputs.sha256
 	$(call openroad_stage,route)
+
+# Timing ECO on the routed database
+$(BUILD)/eco/inputs.sha256: $(BUILD)/route/malambo_chip.odb FORCE
+	$(call stamp,$< $(COMMON) flow/eco.tcl flow/stage_report.tcl,$(OPENROAD_VERSION) $(THREADS))
+$(BUILD)/eco/malambo_chip.odb: $(BUILD)/eco/inputs.sha256
+	$(call openroad_stage,eco)
 
 # Final database, GDS, fill and seal ring
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -118,7 +125,7 @@ KIT_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcel
            $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
            $(foreach m,$(SRAM_NAMES),$(KIT_SRAM)/lef/$(m).lef)
 
-$(BUILD)/final/inputs.sha256: $(BUILD)/route/malambo_chip.odb FORCE
+$(BUILD)/final/inputs.sha256: $(BUILD)/eco/malambo_chip.odb FORCE
 	$(call stamp,$< $(COMMON) flow/finish.tcl flow/stage_report.tcl flow/stream.py flow/fill.py,$(OPENROAD_VERSION) $(THREADS) $(shell klayout -v))
 $(BUILD)/final/malambo_chip.gds: $(BUILD)/final/inputs.sha256
 	$(call openroad_stage,finish)

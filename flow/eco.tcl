@@ -1,0 +1,147 @@
+# Timing ECO on the routed database
+
+source [file join [file dirname [info script]] common.tcl]
+load_design $::env(BUILD)/route/malambo_chip.odb
+set ::clock_tree_built 1
+load_constraints
+set block [ord::get_db_block]
+set eco_dir $::env(BUILD)/eco
+file mkdir $eco_dir/reports
+
+# Extract the routed wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $eco_dir/routed.spef
+read_spef $eco_dir/routed.spef
+set slow [sta::find_scene slow]
+set fast [sta::find_scene fast]
+puts [format "eco: before, setup %.3f ns at slow, hold %.3f ns at fast" \
+  [sta::time_sta_ui [sta::worst_slack_scene $slow max]] \
+  [sta::time_sta_ui [sta::worst_slack_scene $fast min]]]
+
+# Note every cell's master and place
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Repair slew, setup and hold
+# Fill goes first, so that new cells find room. The margins cover the step
+# from this extraction to the sign-off's corner rules.
+remove_fillers
+global_route -start_incremental
+repair_design -verbose
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 0.03 -verbose
+
+# Legalize new and resized cells only
+# Unchanged cells are locked, so that their wires stay valid.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Route the touched nets again
+# A net whose pins were added, resized or moved loses its wires, and global
+# and detailed routing then route just those nets.
+set touched [dict create]
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: $changed cells added, resized or moved, [dict size $touched] nets routed again"
+
+# Drop wires that repair left out of line
+# Buffering a routed net can leave a diagonal segment on it, which stops the
+# detailed router (DRT-1010), so such a net is routed again too.
+set decoder [odb::dbWireDecoder]
+set diagonal 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  $decoder begin $wire
+  set previous {}
+  set bad 0
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+      set previous {}
+    } elseif {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {[llength $previous] && [lindex $point 0] != [lindex $previous 0] && [lindex $point 1] != [lindex $previous 1]} {
+        set bad 1
+      }
+      set previous $point
+    }
+  }
+  if {$bad} {
+    odb::dbWire_destroy $wire
+    incr diagonal
+  }
+}
+puts "eco: $diagonal nets with a diagonal segment routed again"
+global_route -end_incremental -congestion_report_file $eco_dir/reports/congestion.rpt
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+detailed_route -output_drc $eco_dir/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
+
+# Antenna repair
+# Global routing's repair leaves some long nets over the ratio once the
+# detailed routes are known. Diodes go in beside the gates and only their
+# nets are routed again, for up to three rounds.
+set antenna_round 0
+while {[check_antennas -report_file $eco_dir/reports/antenna.rpt] > 0 && $antenna_round < 3} {
+  incr antenna_round
+  repair_antennas sg13g2_antennanp -ratio_margin 10
+  global_connect
+  detailed_route -output_drc $eco_dir/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
+}
+
+# Fill and supplies
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+check_placement -verbose
+global_connect
+set antenna_nets [check_antennas -report_file $eco_dir/reports/antenna.rpt]
+
+save_stage eco
+set report_stage eco
+file delete $eco_dir/reports/figures.txt
+source [file join $flow_dir stage_report.tcl]
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $eco_dir/eco.spef
+read_spef $eco_dir/eco.spef
+figure changed_cells $changed
+figure antenna_nets $antenna_nets
+set drc_count 0
+if {[file exists $eco_dir/reports/route_drc.rpt]} {
+  set file_id [open $eco_dir/reports/route_drc.rpt]
+  set drc_count [regexp -all {violation type} [read $file_id]]
+  close $file_id
+}
+figure drc $drc_count
+stage_report eco
