@@ -1,8 +1,9 @@
 Design review
 =============
 
-The plan was reviewed twice before the RTL was written, each time from the
-requirements and the plan alone. Each finding below has a failing case that was
+The plan was reviewed twice before the RTL was written, and its floorplan and
+clock tree again after the first global route, each time from the requirements
+and the plan alone. Each finding below has a failing case that was
 worked by hand, its severity, the fix that the specification now carries, and the
 test or run that covers it. Bench runs are named by their ``+test`` plusarg.
 
@@ -158,6 +159,70 @@ Second review
        ends (or at the end of its own one-shot search, or when the receiver is
        disabled), and until then a better neighbour replaces it
      - bench ``oneshot`` (neighbour case, one report)
+
+Floorplan and clock tree review
+-------------------------------
+
+The first global route overflowed between the channels, so the centre slot's
+two memories were moved to its east side and the clock tree was designed from
+the floorplan. The changed parts of the plan were reviewed again from the
+requirements and the plan alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - F1
+     - The decoder's scan flops alone need about 0.17 mm2 at 56%, while channel
+       1 east beside the survivor memory has 0.10 mm2, so the decoder cannot
+       stay in the region that the plan gives it.
+     - medium
+     - The plan now lets the decoder spread into the centre of channel 1;
+       placement for routability and a density of 0.58 keep channel 1 at 59%
+     - runs ``grt-designed-tree`` (no overflow), floorplan check densities
+   * - F2
+     - The status outputs had a board budget only in the clock tree text, not
+       in the port table, and the budget leaves less than 0.5 ns at slow.
+     - medium
+     - The port table gives the 2 ns output delay; the two registers are
+       clocked early by up to 0.3 ns
+     - sign-off ``slack`` and ``clocks``
+   * - F3
+     - Clocking the status registers 0.3 ns early breaks hold on their scan
+       links at the fast corner by about 0.2 ns.
+     - low
+     - The flow repairs hold with the scan enable free, shift mode included
+     - sign-off ``slack`` in ``shift``
+   * - F4
+     - The longest select path from bank 2's far end through the corridor is
+       about 2.2 mm, not the 1.7 mm that the plan gave.
+     - low
+     - Figure corrected; the path keeps about 0.2 ns of its 4.5 ns budget
+       estimate and several ns at placement
+     - sign-off ``slack``
+   * - F5
+     - The search engine does not fit in the slot outside the corridor, so
+       about 40% of the corridor holds cells and shares its Metal2.
+     - low
+     - Stated in the plan; the global route judges the capacity
+     - runs ``grt-designed-tree``
+   * - F6
+     - The corridor is 367.8 um between the slot's edge and the pattern memory,
+       362.8 um net of its keep-out, not 368.
+     - low
+     - Figures corrected
+     - floorplan check (377.8 um with the gap, at least 350)
+   * - F7
+     - The plan said the gaps carry the clock trunk, while the trunk runs up the
+       row C gap and then the corridor; two strip orientations were unstated.
+     - low
+     - Text corrected; both orientations stated
+     - floorplan check (orientations and pin sides)
 
 Model study
 -----------

@@ -346,7 +346,8 @@ its bits could arrive a host period apart.
      - input delay 1,500 ns maximum, 2 ns minimum, against each edge of
        ``smp_clk``
    * - ``sts_busy``, ``sts_irq``
-     - from flops on ``core_clk``, into 10 pF
+     - from flops on ``core_clk``, output delay 2 ns against ``core_clk`` at
+       its pin, into 10 pF; in ``shift`` 28 ns like the scan outputs
 
 Outputs use ``sg13g2_IOPadOut16mA``, which drives 10 pF in about 4.3 ns at the
 slow corner. The host output path is then about 7 ns of the 12 allowed: the
@@ -469,10 +470,11 @@ The banks form a 3 x 3 grid with the centre cell left for logic:
    * - channel 1
      - registers of banks 0 and 3, demodulator
      - registers of bank 1
-     - registers of bank 2, Viterbi decoder, 256x64 on the back of bank 4
+     - registers of bank 2, Viterbi decoder (which spreads into the centre),
+       256x64 on the back of bank 4
    * - B
      - bank 3, MX
-     - search engine, pattern and soft-bit memories
+     - search engine, soft-bit and pattern memories against the east side
      - bank 4, R0
    * - channel 2
      - 64x64 on the back of bank 3, channelizer, registers of bank 5
@@ -484,11 +486,44 @@ The banks form a 3 x 3 grid with the centre cell left for logic:
      - bank 7, MX
 
 A macro in R0 has its pins at its bottom edge and in MX at its top, so banks 0 to
-3 face channel 1 and banks 4 to 7 face channel 2. The two channels are about
+3 face channel 1 and banks 4 to 7 face channel 2. In the centre slot, the
+soft-bit memory (MX) and the pattern memory (R0) stand back to back against the
+slot's east side: the soft-bit memory at the top with its pins up to the
+demodulator and decoder in channel 1, the pattern memory under it with its pins
+down to the search engine. The slot's west part stays open from channel to
+channel: 362.8 um of rows between the slot's west edge and the pattern
+memory's keep-out, 377.8 um with the gap beside it. The banks block Metal1 to
+Metal4 and Metal5 runs horizontally, so every vertical wire between the
+channels must pass this corridor or the 15 um gap east of the slot. The
+corridor also holds about half of the search engine, so the crossing wires
+share its Metal2 with local routing. The FFT work buffer is R0 under bank 3
+with its pins down into channel 2, and the survivor memory is MX over bank 4
+with its pins up into channel 1. The two channels are about
 252 um high. The centre slot touches both channels, so the select path from any
-bank output register to the lanes crosses no macro and is at most about 1.7 mm
-long. The window select is done in two levels: 4:1 in each channel and 2:1 in the
+bank output register to the lanes crosses no macro. It is at most about 2.2 mm
+long, from bank 2's far end through the corridor. The window select is done in two levels: 4:1 in each channel and 2:1 in the
 centre slot.
+
+Clock trees
+-----------
+
+``core_clk`` enters at the south pad and runs up the gap between banks 5 and 6
+to a buffer at the mouth of channel 2, which drives channel 2's taps
+and a second buffer in the middle of the slot corridor. That buffer drives the
+taps of the centre slot and of channel 1. Each of the three regions has a
+register tap, below which the tree builder makes the region's register tree,
+and a gate tap, which feeds the region's clock gates, memories, test clock
+muxes and bank branches through buffers of at most 8 loads. No tree wire
+crosses a bank, so the placement estimates of the tree hold after routing.
+
+Each bank has its own branch, which drives the bank's ``A_CLK`` and the clock
+gate of its output registers, so the registers are clocked about 0.77 ns after
+the bank and never before it. The other four memories are delayed to the same
+lead. Register branches are balanced with delay cells to within 0.06 ns of the
+latest, and the two status registers are clocked early by up to 0.3 ns to hold
+their 2 ns board budget. Their scan links then get hold buffers in the flow,
+which repairs hold with the scan enable free. ``hst_clk`` and ``smp_clk`` reach their registers
+through their test clock muxes. Every tree net has a fanout of 8 or less.
 
 Budgets
 -------
