@@ -151,7 +151,7 @@ views: $(BUILD)/final/malambo_chip.gds
 
 # Full sign-off of the final layout, then the own checks
 signoff: $(BUILD)/final/malambo_chip.gds
-	signoff run signoff/malambo.toml --out build/signoff/malambo
+	signoff run signoff/malambo.toml -j 8 --record --out build/signoff/malambo
 	$(MAKE) --no-print-directory own-checks
 
 # Checks on the placed design

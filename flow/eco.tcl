@@ -19,10 +19,19 @@ puts [format "eco: before, setup %.3f ns at slow, hold %.3f ns at fast" \
   [sta::time_sta_ui [sta::worst_slack_scene $slow max]] \
   [sta::time_sta_ui [sta::worst_slack_scene $fast min]]]
 
-# Note every cell's master and place
+# Note every cell's master and place, and every net's pins
+proc net_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
+}
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK}} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
 }
 
 # Repair slew, setup and hold
@@ -51,9 +60,17 @@ foreach inst $locked {
 }
 
 # Route the touched nets again
-# A net whose pins were added, resized or moved loses its wires, and global
-# and detailed routing then route just those nets.
+# A net loses its wires when one of its cells was added, resized or moved,
+# or when its pins changed, as when repair swaps a gate's inputs. Global and
+# detailed routing then route just those nets.
 set touched [dict create]
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] in {SIGNAL CLOCK}
+      && (![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net])} {
+    dict set touched $name $net
+  }
+}
 set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -76,36 +93,6 @@ foreach net [dict values $touched] {
 }
 puts "eco: $changed cells added, resized or moved, [dict size $touched] nets routed again"
 
-# Drop wires that repair left out of line
-# Buffering a routed net can leave a diagonal segment on it, which stops the
-# detailed router (DRT-1010), so such a net is routed again too.
-set decoder [odb::dbWireDecoder]
-set diagonal 0
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    continue
-  }
-  $decoder begin $wire
-  set previous {}
-  set bad 0
-  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
-      set previous {}
-    } elseif {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
-      set point [lrange [$decoder getPoint] 0 1]
-      if {[llength $previous] && [lindex $point 0] != [lindex $previous 0] && [lindex $point 1] != [lindex $previous 1]} {
-        set bad 1
-      }
-      set previous $point
-    }
-  }
-  if {$bad} {
-    odb::dbWire_destroy $wire
-    incr diagonal
-  }
-}
-puts "eco: $diagonal nets with a diagonal segment routed again"
 global_route -end_incremental -congestion_report_file $eco_dir/reports/congestion.rpt
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 detailed_route -output_drc $eco_dir/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
