@@ -109,8 +109,9 @@ $(BUILD)/route/malambo_chip.odb: $(BUILD)/route/inputs.sha256
 
 # Timing ECO on the routed database
 $(BUILD)/eco/inputs.sha256: $(BUILD)/route/malambo_chip.odb FORCE
-	$(call stamp,$< $(COMMON) flow/eco.tcl flow/stage_report.tcl,$(OPENROAD_VERSION) $(THREADS))
+	$(call stamp,$< $(COMMON) flow/eco_extract.tcl flow/eco.tcl flow/stage_report.tcl,$(OPENROAD_VERSION) $(THREADS))
 $(BUILD)/eco/malambo_chip.odb: $(BUILD)/eco/inputs.sha256
+	$(call openroad_stage,eco_extract)
 	$(call openroad_stage,eco)
 
 # Final database, GDS, fill and seal ring

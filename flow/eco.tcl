@@ -8,10 +8,7 @@ set block [ord::get_db_block]
 set eco_dir $::env(BUILD)/eco
 file mkdir $eco_dir/reports
 
-# Extract the routed wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $eco_dir/routed.spef
+# Routed wires, extracted by flow/eco_extract.tcl
 read_spef $eco_dir/routed.spef
 set slow [sta::find_scene slow]
 set fast [sta::find_scene fast]
@@ -119,6 +116,7 @@ save_stage eco
 set report_stage eco
 file delete $eco_dir/reports/figures.txt
 source [file join $flow_dir stage_report.tcl]
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $eco_dir/eco.spef
 read_spef $eco_dir/eco.spef
