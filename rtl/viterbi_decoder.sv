@@ -307,8 +307,24 @@ module viterbi_decoder (
   );
 
   // Read old states 8k to 8k+7 of the read bank in cycle k
+  // Each read port keeps its own copy of the bank select, because one
+  // register driving all 640 mux bits missed setup at sign-off by 0.58 ns.
+  // The keep attribute stops synthesis from merging the copies again.
   for (genvar p = 0; p < 8; p++) begin : g_read
-    assign metric_read[p] = metric_bank[read_bank][{cycle, 3'(p)}];
+    logic port_bank;
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        port_bank <= 1'b0;
+      end else if (take) begin
+        port_bank <= 1'b1;
+      end else if (step_end) begin
+        port_bank <= ~port_bank;
+      end
+    end
+
+    assign metric_read[p] = metric_bank[port_bank][{cycle, 3'(p)}];
   end
 
   // Keep the even predecessor in the first six steps
