@@ -251,15 +251,15 @@ repair_timing -setup -setup_margin 0.3 -repair_tns 100 -verbose
 # Clock the status output registers early
 # The status pads' 2 ns board budget counts from the clock edge at the pin,
 # so once setup is repaired, a register that drives one is moved to its
-# register tap and delayed only until its output path keeps 0.55 ns of slack,
+# register tap and delayed only until its output path keeps 0.45 ns of slack,
 # of which hold repair and legalization take about 0.2 ns.
 foreach port [get_ports {sts_busy sts_irq}] {
   set path [lindex [find_timing_paths -to $port -path_delay max] 0]
   set slack [get_property $path slack]
   set register [get_cells -of_objects [get_property $path startpoint]]
   set clock_pin [get_pins -of_objects $register -filter "name == CLK"]
-  if {$slack < 0.55 && [llength $clock_pin]} {
-    set wanted [expr {[get_property $clock_pin arrival_max_rise] - (0.55 - $slack)}]
+  if {$slack < 0.45 && [llength $clock_pin]} {
+    set wanted [expr {[get_property $clock_pin arrival_max_rise] - (0.45 - $slack)}]
     set tap [tap_of $clock_pin]
     set iterm [sta::sta_to_db_pin $clock_pin]
     $iterm disconnect
