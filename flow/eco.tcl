@@ -1,15 +1,29 @@
 # Timing ECO on the routed database
+# The first pass (ECO_MODE func) repairs the functional clocks from the routed
+# database; the second (shift) repairs hold and slews in scan shift, where the
+# host and sample registers are clocked by core_clk through their test muxes.
 
 source [file join [file dirname [info script]] common.tcl]
-load_design $::env(BUILD)/route/malambo_chip.odb
+set mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
+set from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "route"}]
+set to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "eco"}]
+load_design $::env(BUILD)/$from/malambo_chip.odb
 set ::clock_tree_built 1
-load_constraints
+if {$mode eq "func"} {
+  load_constraints
+} else {
+  set ::env(MALAMBO_MODE) $mode
+  read_sdc $::project_dir/constraints/malambo.sdc
+  source $::platform/setRC.tcl
+  set_dont_use $::dont_use_cells
+}
 set block [ord::get_db_block]
-set eco_dir $::env(BUILD)/eco
+set eco_dir $::env(BUILD)/$to
 file mkdir $eco_dir/reports
 
 # Routed wires, extracted by flow/eco_extract.tcl
-read_spef $eco_dir/routed.spef
+read_spef -corner slow $eco_dir/slow.spef
+read_spef -corner fast $eco_dir/fast.spef
 set slow [sta::find_scene slow]
 set fast [sta::find_scene fast]
 puts [format "eco: before, setup %.3f ns at slow, hold %.3f ns at fast" \
@@ -36,8 +50,10 @@ foreach net [$block getNets] {
 # from this extraction to the sign-off's corner rules.
 remove_fillers
 global_route -start_incremental
-repair_design -verbose
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+if {$mode eq "func"} {
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+}
 repair_timing -hold -hold_margin 0.03 -verbose
 
 # Legalize new and resized cells only
@@ -112,14 +128,18 @@ check_placement -verbose
 global_connect
 set antenna_nets [check_antennas -report_file $eco_dir/reports/antenna.rpt]
 
-save_stage eco
-set report_stage eco
+save_stage $to
+set report_stage $to
 file delete $eco_dir/reports/figures.txt
 source [file join $flow_dir stage_report.tcl]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $eco_dir/eco.spef
-read_spef $eco_dir/eco.spef
+adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+write_spef $eco_dir/eco_slow.spef
+adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+write_spef $eco_dir/eco_fast.spef
+read_spef -corner slow $eco_dir/eco_slow.spef
+read_spef -corner fast $eco_dir/eco_fast.spef
 figure changed_cells $changed
 figure antenna_nets $antenna_nets
 set drc_count 0
@@ -129,4 +149,4 @@ if {[file exists $eco_dir/reports/route_drc.rpt]} {
   close $file_id
 }
 figure drc $drc_count
-stage_report eco
+stage_report $to
