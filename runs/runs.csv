@@ -12,3 +12,6 @@ fp2-corridor-trial,2026-12-24,b4040c8,global route (trial on the previous netlis
 grt-corridor,2026-12-24,b4040c8,global route (failed: overflow),-7.426,,-4.123,4,,884593
 grt-adjust,2026-12-24,5888dbb,global route (failed: detailed placement after hold repair),0.064,,-1.135,0,,
 grt-designed-tree,2026-12-24,dad1046,global route,0.090,0.000,-0.040,0,,856152
+route-first,2026-12-24,12da9c8,detailed route (global-route estimates),0.078,0.000,-0.029,0,0,856526
+eco-first,2026-12-24,b2c19e8,ECO on the routed database (nominal extraction),-0.062,-0.152,0.028,0,0,857077
+signoff-first,2026-12-24,b2c19e8,full sign-off (stopped by the kernel at 45 GB; drc lvs ir gatesim mutants without verdict),-0.584,,-0.371,0,,857077
