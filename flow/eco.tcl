@@ -4,21 +4,21 @@
 # host and sample registers are clocked by core_clk through their test muxes.
 
 source [file join [file dirname [info script]] common.tcl]
-set mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
-set from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "route"}]
-set to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "eco"}]
-load_design $::env(BUILD)/$from/malambo_chip.odb
+set eco_mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
+set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "route"}]
+set eco_to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "eco"}]
+load_design $::env(BUILD)/$eco_from/malambo_chip.odb
 set ::clock_tree_built 1
-if {$mode eq "func"} {
+if {$eco_mode eq "func"} {
   load_constraints
 } else {
-  set ::env(MALAMBO_MODE) $mode
+  set ::env(MALAMBO_MODE) $eco_mode
   read_sdc $::project_dir/constraints/malambo.sdc
   source $::platform/setRC.tcl
   set_dont_use $::dont_use_cells
 }
 set block [ord::get_db_block]
-set eco_dir $::env(BUILD)/$to
+set eco_dir $::env(BUILD)/$eco_to
 file mkdir $eco_dir/reports
 
 # Routed wires, extracted by flow/eco_extract.tcl
@@ -51,7 +51,7 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10 -verbose
-if {$mode eq "func"} {
+if {$eco_mode eq "func"} {
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
 }
 repair_timing -hold -hold_margin 0.03 -verbose
@@ -128,8 +128,8 @@ check_placement -verbose
 global_connect
 set antenna_nets [check_antennas -report_file $eco_dir/reports/antenna.rpt]
 
-save_stage $to
-set report_stage $to
+save_stage $eco_to
+set report_stage $eco_to
 file delete $eco_dir/reports/figures.txt
 source [file join $flow_dir stage_report.tcl]
 define_process_corner -ext_model_index 0 X
@@ -149,4 +149,4 @@ if {[file exists $eco_dir/reports/route_drc.rpt]} {
   close $file_id
 }
 figure drc $drc_count
-stage_report $to
+stage_report $eco_to
