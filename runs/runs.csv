@@ -15,3 +15,4 @@ grt-designed-tree,2026-12-24,dad1046,global route,0.090,0.000,-0.040,0,,856152
 route-first,2026-12-24,12da9c8,detailed route (global-route estimates),0.078,0.000,-0.029,0,0,856526
 eco-first,2026-12-24,b2c19e8,ECO on the routed database (nominal extraction),-0.062,-0.152,0.028,0,0,857077
 signoff-first,2026-12-24,b2c19e8,full sign-off (stopped by the kernel at 45 GB; drc lvs ir gatesim mutants without verdict),-0.584,,-0.371,0,,857077
+signoff-full,2026-12-24,538231d,full sign-off (func and shift at slow typical fast; open: short on TopMetal1 rtl electrical clocks),0.063,0.000,0.011,0,,873002

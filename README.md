@@ -6,52 +6,72 @@ transceiver without a host DSP: a 64-point FFT channelizer fills a 0.86 s
 spectrogram ring, a four-lane search tests 768 candidates against every new
 column, and each detection is demodulated, Viterbi-decoded and reported to the
 host over an 8-bit valid/ready link. It is one flat chip in IHP SG13G2 at
-90 MHz, with about 33,000 logic cells, 12 SRAM macros and a 64-pad ring.
+90 MHz, with about 33,000 logic cells (49,554 cells after scan, tree and repair), 12 SRAM macros and a 64-pad ring.
 
-![Placed chip](runs/malambo_placed.png)
+![Routed chip](runs/malambo_routed.png)
 
 ## Targets and results
 
-Each figure names the run that made it; runs are listed in `runs/runs.csv`.
+Each figure names the run that made it; runs are listed in `runs/runs.csv`,
+and the full sign-off run's figures in `runs/signoff.csv`. Unless a row says
+otherwise, the figures come from `signoff-full`, built by `make signoff` from
+commit 538231d.
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at slow, 1.08 V, 125 C | 11.111 ns, WNS of placement within 5% (-0.56 ns) | WNS -0.188 ns, TNS -0.339 ns after placement | place-4lanes, c35a68f |
-| Search cycles per column | 37,800 | 27,662 | bench `workload`, 135dd79 |
-| Logic cells (plan about 31,000) | LANES 4 to 8, nearest 31,000 | 32,562 at LANES = 4 | runs/synthesis_first.rst, fd5181a |
-| Core utilization | 56% | 50.8% after placement (the bank grid fixes the core at 2,384 um) | place-4lanes, c35a68f |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 16 of 16 items; 100% and 100%; 28 of 30 and 19 of 20 | doc/verification.rst, a21b011 |
-| Clock tree | hold met at fast | setup WNS -0.206 ns at slow, hold +0.022 ns at fast, core_clk sinks spread 1.9 ns | cts-first, 7a7921a |
-| Global route on Metal2 to Metal5 | no overflow | 20,416 overflow; detailed routing not started | grt-metal2-5, 4c4ec89 |
-| DRC, LVS, antennas, IR drop, full sign-off | SIGNOFF PASS | not run: they need a routed database | |
+| Core clock at slow, 1.08 V, 125 C, func | 11.111 ns, setup and hold met | setup +0.063 ns, hold +0.033 ns | signoff-full |
+| Hold at fast, func and shift | met | +0.016 ns and +0.011 ns | signoff-full |
+| Scan shift, 20 MHz | met | setup +4.557 ns at slow | signoff-full |
+| Search cycles per column | 37,800 | 27,662 | bench `workload` |
+| Core utilization | 56% | 50.2% at placement (the bank grid fixes the core at 2,384 um) | signoff-full |
+| Static IR drop | 3% per rail | 0.12% on VDD | signoff-full |
+| Routing | signals on Metal1 to Metal5, no overflow, no violations | global route 0 overflow, detailed route 0 violations, 0 antenna nets | signoff-full |
+| Bench, coverage, mutants | every run passes; 90% lines and branches | 16 of 16 items; 100% and 100%; mutants pass | signoff-full |
+| DRC, LVS | SIGNOFF PASS | LVS finds one VDD to VSS short on TopMetal1; DRC see below | signoff-full |
+| Full sign-off | SIGNOFF PASS | not signed off: see Status | signoff-full |
 
 ## Status
 
-Closed: the specification and interface, the review table, the reference model
-and its cases, the RTL of every unit at full size, the chip testbench with
-coverage and mutants, constraints for the `func` and `shift` modes, and the
-flow from synthesis through a placed design with scan chains and clock gates,
-which meets its clock within 5% at the slow corner.
+Closed: the specification, interface and review tables (including the review
+of the floorplan and clock tree change), the reference model, the RTL of
+every unit at full size, the chip testbench with coverage and mutants,
+constraints for `func` and `shift`, and the whole flow from synthesis to a
+filled GDS with seal ring: pad ring, macro grid with an open corridor through
+the centre slot, power grid, scan chains, a designed clock tree, global and
+detailed routing, a scripted two-pass ECO (functional, then scan shift), fill
+and seal ring. Setup and hold are met in both modes at all three corners.
+The RTL is frozen (`runs/rtl_freeze.rst`), with the die at 3,096 um and the
+core at 2,384.16 x 2,385.18 um.
 
-The clock tree stage is in. Global routing overflows between the two
-channels: the banks block Metal1 to Metal4, so vertical wires between the
-channels can only use the 131 um left in the centre slot beside its two
-memories and the two 15 um gaps, and the rest detours through the pad ring. A
-trial with TopMetal1 open to signals fell to 870 overflow, which shows the
-cause, but the requirements keep signals on Metal1 to Metal5, so the floorplan
-must give the channels more vertical room (`runs/cts_route_global_first.rst`).
+Open, each a row of `signoff/pending` with its figure and cause
+(`runs/signoff_full.rst`):
 
-Open: detailed routing, fill, seal ring and GDS, the full sign-off run and RTL
-freeze. The design is not signed off, and `signoff/pending` lists every check
-that cannot pass yet with its cause. Two weaknesses of the plan, listed in
-`doc/design_review.rst` (M1, M2), stay open: strong telegrams also give bad-CRC
-reports at nearby anchors, and telegrams that start between columns are often
-lost.
+- one VDD to VSS short on TopMetal1 where a north VSS pad strap overlaps the
+  end of a core VDD strap (routing and LVS);
+- the `rtl` check finds 1,168 registers whose next states differ from the
+  RTL, while gatesim of the same netlist passes every bench run; the cause is
+  not found;
+- 19 slews and 19 capacitances over their limits, and two SRAM pins over
+  theirs at typical;
+- the early-clocked `sts_irq` register is 0.672 ns ahead of the port
+  registers' mean (0.5 allowed), and 8 `hst_clk` pins see 194 ps of clock
+  slew at typical (150 allowed);
+- utilization is 50.2% against 56%, since the bank grid fixes the core.
 
-One item rests on a fault of the sign-off command: its mutant simulation writes
-only the first nibble of the soft-bit memory's bit mask, so
-`demodulator_soft_memory` is kept out of the mutant draw (a `tool:` reason in
-`signoff/malambo.toml`) and the demodulator unit test stands in for it.
+Two weaknesses of the plan, listed in `doc/design_review.rst` (M1, M2), stay
+open: strong telegrams also give bad-CRC reports at nearby anchors, and
+telegrams that start between columns are often lost.
+
+Two items rest on faults of the sign-off command, each a `tool:` row with a
+project check standing in. Its mutant simulation writes only the first nibble
+of the soft-bit memory's bit mask, so `demodulator_soft_memory` is kept out
+of the mutant draw and the demodulator unit test stands in. Its routing
+check counts the kit's bond pad cells as signal wiring above Metal5, so
+`scripts/own/signal_layers.py` stands in and finds no routed wire above
+Metal5.
+
+The sign-off run needs about 38 GB of memory; run it with nothing else on the
+machine. The chip is flat, so flat timing across a hierarchy does not apply.
 
 ## Using the repository
 
@@ -67,7 +87,9 @@ kit in `$PDK_ROOT`.
 | `make unit` | the unit testbenches in `tests/unit` |
 | `make function` | the sign-off function checks |
 | `make cts`, `make grt` | clock tree and global route (stops on overflow) |
-| `make signoff` | every stage to GDS, the full sign-off run and the own checks |
+| `make route`, `make eco`, `make final` | detailed route, the two ECO passes, fill, seal ring and GDS |
+| `make signoff` | every stage to GDS, the full sign-off run (recorded in `runs/signoff.csv`) and the own checks |
+| `make views` | hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF, SDC |
 | `make own-checks` | the project's own checks on the final layout (`scripts/own`) |
 
 Build results go to `build/`, which you may make a link to a cache folder.
