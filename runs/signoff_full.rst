@@ -98,6 +98,14 @@ Each is a row of ``signoff/pending``.
   budget, and 8 ``hst_clk`` pins of the host link see 194 ps of clock slew
   at typical against 150.
 
+* ``drc``: the kit's deck had not finished when this record was written,
+  after 75 minutes. Its finished tables show TopVia2 size and spacing
+  (TV2.a 105, TV2.b 114 markers) on the grid's TopMetal1 to TopMetal2 vias,
+  missing slits in wide TopMetal pad straps (Slt.c.TM1 2, Slt.c.TM2 10),
+  Metal2 density under its minimum (M2.j, M2Fil.h 3), and the kit's bond
+  pads against their I/O cells (Pad.fR, which the sign-off notes and does
+  not count).
+
 Memory
 ------
 
