@@ -98,13 +98,17 @@ Each is a row of ``signoff/pending``.
   budget, and 8 ``hst_clk`` pins of the host link see 194 ps of clock slew
   at typical against 150.
 
-* ``drc``: the kit's deck had not finished when this record was written,
-  after 75 minutes. Its finished tables show TopVia2 size and spacing
-  (TV2.a 105, TV2.b 114 markers) on the grid's TopMetal1 to TopMetal2 vias,
-  missing slits in wide TopMetal pad straps (Slt.c.TM1 2, Slt.c.TM2 10),
-  Metal2 density under its minimum (M2.j, M2Fil.h 3), and the kit's bond
-  pads against their I/O cells (Pad.fR, which the sign-off notes and does
-  not count).
+* ``drc``: 7 rules over after 93 minutes of the kit's deck: TopVia2 width
+  and space (TV2.a 105, TV2.b 105 markers) on the grid's top vias at the pad
+  straps, TopMetal1 fill within 3 um of TopMetal1 (TM1Fil.c 25) beside the pad
+  ring, slits missing in wide TopMetal pad straps (Slt.c.TM1 2, Slt.c.TM2 10),
+  and Metal2 density under 35% (M2.j, and M2Fil.h in 3 windows). The 848
+  markers where the kit's bond pads meet their I/O cells are noted by the
+  sign-off and not counted.
+
+The verdict was SIGNOFF FAIL, since the checkout's pending list still held
+the rows of the earlier run, under which nothing fails any more. The rows
+are now removed, and every miss above has a row.
 
 Memory
 ------

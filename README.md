@@ -27,7 +27,7 @@ commit 538231d.
 | Static IR drop | 3% per rail | 0.12% on VDD | signoff-full |
 | Routing | signals on Metal1 to Metal5, no overflow, no violations | global route 0 overflow, detailed route 0 violations, 0 antenna nets | signoff-full |
 | Bench, coverage, mutants | every run passes; 90% lines and branches | 16 of 16 items; 100% and 100%; mutants pass | signoff-full |
-| DRC, LVS | SIGNOFF PASS | LVS finds one VDD to VSS short on TopMetal1; DRC had no verdict yet, and its finished tables show TopVia2, TopMetal slit and Metal2 density markers | signoff-full |
+| DRC, LVS | SIGNOFF PASS | LVS finds one VDD to VSS short on TopMetal1; DRC 7 rules over (TopVia2, TopMetal1 fill space, TopMetal slits, Metal2 density) | signoff-full |
 | Full sign-off | SIGNOFF PASS | not signed off: see Status | signoff-full |
 
 ## Status
@@ -56,9 +56,9 @@ Open, each a row of `signoff/pending` with its figure and cause
 - the early-clocked `sts_irq` register is 0.672 ns ahead of the port
   registers' mean (0.5 allowed), and 8 `hst_clk` pins see 194 ps of clock
   slew at typical (150 allowed);
-- DRC: the kit's deck had not finished when this was written; its finished
-  tables show TopVia2 size and spacing markers on the grid's top vias,
-  slits missing in wide TopMetal pad straps, and Metal2 density under 35%;
+- DRC: 7 rules over, TopVia2 width and space on the grid's top vias at the
+  pad straps, TopMetal1 fill too near TopMetal1, slits missing in wide
+  TopMetal pad straps, and Metal2 density under 35%;
 - utilization is 50.2% against 56%, since the bank grid fixes the core.
 
 Two weaknesses of the plan, listed in `doc/design_review.rst` (M1, M2), stay
