@@ -46,11 +46,13 @@ foreach net [$block getNets] {
 }
 
 # Repair slew, setup and hold
-# Fill goes first, so that new cells find room. The margins cover the step
-# from this extraction to the sign-off's corner rules.
+# Fill goes first, so that new cells find room. The margins of 25% cover the
+# step from this extraction to the sign-off's corner rules, the typical
+# corner's tighter SRAM pin limits and the wires that the last detailed route
+# lengthens, none of which this session sees.
 remove_fillers
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10 -verbose
+repair_design -slew_margin 25 -cap_margin 25 -verbose
 if {$eco_mode eq "func"} {
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
 }

@@ -92,20 +92,27 @@ def fill(name, keep_out, patterns):
 
 # Metal1 to Metal5
 # Fill stays 0.42 um from drawn metal and 1 um from TRANS; large squares go
-# first, small ones into the remaining gaps. Metal2 gets larger squares,
-# because the pads and SRAMs leave it short of its 35% minimum.
+# first, small ones into the remaining gaps. Metal2 gets denser squares in
+# three sizes, because the SRAMs hold little Metal2 and leave the centre
+# windows under 25% and the chip under 35%.
 trans = design_shapes(26, 0).sized(um(1.0))
 for name, layer in (("Metal1", 8), ("Metal2", 10), ("Metal3", 30), ("Metal4", 50), ("Metal5", 67)):
     metal = design_shapes(layer, 0) + design_shapes(layer, 2) + design_shapes(layer, 23)
     blocked = pads if layer == 67 else hard
     keep_out = blocked + trans + metal.sized(um(0.42))
-    size = 4.0 if layer == 10 else 3.5
-    fill(name, keep_out, [([(layer, size, size)], 5.0, 5.0), ([(layer, 1.0, 1.0)], 2.5, 2.5)])
+    if layer == 10:
+        patterns = [([(layer, 4.58, 4.58)], 5.0, 5.0), ([(layer, 2.08, 2.08)], 2.5, 2.5),
+                    ([(layer, 1.0, 1.0)], 1.42, 1.42)]
+    else:
+        patterns = [([(layer, 3.5, 3.5)], 5.0, 5.0), ([(layer, 1.0, 1.0)], 2.5, 2.5)]
+    fill(name, keep_out, patterns)
 
 # TopMetal1 and TopMetal2
+# The pads' own TopMetal reaches their outline, so fill keeps the 3 um fill
+# spacing from the outline too.
 for name, layer in (("TopMetal1", 126), ("TopMetal2", 134)):
     metal = design_shapes(layer, 0) + design_shapes(layer, 2)
-    keep_out = pads + metal.sized(um(3.0)) + trans.sized(um(3.9))
+    keep_out = pads.sized(um(3.0)) + metal.sized(um(3.0)) + trans.sized(um(3.9))
     fill(name, keep_out, [([(layer, 5.0, 10.0)], 8.05, 13.05)])
 
 # Activ and GatPoly

@@ -76,21 +76,97 @@ proc draw_box {wire layer side u0 u1 v0 v1} {
 }
 
 # Fill a box with TopVia2 cuts on their 1.96 um pitch
+# A cut is left out where the grid already has a TopVia2 array within the
+# cut spacing (1.06 um), because overlapping arrays break TV2.a and TV2.b.
 proc draw_vias {wire side u0 u1 v0 v1} {
   lassign [side_box $side $u0 $u1 $v0 $v1] x0 y0 x1 y1
   set pitch 1.96
+  set clear [ord::microns_to_dbu 1.51]
   set columns [expr {int(($x1 - $x0 - 1.9) / $pitch) + 1}]
   set rows [expr {int(($y1 - $y0 - 1.9) / $pitch) + 1}]
   set cx [expr {$x0 + ($x1 - $x0 - ($columns - 1) * $pitch) / 2}]
   set cy [expr {$y0 + ($y1 - $y0 - ($rows - 1) * $pitch) / 2}]
+  set count 0
   for {set i 0} {$i < $columns} {incr i} {
     for {set j 0} {$j < $rows} {incr j} {
       set x [expr {round(($cx + $i * $pitch) / 0.005) * 5}]
       set y [expr {round(($cy + $j * $pitch) / 0.005) * 5}]
-      odb::dbSBox_create $wire $::top_via $x $y STRIPE
+      set near 0
+      foreach box $::grid_vias {
+        lassign $box bx0 by0 bx1 by1
+        if {$x + $clear > $bx0 && $x - $clear < $bx1 && $y + $clear > $by0 && $y - $clear < $by1} {
+          set near 1
+          break
+        }
+      }
+      if {!$near} {
+        odb::dbSBox_create $wire $::top_via $x $y STRIPE
+        incr count
+      }
     }
   }
-  return [expr {$columns * $rows}]
+  return $count
+}
+
+# Map a die box to a side's (u, v) box
+proc box_on_side {side x0 y0 x1 y1} {
+  set die $::die_size
+  switch $side {
+    S {return [list $y0 $y1 $x0 $x1]}
+    N {return [list [expr {$die - $y1}] [expr {$die - $y0}] $x0 $x1]}
+    W {return [list $x0 $x1 $y0 $y1]}
+    E {return [list [expr {$die - $x1}] [expr {$die - $x0}] $y0 $y1]}
+  }
+}
+
+# Split a strap's span along the side around the core straps
+# The pieces keep 3 um from the core straps, which run through the rings on
+# the same TopMetal layers, and stay under the 30 um width above which those
+# layers need slits (Slt.c). Touching a strap of the same net would widen the
+# piece, touching one of the other net would short them.
+proc strap_pieces {side u0 u1 v0 v1} {
+  set free [list [list $v0 $v1]]
+  set wires [concat [[$::block findNet VDD] getSWires] [[$::block findNet VSS] getSWires]]
+  foreach wire $wires {
+    foreach box [$wire getWires] {
+      if {[$box isVia] || [$box getWireShapeType] ne "STRIPE"} {
+        continue
+      }
+      if {[[$box getTechLayer] getName] ni {TopMetal1 TopMetal2}} {
+        continue
+      }
+      lassign [box_on_side $side {*}[lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \
+        {ord::dbu_to_microns $value}]] bu0 bu1 bv0 bv1
+      if {$bu1 <= $u0 || $bu0 >= $u1} {
+        continue
+      }
+      set next {}
+      foreach span $free {
+        lassign $span f0 f1
+        if {$bv0 - 3.0 > $f0} {
+          lappend next [list $f0 [expr {min($f1, $bv0 - 3.0)}]]
+        }
+        if {$bv1 + 3.0 < $f1} {
+          lappend next [list [expr {max($f0, $bv1 + 3.0)}] $f1]
+        }
+      }
+      set free $next
+    }
+  }
+  set pieces {}
+  foreach span $free {
+    lassign $span f0 f1
+    set count [expr {int(ceil(($f1 - $f0 + 4.0) / 32.0))}]
+    set width [expr {floor(($f1 - $f0 - ($count - 1) * 4.0) / $count)}]
+    if {$width < 10.0} {
+      continue
+    }
+    for {set i 0} {$i < $count} {incr i} {
+      set start [expr {$f0 + $i * ($width + 4.0)}]
+      lappend pieces [list $start [expr {$start + $width}]]
+    }
+  }
+  return $pieces
 }
 
 # Find a net's ring segment on each side, as {layer u0 u1}
@@ -122,6 +198,25 @@ proc ring_segments {net} {
 }
 
 set block [ord::get_db_block]
+set grid_vias {}
+set die_dbu [[$block getDieArea] xMax]
+foreach net_name {VDD VSS} {
+  foreach wire [[$block findNet $net_name] getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia]} {
+        continue
+      }
+      set via [$box getBlockVia]
+      if {$via eq "NULL" || $via eq ""} {
+        set via [$box getTechVia]
+      }
+      set edge [expr {min([$box xMin], [$box yMin], $die_dbu - [$box xMax], $die_dbu - [$box yMax])}]
+      if {[[$via getTopLayer] getName] eq "TopMetal2" && $edge < [ord::microns_to_dbu 400]} {
+        lappend grid_vias [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+}
 set pad_pins {sg13g2_IOPadVdd {VDD vdd TopMetal2} sg13g2_IOPadVss {VSS vss TopMetal1}}
 set rings [dict create \
   VDD [ring_segments [$block findNet VDD]] \
@@ -167,28 +262,35 @@ foreach inst [$block getInsts] {
     error "$master has no core-side $pin_name pin on $pin_layer"
   }
 
-  # Draw the strap
+  # Draw the strap in pieces
   lassign [dict get $rings $net_name $side] ring_layer ring_u0 ring_u1
   lassign [dict get $rings $other $side] other_layer other_u0 other_u1
   set cross_layer [expr {$ring_layer eq "TopMetal1" ? "TopMetal2" : "TopMetal1"}]
-  set strap_v0 [expr {$v0 + 10}]
-  set strap_v1 [expr {$v0 + 70}]
+  set pieces [strap_pieces $side [lindex $pin_u 0] $ring_u1 \
+    [expr {$v0 + 10}] [expr {$v0 + 70}]]
+  set strap_width [tcl::mathop::+ {*}[lmap piece $pieces {expr {[lindex $piece 1] - [lindex $piece 0]}}]]
+  if {$strap_width < 24.0} {
+    error "[$inst getName] keeps only $strap_width um of strap clear of the core straps"
+  }
   set wire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
   set vias 0
-  if {$ring_u0 < $other_u0 || $pin_layer eq $cross_layer} {
-    draw_box $wire $pin_layer $side [lindex $pin_u 0] $ring_u1 $strap_v0 $strap_v1
-    if {$pin_layer ne $ring_layer} {
+  foreach piece $pieces {
+    lassign $piece strap_v0 strap_v1
+    if {$ring_u0 < $other_u0 || $pin_layer eq $cross_layer} {
+      draw_box $wire $pin_layer $side [lindex $pin_u 0] $ring_u1 $strap_v0 $strap_v1
+      if {$pin_layer ne $ring_layer} {
+        incr vias [draw_vias $wire $side $ring_u0 $ring_u1 $strap_v0 $strap_v1]
+      }
+    } else {
+      set hop_u0 [expr {$pad_edge + 0.5}]
+      set hop_u1 [expr {$other_u0 - 2.2}]
+      draw_box $wire $pin_layer $side [lindex $pin_u 0] $hop_u1 $strap_v0 $strap_v1
+      draw_box $wire $cross_layer $side $hop_u0 $ring_u1 $strap_v0 $strap_v1
+      incr vias [draw_vias $wire $side $hop_u0 $hop_u1 $strap_v0 $strap_v1]
       incr vias [draw_vias $wire $side $ring_u0 $ring_u1 $strap_v0 $strap_v1]
     }
-  } else {
-    set hop_u0 [expr {$pad_edge + 0.5}]
-    set hop_u1 [expr {$other_u0 - 2.2}]
-    draw_box $wire $pin_layer $side [lindex $pin_u 0] $hop_u1 $strap_v0 $strap_v1
-    draw_box $wire $cross_layer $side $hop_u0 $ring_u1 $strap_v0 $strap_v1
-    incr vias [draw_vias $wire $side $hop_u0 $hop_u1 $strap_v0 $strap_v1]
-    incr vias [draw_vias $wire $side $ring_u0 $ring_u1 $strap_v0 $strap_v1]
   }
-  puts "pdn: [$inst getName] joins the $net_name ring on side $side with $vias vias"
+  puts "pdn: [$inst getName] joins the $net_name ring on side $side with [llength $pieces] straps, $strap_width um wide, and $vias vias"
   incr fed_pads
 }
 if {$fed_pads != 12} {
