@@ -45,3 +45,15 @@ arrays at each change.
 
 Unchecked: DRC of the straps and vias (no GDS yet) and the static drop, which
 sign-off measures from the pads.
+
+Straps in pieces
+----------------
+
+The first full sign-off run (``runs/signoff_full.rst``) found a VDD to VSS
+short where a north VSS strap covered the end of a core VDD strap, TopVia2
+cuts that overlapped the grid's own arrays (TV2.a, TV2.b) and straps too wide
+to go without slits (Slt.c). Each strap is now drawn as pieces of at most
+28 um that keep 3 um from every core strap, and a cut is left out next to an
+existing TopVia2 array. The narrowest pad keeps 25 um of strap, and the
+others 34 to 52 um. Run ``signoff-straps`` (``runs/signoff_straps.rst``)
+finds no short.

@@ -6,7 +6,7 @@ transceiver without a host DSP: a 64-point FFT channelizer fills a 0.86 s
 spectrogram ring, a four-lane search tests 768 candidates against every new
 column, and each detection is demodulated, Viterbi-decoded and reported to the
 host over an 8-bit valid/ready link. It is one flat chip in IHP SG13G2 at
-90 MHz, with about 33,000 logic cells (49,554 cells after scan, tree and repair), 12 SRAM macros and a 64-pad ring.
+90 MHz, with about 33,000 logic cells (49,676 cells after scan, tree and repair), 12 SRAM macros and a 64-pad ring.
 
 ![Routed chip](runs/malambo_routed.png)
 
@@ -14,21 +14,24 @@ host over an 8-bit valid/ready link. It is one flat chip in IHP SG13G2 at
 
 Each figure names the run that made it; runs are listed in `runs/runs.csv`,
 and the full sign-off run's figures in `runs/signoff.csv`. Unless a row says
-otherwise, the figures come from `signoff-full`, built by `make signoff` from
-commit 538231d.
+otherwise, the figures come from `signoff-straps`, built by `make signoff` from
+commit e7af774 (`runs/signoff_straps.rst`). That run's DRC, LVS and `rtl`
+checks had not ended when this page was written, so their rows still give
+the previous full run, `signoff-full` of commit 538231d.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at slow, 1.08 V, 125 C, func | 11.111 ns, setup and hold met | setup +0.063 ns, hold +0.033 ns | signoff-full |
-| Hold at fast, func and shift | met | +0.016 ns and +0.011 ns | signoff-full |
-| Scan shift, 20 MHz | met | setup +4.557 ns at slow | signoff-full |
+| Core clock at slow, 1.08 V, 125 C, func | 11.111 ns, setup and hold met | setup +0.077 ns, hold +0.038 ns | signoff-straps |
+| Hold at fast, func and shift | met | +0.016 ns and +0.012 ns | signoff-straps |
+| Scan shift, 20 MHz | met | setup met at every corner | signoff-straps |
 | Search cycles per column | 37,800 | 27,662 | bench `workload` |
-| Core utilization | 56% | 50.2% at placement (the bank grid fixes the core at 2,384 um) | signoff-full |
-| Static IR drop | 3% per rail | 0.12% on VDD | signoff-full |
-| Routing | signals on Metal1 to Metal5, no overflow, no violations | global route 0 overflow, detailed route 0 violations, 0 antenna nets | signoff-full |
-| Bench, coverage, mutants | every run passes; 90% lines and branches | 16 of 16 items; 100% and 100%; mutants pass | signoff-full |
+| Core utilization | 56% | 50.2% at placement (the bank grid fixes the core at 2,384 um) | signoff-straps |
+| Static IR drop | 3% per rail | 0.12% on VDD, 0.09% on VSS | signoff-straps |
+| Routing | signals on Metal1 to Metal5, no overflow, no violations, no shorts | global route 0 overflow, detailed route 0 violations, 0 antenna nets, no short | signoff-straps |
+| Bench, coverage, mutants | every run passes; 90% lines and branches | 16 of 16 items; 100% and 100%; mutants pass | signoff-straps |
+| Gate-level simulation of the final netlist | every run passes | 2 runs without a verdict in 20 minutes, 8 tests not run (each of those 2 passes by hand) | signoff-straps |
 | DRC, LVS | SIGNOFF PASS | LVS finds one VDD to VSS short on TopMetal1; DRC 7 rules over (TopVia2, TopMetal1 fill space, TopMetal slits, Metal2 density) | signoff-full |
-| Full sign-off | SIGNOFF PASS | not signed off: see Status | signoff-full |
+| Full sign-off | SIGNOFF PASS | not signed off: see Status | signoff-straps |
 
 ## Status
 
@@ -44,21 +47,24 @@ The RTL is frozen (`runs/rtl_freeze.rst`), with the die at 3,096 um and the
 core at 2,384.16 x 2,385.18 um.
 
 Open, each a row of `signoff/pending` with its figure and cause
-(`runs/signoff_full.rst`):
+(`runs/signoff_straps.rst`, `runs/signoff_full.rst`):
 
-- one VDD to VSS short on TopMetal1 where a north VSS pad strap overlaps the
-  end of a core VDD strap (routing and LVS);
-- the `rtl` check finds 1,168 registers whose next states differ from the
-  RTL, while gatesim of the same netlist passes every bench run; the cause is
-  not found;
-- 19 slews and 19 capacitances over their limits, and two SRAM pins over
-  theirs at typical;
+- the `rtl` check pairs 1,168 registers wrongly or not at all, because
+  synthesis packs the window select's unpacked arrays into wider memories
+  and drops the Viterbi deltas' constant bit 0; next-state comparisons of the
+  final netlist find no difference (`runs/rtl_registers.rst`), and the fix
+  is an RTL change that needs a rebuild from synthesis;
+- 16 slews over their limit at slow on decoder nets that the ECO's last
+  detailed route lengthened;
 - the early-clocked `sts_irq` register is 0.672 ns ahead of the port
   registers' mean (0.5 allowed), and 8 `hst_clk` pins see 194 ps of clock
   slew at typical (150 allowed);
-- DRC: 7 rules over, TopVia2 width and space on the grid's top vias at the
-  pad straps, TopMetal1 fill too near TopMetal1, slits missing in wide
-  TopMetal pad straps, and Metal2 density under 35%;
+- gate-level simulation gave no verdict on two runs within 20 minutes, and
+  its other eight tests were not run; both runs pass by hand;
+- DRC: the previous run's TopVia2, TopMetal1 fill and slit misses are
+  addressed in the grid and fill scripts, and Metal2 density stays under
+  25% in two centre windows (23.0% and 24.3% by a tiled count);
+- LVS of the new grid had not ended when this page was written;
 - utilization is 50.2% against 56%, since the bank grid fixes the core.
 
 Two weaknesses of the plan, listed in `doc/design_review.rst` (M1, M2), stay
