@@ -92,6 +92,9 @@ Static IR drop is 0.12% on VDD and 0.09% on VSS. The final database has
    * - ``gatesim``
      - 22 of 22
      - 12 of 22, see below
+   * - ``lvs``
+     - the same short
+     - passes
 
 The checks lock, design, size, structure, bench (16 of 16), coverage,
 mutants, crossings, equiv, antenna, placement, parasitics, corners, slack,

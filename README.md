@@ -15,9 +15,9 @@ host over an 8-bit valid/ready link. It is one flat chip in IHP SG13G2 at
 Each figure names the run that made it; runs are listed in `runs/runs.csv`,
 and the full sign-off run's figures in `runs/signoff.csv`. Unless a row says
 otherwise, the figures come from `signoff-straps`, built by `make signoff` from
-commit e7af774 (`runs/signoff_straps.rst`). That run's DRC, LVS and `rtl`
-checks had not ended when this page was written, so their rows still give
-the previous full run, `signoff-full` of commit 538231d.
+commit e7af774 (`runs/signoff_straps.rst`). That run's DRC had not ended
+when this page was written, so its row still gives the previous full run,
+`signoff-full` of commit 538231d.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -30,7 +30,8 @@ the previous full run, `signoff-full` of commit 538231d.
 | Routing | signals on Metal1 to Metal5, no overflow, no violations, no shorts | global route 0 overflow, detailed route 0 violations, 0 antenna nets, no short | signoff-straps |
 | Bench, coverage, mutants | every run passes; 90% lines and branches | 16 of 16 items; 100% and 100%; mutants pass | signoff-straps |
 | Gate-level simulation of the final netlist | every run passes | 2 runs without a verdict in 20 minutes, 8 tests not run (each of those 2 passes by hand) | signoff-straps |
-| DRC, LVS | SIGNOFF PASS | LVS finds one VDD to VSS short on TopMetal1; DRC 7 rules over (TopVia2, TopMetal1 fill space, TopMetal slits, Metal2 density) | signoff-full |
+| LVS | SIGNOFF PASS | passes (the SRAMs, pads and fillers as black boxes) | signoff-straps |
+| DRC | SIGNOFF PASS | 7 rules over (TopVia2, TopMetal1 fill space, TopMetal slits, Metal2 density) | signoff-full |
 | Full sign-off | SIGNOFF PASS | not signed off: see Status | signoff-straps |
 
 ## Status
@@ -64,7 +65,6 @@ Open, each a row of `signoff/pending` with its figure and cause
 - DRC: the previous run's TopVia2, TopMetal1 fill and slit misses are
   addressed in the grid and fill scripts, and Metal2 density stays under
   25% in two centre windows (23.0% and 24.3% by a tiled count);
-- LVS of the new grid had not ended when this page was written;
 - utilization is 50.2% against 56%, since the bank grid fixes the core.
 
 Two weaknesses of the plan, listed in `doc/design_review.rst` (M1, M2), stay
