@@ -98,7 +98,7 @@ Static IR drop is 0.12% on VDD and 0.09% on VSS. The final database has
 
 The checks lock, design, size, structure, bench (16 of 16), coverage,
 mutants, crossings, equiv, antenna, placement, parasitics, corners, slack,
-sdc, constrained, exceptions, grid, power, ir and macros pass every item.
+sdc, constrained, exceptions, grid, power, ir, macros and lvs pass every item.
 ``routing`` fails only on its ``tool:`` row, which counts the kit's bond pad
 cells as wiring above Metal5.
 
