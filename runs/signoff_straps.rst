@@ -95,6 +95,14 @@ Static IR drop is 0.12% on VDD and 0.09% on VSS. The final database has
    * - ``lvs``
      - the same short
      - passes
+   * - ``drc``
+     - 7 rules over (TV2.a, TV2.b, TM1Fil.c, Slt.c.TM1, Slt.c.TM2, M2.j,
+       M2Fil.h in 3 windows)
+     - M2Fil.h in 2 windows: 22.97% at (1200, 1200) and 24.27% at
+       (1200, 800) um
+   * - ``rtl`` registers
+     - 1,168 not matched
+     - 1,182 not matched, with the same causes (``runs/rtl_registers.rst``)
 
 The checks lock, design, size, structure, bench (16 of 16), coverage,
 mutants, crossings, equiv, antenna, placement, parasitics, corners, slack,
@@ -120,6 +128,18 @@ trial was running beside it.
 Not checked
 -----------
 
-The Metal2 density figures above come from a tiled area count of the final
-GDS, which matches the kit deck's own figures to 0.01% on the previous
-layout. They are not a DRC result.
+The two Metal2 windows hold SRAMs at about 40% Metal2 and standard-cell
+rows at 15 to 20% per 100 um tile, by a tiled count of the final GDS. The
+routed rows leave gaps too narrow for a 1 um fill square with its 0.42 um
+spacing, and the fill keeps off the SRAMs, although the kit's own filler
+does not. Neither way out was tried in this run.
+
+The sign-off stopped with SIGNOFF FAIL, so ``make signoff`` did not start
+the own checks. They were run afterwards with ``make own-checks`` on the same
+build, and 7 of 8 pass (scan, reset, current, slew, latency, layers, pads).
+The floorplan check fails on the final database::
+
+   FAIL: utilization 60.4% (cells 897092 um2 over 1484883 um2; at most 60)
+
+Its 60% ceiling was set for the placed database (50.2% there), and the
+clock tree, timing repair, antenna diodes and the ECO add about 10 points.

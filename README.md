@@ -15,9 +15,7 @@ host over an 8-bit valid/ready link. It is one flat chip in IHP SG13G2 at
 Each figure names the run that made it; runs are listed in `runs/runs.csv`,
 and the full sign-off run's figures in `runs/signoff.csv`. Unless a row says
 otherwise, the figures come from `signoff-straps`, built by `make signoff` from
-commit e7af774 (`runs/signoff_straps.rst`). That run's DRC had not ended
-when this page was written, so its row still gives the previous full run,
-`signoff-full` of commit 538231d.
+commit e7af774 (`runs/signoff_straps.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -31,7 +29,7 @@ when this page was written, so its row still gives the previous full run,
 | Bench, coverage, mutants | every run passes; 90% lines and branches | 16 of 16 items; 100% and 100%; mutants pass | signoff-straps |
 | Gate-level simulation of the final netlist | every run passes | 2 runs without a verdict in 20 minutes, 8 tests not run (each of those 2 passes by hand) | signoff-straps |
 | LVS | SIGNOFF PASS | passes (the SRAMs, pads and fillers as black boxes) | signoff-straps |
-| DRC | SIGNOFF PASS | 7 rules over (TopVia2, TopMetal1 fill space, TopMetal slits, Metal2 density) | signoff-full |
+| DRC | SIGNOFF PASS | 1 rule over: Metal2 density in two 800 um windows at the centre (22.97% and 24.27% against 25%) | signoff-straps |
 | Full sign-off | SIGNOFF PASS | not signed off: see Status | signoff-straps |
 
 ## Status
@@ -50,7 +48,7 @@ core at 2,384.16 x 2,385.18 um.
 Open, each a row of `signoff/pending` with its figure and cause
 (`runs/signoff_straps.rst`, `runs/signoff_full.rst`):
 
-- the `rtl` check pairs 1,168 registers wrongly or not at all, because
+- the `rtl` check pairs 1,182 registers wrongly or not at all, because
   synthesis packs the window select's unpacked arrays into wider memories
   and drops the Viterbi deltas' constant bit 0; next-state comparisons of the
   final netlist find no difference (`runs/rtl_registers.rst`), and the fix
@@ -62,10 +60,12 @@ Open, each a row of `signoff/pending` with its figure and cause
   slew at typical (150 allowed);
 - gate-level simulation gave no verdict on two runs within 20 minutes, and
   its other eight tests were not run; both runs pass by hand;
-- DRC: the previous run's TopVia2, TopMetal1 fill and slit misses are
-  addressed in the grid and fill scripts, and Metal2 density stays under
-  25% in two centre windows (23.0% and 24.3% by a tiled count);
-- utilization is 50.2% against 56%, since the bank grid fixes the core.
+- DRC: Metal2 density stays under 25% in two 800 um windows at the centre
+  (22.97% and 24.27%), where the routed rows leave gaps too narrow for fill;
+  every other rule passes;
+- utilization is 50.2% against 56% at placement, since the bank grid fixes
+  the core, and the own floorplan check fails on the final database at 60.4%
+  against its 60% ceiling.
 
 Two weaknesses of the plan, listed in `doc/design_review.rst` (M1, M2), stay
 open: strong telegrams also give bad-CRC reports at nearby anchors, and
