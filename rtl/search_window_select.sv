@@ -31,8 +31,8 @@ module search_window_select #(
 
   // Decode the selects of the word that arrives next cycle
   logic       select_valid;
-  logic [2:0] slot_bank [SLOTS];
-  logic [5:0] lane_select [LANES];
+  logic [SLOTS-1:0][2:0] slot_bank;
+  logic [LANES-1:0][5:0] lane_select;
   logic       select_first;
   logic       select_last;
   logic       select_ratio;

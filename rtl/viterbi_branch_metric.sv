@@ -24,6 +24,8 @@ module viterbi_branch_metric (
   logic [3:0][5:0] complement_next;
   logic [3:0][6:0] lower_next;
   logic [3:0][6:0] upper_next;
+  logic [3:0][6:1] lower_held;
+  logic [3:0][6:1] upper_held;
   logic stage_clk;
 
   // Offset each soft bit to s + 8, the cost of an expected 0
@@ -68,8 +70,16 @@ module viterbi_branch_metric (
   always_ff @(posedge stage_clk) begin
     cost_code <= code_next;
     cost_complement <= complement_next;
-    delta_lower <= lower_next;
-    delta_upper <= upper_next;
+    for (int q = 0; q < 4; q++) begin
+      lower_held[q] <= lower_next[q][6:1];
+      upper_held[q] <= upper_next[q][6:1];
+    end
+  end
+
+  // Both deltas are odd (45 less an even number), so bit 0 is not held
+  for (genvar q = 0; q < 4; q++) begin : g_delta
+    assign delta_lower[q] = {lower_held[q], 1'b1};
+    assign delta_upper[q] = {upper_held[q], 1'b1};
   end
 
 endmodule

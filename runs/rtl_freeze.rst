@@ -28,3 +28,18 @@ The outline is fixed with the RTL.
 
 The figures come from the run ``signoff-full``, built by ``make signoff``
 from commit 538231d (``runs/signoff_full.rst``).
+
+Changes after the freeze
+------------------------
+
+Each change below has the report that calls for it.
+
+* ``search_window_select`` and ``viterbi_branch_metric``: the window
+  select's ``slot_bank`` and ``lane_select`` are packed arrays, and the
+  Viterbi deltas hold only bits 6 to 1 (bit 0 of both deltas is 1 by
+  construction, as each is 45 less an even number). Reason: the rtl check of
+  run ``signoff-straps`` could not pair 1,182 registers, for the causes
+  given in ``runs/rtl_registers.rst``. The ports and the behaviour at the
+  ports stay the same, and the unit tests and the chip bench pass. The die,
+  core and macro figures above do not change. The cell figures come from
+  the first run after the change.
