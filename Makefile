@@ -94,7 +94,7 @@ $(BUILD)/cts/malambo_chip.odb: $(BUILD)/cts/inputs.sha256
 
 grt: $(BUILD)/grt/malambo_chip.odb
 route: $(BUILD)/route/malambo_chip.odb
-eco: $(BUILD)/eco_shift/malambo_chip.odb
+eco: $(BUILD)/eco_slew/malambo_chip.odb
 final: $(BUILD)/final/malambo_chip.gds
 
 $(BUILD)/grt/inputs.sha256: $(BUILD)/cts/malambo_chip.odb FORCE
@@ -123,6 +123,15 @@ $(BUILD)/eco_shift/malambo_chip.odb: $(BUILD)/eco_shift/inputs.sha256
 	ECO_FROM=eco ECO_TO=eco_shift ECO_MODE=shift $(STAGE_ENV) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(@D)/eco.log
 	@! grep -E 'WARNING STA-[0-9]+\].*(not found|matches nothing|no match)' $(@D)/eco.log
 
+# Third ECO pass: slews of the nets that the last detailed routes lengthened
+$(BUILD)/eco_slew/inputs.sha256: $(BUILD)/eco_shift/malambo_chip.odb FORCE
+	$(call stamp,$< $(COMMON) flow/eco_extract.tcl flow/eco.tcl flow/stage_report.tcl,$(OPENROAD_VERSION) $(THREADS))
+$(BUILD)/eco_slew/malambo_chip.odb: $(BUILD)/eco_slew/inputs.sha256
+	@mkdir -p $(@D)
+	ECO_FROM=eco_shift ECO_TO=eco_slew $(STAGE_ENV) $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(@D)/eco_extract.log
+	ECO_FROM=eco_shift ECO_TO=eco_slew ECO_MODE=slew $(STAGE_ENV) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(@D)/eco.log
+	@! grep -E 'WARNING STA-[0-9]+\].*(not found|matches nothing|no match)' $(@D)/eco.log
+
 # Final database, GDS, fill and seal ring
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 DIE_UM := 3096
@@ -135,7 +144,7 @@ KIT_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcel
            $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
            $(foreach m,$(SRAM_NAMES),$(KIT_SRAM)/lef/$(m).lef)
 
-$(BUILD)/final/inputs.sha256: $(BUILD)/eco_shift/malambo_chip.odb FORCE
+$(BUILD)/final/inputs.sha256: $(BUILD)/eco_slew/malambo_chip.odb FORCE
 	$(call stamp,$< $(COMMON) flow/finish.tcl flow/stage_report.tcl flow/stream.py flow/fill.py,$(OPENROAD_VERSION) $(THREADS) $(shell klayout -v))
 $(BUILD)/final/malambo_chip.gds: $(BUILD)/final/inputs.sha256
 	$(call openroad_stage,finish)

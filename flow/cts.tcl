@@ -48,6 +48,49 @@ set ::clock_tree_built 1
 load_constraints
 estimate_parasitics -placement
 
+# Registers far from their leaf buffer
+# The builder can place a leaf buffer far from some of its registers: in run
+# signoff-straps five host-link registers lay 825 um from theirs, with 194 ps
+# of clock slew at the typical corner (150 allowed), which the flow does not
+# load. That net had 241 ps at slow, so a register clock pin over 0.16 ns at
+# slow and over 100 um from its driver gets a buffer at the centre of such
+# pins on its net.
+set reach_buffers 0
+foreach net [get_nets clknet_*] {
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    continue
+  }
+  lassign [pin_location $driver] driver_x driver_y
+  set far {}
+  foreach load [get_pins -of_objects $net -filter "direction == input"] {
+    if {[string match sg13g2_buf_* [get_property [get_cells -of_objects $load] ref_name]]} {
+      continue
+    }
+    lassign [pin_location $load] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > 100 && [get_property $load slew_max] > 0.16} {
+      lappend far $load
+    }
+  }
+  if {![llength $far]} {
+    continue
+  }
+  set centre_x 0.0
+  set centre_y 0.0
+  foreach load $far {
+    lassign [pin_location $load] x y
+    set centre_x [expr {$centre_x + $x / [llength $far]}]
+    set centre_y [expr {$centre_y + $y / [llength $far]}]
+  }
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $far -buffer_name clock_reach \
+    -location [list $centre_x $centre_y]
+  puts [format "cts: %d clock pins of %s get a buffer at (%.0f, %.0f)" [llength $far] \
+    [get_full_name $net] $centre_x $centre_y]
+  incr reach_buffers
+}
+puts "cts: $reach_buffers buffers near registers far from their leaf"
+estimate_parasitics -placement
+
 # Registers below a clock pin, through the tree's buffers
 proc registers_below {pin} {
   set registers {}
@@ -253,13 +296,28 @@ repair_timing -setup -setup_margin 0.3 -repair_tns 100 -verbose
 # so once setup is repaired, a register that drives one is moved to its
 # register tap and delayed only until its output path keeps 0.45 ns of slack,
 # of which hold repair and legalization take about 0.2 ns.
+# It is clocked at most 0.3 ns ahead of the mean of core_clk's registers,
+# since the specification allows a port register 0.5 ns from that mean, and
+# the sign-off's extraction put it 0.13 ns earlier than the flow in run
+# signoff-straps. The later repairs keep the rest of the output path short
+# (slack +1.27 ns at 0.67 ns ahead in that run).
+set core_arrivals {}
+foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {[string is double -strict $arrival]} {
+    lappend core_arrivals $arrival
+  }
+}
+set earliest [expr {[tcl::mathop::+ {*}$core_arrivals] / [llength $core_arrivals] - 0.3}]
+puts [format "cts: %d core_clk registers, status registers clocked no earlier than %.3f ns" \
+  [llength $core_arrivals] $earliest]
 foreach port [get_ports {sts_busy sts_irq}] {
   set path [lindex [find_timing_paths -to $port -path_delay max] 0]
   set slack [get_property $path slack]
   set register [get_cells -of_objects [get_property $path startpoint]]
   set clock_pin [get_pins -of_objects $register -filter "name == CLK"]
   if {$slack < 0.45 && [llength $clock_pin]} {
-    set wanted [expr {[get_property $clock_pin arrival_max_rise] - (0.45 - $slack)}]
+    set wanted [expr {max([get_property $clock_pin arrival_max_rise] - (0.45 - $slack), $earliest)}]
     set tap [tap_of $clock_pin]
     set iterm [sta::sta_to_db_pin $clock_pin]
     $iterm disconnect

@@ -2,6 +2,9 @@
 # The first pass (ECO_MODE func) repairs the functional clocks from the routed
 # database; the second (shift) repairs hold and slews in scan shift, where the
 # host and sample registers are clocked by core_clk through their test muxes.
+# The third (slew) repairs the slews and capacitances of nets that the two
+# passes' detailed routes lengthened, which nothing else sees after them, and
+# repairs setup or hold only where they are missed.
 
 source [file join [file dirname [info script]] common.tcl]
 set eco_mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
@@ -9,7 +12,7 @@ set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "route"}]
 set eco_to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "eco"}]
 load_design $::env(BUILD)/$eco_from/malambo_chip.odb
 set ::clock_tree_built 1
-if {$eco_mode eq "func"} {
+if {$eco_mode in {func slew}} {
   load_constraints
 } else {
   set ::env(MALAMBO_MODE) $eco_mode
@@ -29,6 +32,24 @@ set fast [sta::find_scene fast]
 puts [format "eco: before, setup %.3f ns at slow, hold %.3f ns at fast" \
   [sta::time_sta_ui [sta::worst_slack_scene $slow max]] \
   [sta::time_sta_ui [sta::worst_slack_scene $fast min]]]
+
+# Drivers with slow edges on their extracted wires
+# The detailed router can take a short net hundreds of um round a crowded
+# region (a 150 um decoder net was routed over 900 um in run signoff-straps,
+# 3.53 ns at slow against 2.507). repair_design judges such a net by its
+# placement, so it leaves it. Every standard-cell output above 1.88 ns at
+# slow on the extracted wires (75% of that limit) gets a buffer beside it,
+# which then drives the long wire.
+set slow_drivers {}
+foreach cell [get_cells -filter "ref_name =~ sg13g2_* && ref_name !~ sg13g2_IOPad*" *] {
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    set slew [get_property $pin slew_max]
+    if {[llength [get_nets -quiet -of_objects $pin]] && [string is double -strict $slew] && $slew > 1.88} {
+      lappend slow_drivers $pin
+    }
+  }
+}
+puts "eco: [llength $slow_drivers] drivers above 1.88 ns at slow: [lmap pin [lrange $slow_drivers 0 9] {get_full_name $pin}]"
 
 # Note every cell's master and place, and every net's pins
 proc net_pins {net} {
@@ -52,11 +73,21 @@ foreach net [$block getNets] {
 # lengthens, none of which this session sees.
 remove_fillers
 global_route -start_incremental
+foreach driver $slow_drivers {
+  set loads [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"]
+  set box [[sta::sta_to_db_pin $driver] getBBox]
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -buffer_name slew_buffer \
+    -location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]
+}
 repair_design -slew_margin 25 -cap_margin 25 -verbose
 if {$eco_mode eq "func"} {
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+} elseif {$eco_mode eq "slew" && [sta::worst_slack_scene $slow max] < 0} {
+  repair_timing -setup -repair_tns 100 -verbose
 }
-repair_timing -hold -hold_margin 0.03 -verbose
+if {$eco_mode ne "slew" || [sta::worst_slack_scene $fast min] < 0} {
+  repair_timing -hold -hold_margin 0.03 -verbose
+}
 
 # Legalize new and resized cells only
 # Unchanged cells are locked, so that their wires stay valid.
