@@ -49,7 +49,21 @@ foreach cell [get_cells -filter "ref_name =~ sg13g2_* && ref_name !~ sg13g2_IOPa
     }
   }
 }
-puts "eco: [llength $slow_drivers] drivers above 1.88 ns at slow: [lmap pin [lrange $slow_drivers 0 9] {get_full_name $pin}]"
+# An SRAM input allows 0.595 ns at slow and 0.476 ns at typical, and
+# repair_design left a 0.62 ns address pin at slow in run signoff-straps
+# (a nand3_1 on 23 fF). Drivers of SRAM inputs above 0.45 ns at slow get
+# a buffer too.
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] -filter "direction == input"] {
+  set slew [get_property $pin slew_max]
+  if {[string is double -strict $slew] && $slew > 0.45} {
+    set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] == 1 && [string match sg13g2_* [get_property [get_cells -of_objects $driver] ref_name]]
+        && [lsearch -exact [lmap known $slow_drivers {get_full_name $known}] [get_full_name $driver]] < 0} {
+      lappend slow_drivers $driver
+    }
+  }
+}
+puts "eco: [llength $slow_drivers] drivers above 1.88 ns, or 0.45 ns into an SRAM, at slow: [lmap pin [lrange $slow_drivers 0 9] {get_full_name $pin}]"
 
 # Note every cell's master and place, and every net's pins
 proc net_pins {net} {

@@ -70,7 +70,10 @@ def design_shapes(layer, datatype):
 # Fill a region with centred squares on one pitch, then smaller ones on a
 # finer pitch in what is left; each pattern is (shapes, pitch) with shapes
 # given as (layer, width, height)
-def fill(name, keep_out, patterns):
+# With space given, the keep-out already holds the spacing to metal: each
+# square then needs only its own outline inside the region, on its pitch,
+# and the next size keeps that space from the squares placed.
+def fill(name, keep_out, patterns, space=None):
     region = inside - keep_out
     targets = set()
     for shapes, pitch_x, pitch_y in patterns:
@@ -81,8 +84,13 @@ def fill(name, keep_out, patterns):
             box = pya.Box(0, 0, um(width), um(height))
             cell.shapes(target).insert(box.moved(um((pitch_x - width) / 2), um((pitch_y - height) / 2)))
         left = pya.Region()
-        top.fill_region(region, cell.cell_index(), pya.Box(0, 0, um(pitch_x), um(pitch_y)),
-                        None, left, pya.Vector(), None)
+        if space is None:
+            top.fill_region(region, cell.cell_index(), pya.Box(0, 0, um(pitch_x), um(pitch_y)),
+                            None, left, pya.Vector(), None)
+        else:
+            top.fill_region(region, cell.cell_index(), cell.bbox(), pya.Vector(um(pitch_x), 0),
+                            pya.Vector(0, um(pitch_y)), None, left, pya.Vector(um(space), um(space)),
+                            None, pya.Box())
         region = left
     for target in sorted(targets):
         squares = pya.Region(top.begin_shapes_rec(target))
@@ -93,19 +101,22 @@ def fill(name, keep_out, patterns):
 # Metal1 to Metal5
 # Fill stays 0.42 um from drawn metal and 1 um from TRANS; large squares go
 # first, small ones into the remaining gaps. Metal2 gets denser squares in
-# three sizes, because the SRAMs hold little Metal2 and leave the centre
-# windows under 25% and the chip under 35%.
+# five sizes, because the routed rows leave narrow gaps, and the centre
+# windows were under 25% (22.97% and 24.27% in run signoff-straps).
 trans = design_shapes(26, 0).sized(um(1.0))
 for name, layer in (("Metal1", 8), ("Metal2", 10), ("Metal3", 30), ("Metal4", 50), ("Metal5", 67)):
     metal = design_shapes(layer, 0) + design_shapes(layer, 2) + design_shapes(layer, 23)
     blocked = pads if layer == 67 else hard
     keep_out = blocked + trans + metal.sized(um(0.42))
     if layer == 10:
-        patterns = [([(layer, 4.58, 4.58)], 5.0, 5.0), ([(layer, 2.08, 2.08)], 2.5, 2.5),
-                    ([(layer, 1.0, 1.0)], 1.42, 1.42)]
+        # Five sizes, each square needing only its own outline inside the
+        # keep-out: in a routed 200 um tile at the centre, this filled 5.4%
+        # against 4.4% with three sizes on whole pitches.
+        patterns = [([(layer, size, size)], size + 0.42, size + 0.42) for size in (4.58, 3.0, 2.08, 1.5, 1.0)]
+        fill(name, keep_out, patterns, space=0.42)
     else:
         patterns = [([(layer, 3.5, 3.5)], 5.0, 5.0), ([(layer, 1.0, 1.0)], 2.5, 2.5)]
-    fill(name, keep_out, patterns)
+        fill(name, keep_out, patterns)
 
 # TopMetal1 and TopMetal2
 # The pads' own TopMetal reaches their outline, so fill keeps the 3 um fill

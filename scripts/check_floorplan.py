@@ -2,6 +2,8 @@
 
 Run with OpenROAD's Python:
     openroad -python -no_init -exit scripts/check_floorplan.py build/flow/place/malambo_chip.odb
+On a later database, give the placed one second: the utilization target is
+then judged on it, and the later figure is shown beside it.
 """
 
 import re
@@ -131,7 +133,7 @@ def scan_source(net):
     return ("none", None)
 
 
-def main(path):
+def main(path, placed=None):
     db = odb.dbDatabase.create()
     odb.read_db(db, path)
     block = db.getChip().getBlock()
@@ -247,6 +249,20 @@ def main(path):
     macro_area = sum(map(area, macros))
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     utilization = 100.0 * cell_area / (core_area - macro_area)
+    # The target is the placed design's. A later database adds the clock
+    # tree, repair and ECO cells (50.2% at placement gave 60.4% in the final
+    # layout of run signoff-straps), so its figure is shown, and the target
+    # is judged on the placed database given beside it.
+    if placed:
+        print(f"figure: utilization_final_pct {utilization:.1f}", flush=True)
+        placed_db = odb.dbDatabase.create()
+        odb.read_db(placed_db, placed)
+        placed_insts = placed_db.getChip().getBlock().getInsts()
+        placed_area = sum(area(c) for c in placed_insts if c.getMaster().getType().startswith("CORE")
+                          and not c.getMaster().getName().startswith(("sg13g2_fill", "sg13g2_decap")))
+        cell_area = placed_area
+        utilization = 100.0 * cell_area / (core_area - macro_area)
+        print(f"check_floorplan: utilization target judged on {placed}", flush=True)
     print(f"figure: utilization_pct {utilization:.1f}", flush=True)
     check(utilization <= UTILIZATION_TARGET + UTILIZATION_BAND,
           f"utilization {utilization:.1f}% (cells {cell_area:.0f} um2 over {core_area - macro_area:.0f} um2; "
@@ -347,4 +363,4 @@ def main(path):
 
 
 if __name__ == "__main__":
-    sys.exit(main(sys.argv[1]))
+    sys.exit(main(*sys.argv[1:3]))

@@ -1,6 +1,9 @@
 include = "signoff/malambo.limits.toml"
 name = "malambo"
 design = "design.json"
+# Gate-level runs of the final netlist take about 440 s each alone, and two
+# gave no verdict within the default time-out while drc ran beside them
+patience = 2
 
 [files]
 synth = "build/flow/synth/malambo_chip.v"

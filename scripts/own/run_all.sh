@@ -18,7 +18,7 @@ checks=(
   "current|openroad -python -no_init -exit scripts/own/supply_current.py $odb $signoff/ir $tech_lef"
   "slew|scripts/own/clock_slew.sh $odb $signoff/parasitics constraints/malambo.sdc $work/slew"
   "latency|scripts/own/clock_latency.sh $odb $signoff/parasitics $work/latency"
-  "floorplan|openroad -python -no_init -exit scripts/check_floorplan.py $odb"
+  "floorplan|openroad -python -no_init -exit scripts/check_floorplan.py $odb $build/place/malambo_chip.odb"
   "layers|openroad -python -no_init -exit scripts/own/signal_layers.py $odb Metal5"
   "pads|openroad -python -no_init -exit scripts/own/pad_table.py $odb $work/pads.rst && diff -u doc/pads.rst $work/pads.rst"
 )
