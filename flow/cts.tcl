@@ -302,9 +302,11 @@ repair_timing -setup -setup_margin 0.3 -repair_tns 100 -verbose
 # signoff-straps. The later repairs keep the rest of the output path short
 # (slack +1.27 ns at 0.67 ns ahead in that run).
 set core_arrivals {}
+# Registers that a test mux also puts on core_clk (the sample capture, at
+# 3,284 ns on smp_clk) are left out.
 foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
   set arrival [get_property $pin arrival_max_rise]
-  if {[string is double -strict $arrival]} {
+  if {[get_full_name [get_property $pin clocks]] eq "core_clk" && [string is double -strict $arrival]} {
     lappend core_arrivals $arrival
   }
 }
