@@ -114,23 +114,25 @@ $(BUILD)/eco/malambo_chip.odb: $(BUILD)/eco/inputs.sha256
 	$(call openroad_stage,eco_extract)
 	$(call openroad_stage,eco)
 
+# A later ECO pass: extraction, then the pass, from one stage to the next
+define eco_pass
+	@mkdir -p $(@D)
+	ECO_FROM=$(1) ECO_TO=$(2) $(STAGE_ENV) $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(@D)/eco_extract.log
+	ECO_FROM=$(1) ECO_TO=$(2) ECO_MODE=$(3) $(STAGE_ENV) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(@D)/eco.log
+	@! grep -E 'WARNING STA-[0-9]+\].*(not found|matches nothing|no match)' $(@D)/eco.log
+endef
+
 # Second ECO pass in scan shift
 $(BUILD)/eco_shift/inputs.sha256: $(BUILD)/eco/malambo_chip.odb FORCE
 	$(call stamp,$< $(COMMON) flow/eco_extract.tcl flow/eco.tcl flow/stage_report.tcl,$(OPENROAD_VERSION) $(THREADS))
 $(BUILD)/eco_shift/malambo_chip.odb: $(BUILD)/eco_shift/inputs.sha256
-	@mkdir -p $(@D)
-	ECO_FROM=eco ECO_TO=eco_shift $(STAGE_ENV) $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(@D)/eco_extract.log
-	ECO_FROM=eco ECO_TO=eco_shift ECO_MODE=shift $(STAGE_ENV) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(@D)/eco.log
-	@! grep -E 'WARNING STA-[0-9]+\].*(not found|matches nothing|no match)' $(@D)/eco.log
+	$(call eco_pass,eco,eco_shift,shift)
 
 # Third ECO pass: slews of the nets that the last detailed routes lengthened
 $(BUILD)/eco_slew/inputs.sha256: $(BUILD)/eco_shift/malambo_chip.odb FORCE
 	$(call stamp,$< $(COMMON) flow/eco_extract.tcl flow/eco.tcl flow/stage_report.tcl,$(OPENROAD_VERSION) $(THREADS))
 $(BUILD)/eco_slew/malambo_chip.odb: $(BUILD)/eco_slew/inputs.sha256
-	@mkdir -p $(@D)
-	ECO_FROM=eco_shift ECO_TO=eco_slew $(STAGE_ENV) $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(@D)/eco_extract.log
-	ECO_FROM=eco_shift ECO_TO=eco_slew ECO_MODE=slew $(STAGE_ENV) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(@D)/eco.log
-	@! grep -E 'WARNING STA-[0-9]+\].*(not found|matches nothing|no match)' $(@D)/eco.log
+	$(call eco_pass,eco_shift,eco_slew,slew)
 
 # Final database, GDS, fill and seal ring
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2

@@ -26,19 +26,25 @@ proc trunk_buffer {net loads x y name} {
   return [$buffer getName]
 }
 
+# Mean location of some pins, in microns
+proc pins_centre {pins} {
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    lassign [pin_location $pin] pin_x pin_y
+    set x [expr {$x + $pin_x / [llength $pins]}]
+    set y [expr {$y + $pin_y / [llength $pins]}]
+  }
+  return [list $x $y]
+}
+
 # Split the loads of a net into groups of 8 along x, one buffer each
 proc split_by_eight {net buffer_cell name} {
   set loads [get_pins -of_objects $net -filter "direction == input"]
   set ordered [lsort -real -index 1 [lmap pin $loads {list $pin [lindex [pin_location $pin] 0]}]]
   for {set first 0} {$first < [llength $ordered]} {incr first 8} {
     set group [lmap entry [lrange $ordered $first [expr {$first + 7}]] {lindex $entry 0}]
-    set x 0.0
-    set y 0.0
-    foreach pin $group {
-      lassign [pin_location $pin] pin_x pin_y
-      set x [expr {$x + $pin_x / [llength $group]}]
-      set y [expr {$y + $pin_y / [llength $group]}]
-    }
+    lassign [pins_centre $group] x y
     set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $buffer_cell -net $net \
       -load_pins $group -location [list $x $y] -buffer_name $name]]
     $buffer setSourceType NETLIST

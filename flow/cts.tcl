@@ -75,13 +75,7 @@ foreach net [get_nets clknet_*] {
   if {![llength $far]} {
     continue
   }
-  set centre_x 0.0
-  set centre_y 0.0
-  foreach load $far {
-    lassign [pin_location $load] x y
-    set centre_x [expr {$centre_x + $x / [llength $far]}]
-    set centre_y [expr {$centre_y + $y / [llength $far]}]
-  }
+  lassign [pins_centre $far] centre_x centre_y
   insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $far -buffer_name clock_reach \
     -location [list $centre_x $centre_y]
   puts [format "cts: %d clock pins of %s get a buffer at (%.0f, %.0f)" [llength $far] \

@@ -43,3 +43,8 @@ Each change below has the report that calls for it.
   ports stay the same, and the unit tests and the chip bench pass. The die,
   core and macro figures above do not change. The cell figures come from
   the first run after the change.
+
+  In run ``signoff-packed`` (commit ec7edb2, ``runs/signoff_packed.rst``),
+  the first after the change, the placed design has 45,030 cells and
+  746,749 um2 (50.3% of the core less the macros), and the final layout
+  49,588 cells and 875,368 um2, fill left out. The rtl check passes.
