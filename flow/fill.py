@@ -70,10 +70,7 @@ def design_shapes(layer, datatype):
 # Fill a region with centred squares on one pitch, then smaller ones on a
 # finer pitch in what is left; each pattern is (shapes, pitch) with shapes
 # given as (layer, width, height)
-# With space given, the keep-out already holds the spacing to metal: each
-# square then needs only its own outline inside the region, on its pitch,
-# and the next size keeps that space from the squares placed.
-def fill(name, keep_out, patterns, space=None):
+def fill(name, keep_out, patterns):
     region = inside - keep_out
     targets = set()
     for shapes, pitch_x, pitch_y in patterns:
@@ -84,13 +81,8 @@ def fill(name, keep_out, patterns, space=None):
             box = pya.Box(0, 0, um(width), um(height))
             cell.shapes(target).insert(box.moved(um((pitch_x - width) / 2), um((pitch_y - height) / 2)))
         left = pya.Region()
-        if space is None:
-            top.fill_region(region, cell.cell_index(), pya.Box(0, 0, um(pitch_x), um(pitch_y)),
-                            None, left, pya.Vector(), None)
-        else:
-            top.fill_region(region, cell.cell_index(), cell.bbox(), pya.Vector(um(pitch_x), 0),
-                            pya.Vector(0, um(pitch_y)), None, left, pya.Vector(um(space), um(space)),
-                            None, pya.Box())
+        top.fill_region(region, cell.cell_index(), pya.Box(0, 0, um(pitch_x), um(pitch_y)),
+                        None, left, pya.Vector(), None)
         region = left
     for target in sorted(targets):
         squares = pya.Region(top.begin_shapes_rec(target))
@@ -109,11 +101,16 @@ for name, layer in (("Metal1", 8), ("Metal2", 10), ("Metal3", 30), ("Metal4", 50
     blocked = pads if layer == 67 else hard
     keep_out = blocked + trans + metal.sized(um(0.42))
     if layer == 10:
-        # Five sizes, each square needing only its own outline inside the
-        # keep-out: in a routed 200 um tile at the centre, this filled 5.4%
-        # against 4.4% with three sizes on whole pitches.
+        # Five sizes. Each square stands 0.21 um inside its pitch box, and
+        # the box may come to 0.21 um from metal, so squares keep 0.42 um
+        # from metal and from each other, also where two parts of the region
+        # meet (squares placed to the keep-out's edge came 0.415 um apart
+        # there, M2Fil.b in run signoff-packed). In a routed 200 um tile at
+        # the centre, squares to the edge filled 5.4% against 4.4% with three
+        # sizes 0.42 um inside the keep-out.
+        keep_out = blocked + trans + metal.sized(um(0.21))
         patterns = [([(layer, size, size)], size + 0.42, size + 0.42) for size in (4.58, 3.0, 2.08, 1.5, 1.0)]
-        fill(name, keep_out, patterns, space=0.42)
+        fill(name, keep_out, patterns)
     else:
         patterns = [([(layer, 3.5, 3.5)], 5.0, 5.0), ([(layer, 1.0, 1.0)], 2.5, 2.5)]
         fill(name, keep_out, patterns)

@@ -17,4 +17,4 @@ eco-first,2026-12-24,b2c19e8,ECO on the routed database (nominal extraction),-0.
 signoff-first,2026-12-24,b2c19e8,full sign-off (stopped by the kernel at 45 GB; drc lvs ir gatesim mutants without verdict),-0.584,,-0.371,0,,857077
 signoff-full,2026-12-24,538231d,full sign-off (func and shift at slow typical fast; open: short on TopMetal1 rtl electrical clocks),0.063,0.000,0.011,0,,873002
 signoff-straps,2026-12-24,e7af774,full sign-off (func and shift at slow typical fast; open: rtl electrical clocks gatesim and Metal2 density in two windows),0.077,0.000,0.012,0,,874084
-signoff-packed,2026-12-24,ec7edb2,full sign-off (func and shift at slow typical fast; open: electrical and shift hold at fast; drc not ended at writing),0.045,0.000,-0.004,0,,875368
+signoff-packed,2026-12-24,ec7edb2,full sign-off (func and shift at slow typical fast; open: electrical shift hold at fast and Metal2 density and fill spacing),0.045,0.000,-0.004,0,,875368

@@ -102,8 +102,8 @@ Static IR drop is 0.11% on VDD and 0.17% on VSS.
      - hold in shift at fast -0.0038 ns at 2 of 20,639 endpoints
    * - ``drc``
      - M2Fil.h in 2 windows: 22.97% and 24.27%
-     - not ended when this record was written; a tiled count of the GDS
-       gives Metal2 24.6% at (1200, 1200) and 26.3% at (1200, 800) um
+     - M2Fil.h in 1 window (centre 1600, 1600 um); M2Fil.b, Metal2 fill
+       spacing, at 39 places
 
 The checks lock, design, size, structure, bench (16 of 16), coverage,
 mutants, crossings, equiv, rtl, antenna, placement, parasitics, corners,
@@ -142,3 +142,29 @@ nofill or NoMetFiller shapes, but squares of 1 um with 0.42 um spacing
 covered only 0.18% of the 2048x64 macro, so fill stays off them. In a routed
 200 um tile at the centre, space where a 1 um square fits is 10.7% of the
 tile, and the fill covers 5.4%.
+
+The sign-off drc (6,726 s) found M2Fil.h in the one window centred at
+(1600, 1600) um, and a new rule, M2Fil.b (fill-to-fill space 0.42 um), at 39
+places. The five-size fill placed each square to the edge of the keep-out,
+so where two parts of the fill region met, squares of two rasters came
+0.415 um apart (for example at (1943.35, 1102.65) um). The fill was then
+changed back to squares centred in pitch boxes, with the keep-out at
+0.21 um from metal, so that every square keeps 0.42 um from metal and from
+every other square. Run on this layout's unfilled GDS, the changed fill
+places 1.126 mm2 of Metal2 fill. A spacing count with KLayout's
+``space_check`` and ``separation_check`` at 0.42 um finds no fill pair and
+no fill-to-metal pair under it, where the signed-off GDS has 39 pairs. A
+tiled count gives 36.99% over the chip and 28.4% in the lowest centre window.
+These are scratch counts, not the sign-off's deck. No sign-off drc has run
+on the changed fill yet.
+
+Own checks
+----------
+
+The sign-off ended with SIGNOFF FAIL, so ``make signoff`` did not start the
+own checks. They were started by hand with ``make own-checks`` on the same
+build, and all 8 pass: scan, reset, current, slew, latency, floorplan,
+layers and pads. The slew script judged nothing, since the SDC sets no
+``set_max_transition -clock_path``; the sign-off's clocks check judged the
+clock slew at typical and passed. The floorplan check judged the 56% target
+on the placed database (50.3%) and showed 60.5% for the final one.

@@ -30,7 +30,7 @@ commit ec7edb2 (`runs/signoff_packed.rst`).
 | Gate-level simulation of the final netlist | every run passes | 22 of 22 | signoff-packed |
 | Clock skew and slew | port registers within 0.5 ns of the mean; 150 ps at typical | met | signoff-packed |
 | LVS | SIGNOFF PASS | passes (the SRAMs, pads and fillers as black boxes) | signoff-packed |
-| DRC | SIGNOFF PASS | not judged when these figures were written: the density deck was still running; a tiled count of the GDS gives Metal2 24.6% in the 800 um window at (1200, 1200) um against 25% | signoff-packed |
+| DRC | SIGNOFF PASS | 2 rules: Metal2 density in one 800 um window at the centre (24.6% by a tiled count, 25% needed), and Metal2 fill spacing at 39 places (0.415 um, 0.42 needed); both addressed by a fill change not yet judged by sign-off | signoff-packed |
 | Full sign-off | SIGNOFF PASS | not signed off: see Status | signoff-packed |
 
 ## Status
@@ -58,10 +58,12 @@ Open, each a row of `signoff/pending` with its figure and cause
 - 2 slews and 2 capacitances over their limits at slow (worst an SRAM
   address pin at 0.829 ns against 0.595), on nets whose loads lie 430 to
   1,380 um from their drivers, with buffers too weak for them;
-- DRC had not ended when these figures were written. A tiled count of the
-  final GDS gives 24.6% Metal2 in the 800 um window at (1200, 1200) um,
-  against 25%, and 26.3% at (1200, 800) um; the routed rows there leave
-  gaps too narrow for fill, and the SRAMs leave no room for it;
+- DRC: Metal2 density in one 800 um window at the centre (24.6% by a
+  tiled count, against 25%), and Metal2 fill squares 0.415 um apart at 39
+  places (0.42 needed), left by the five-size fill of this run. The fill
+  now keeps every square 0.21 um inside its pitch box. On the same layout,
+  a tiled count then gives 28.4% in the lowest window, and a spacing count
+  finds no pair under 0.42 um, but no sign-off DRC has judged it yet;
 - utilization is 50.3% against 56% at placement, since the bank grid fixes
   the core.
 
