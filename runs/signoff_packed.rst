@@ -155,8 +155,19 @@ places 1.126 mm2 of Metal2 fill. A spacing count with KLayout's
 ``space_check`` and ``separation_check`` at 0.42 um finds no fill pair and
 no fill-to-metal pair under it, where the signed-off GDS has 39 pairs. A
 tiled count gives 36.99% over the chip and 28.4% in the lowest centre window.
-These are scratch counts, not the sign-off's deck. No sign-off drc has run
-on the changed fill yet.
+These are scratch counts, not the sign-off's deck.
+
+The sign-off drc then judged the changed fill: ``signoff run --only drc``
+(signoff 1.6d, 4,910 s) on this run's layout, with the GDS filled again by
+``flow/fill.py`` of commit 117a626 from this run's unfilled GDS and seal
+ring, passed every rule. Its one failing item was the stale pending row
+for M2Fil.h and M2Fil.b, which is now removed::
+
+   FAIL  drc          3 of 4 items passed, 4910 s
+           fail pending/*: nothing fails under the pending row malambo:drc: remove the row
+
+That GDS was assembled by hand from this run's files, so a full
+``make signoff`` still has to show the same.
 
 Own checks
 ----------

@@ -30,7 +30,7 @@ commit ec7edb2 (`runs/signoff_packed.rst`).
 | Gate-level simulation of the final netlist | every run passes | 22 of 22 | signoff-packed |
 | Clock skew and slew | port registers within 0.5 ns of the mean; 150 ps at typical | met | signoff-packed |
 | LVS | SIGNOFF PASS | passes (the SRAMs, pads and fillers as black boxes) | signoff-packed |
-| DRC | SIGNOFF PASS | 2 rules: Metal2 density in one 800 um window at the centre (24.6% by a tiled count, 25% needed), and Metal2 fill spacing at 39 places (0.415 um, 0.42 needed); both addressed by a fill change not yet judged by sign-off | signoff-packed |
+| DRC | SIGNOFF PASS | 2 rules in this run: Metal2 density in one centre window (24.6% by a tiled count, 25% needed) and Metal2 fill spacing at 39 places; with the fill of commit 117a626 on the same layout, `signoff run --only drc` passes every rule | signoff-packed |
 | Full sign-off | SIGNOFF PASS | not signed off: see Status | signoff-packed |
 
 ## Status
@@ -58,12 +58,11 @@ Open, each a row of `signoff/pending` with its figure and cause
 - 2 slews and 2 capacitances over their limits at slow (worst an SRAM
   address pin at 0.829 ns against 0.595), on nets whose loads lie 430 to
   1,380 um from their drivers, with buffers too weak for them;
-- DRC: Metal2 density in one 800 um window at the centre (24.6% by a
-  tiled count, against 25%), and Metal2 fill squares 0.415 um apart at 39
-  places (0.42 needed), left by the five-size fill of this run. The fill
-  now keeps every square 0.21 um inside its pitch box. On the same layout,
-  a tiled count then gives 28.4% in the lowest window, and a spacing count
-  finds no pair under 0.42 um, but no sign-off DRC has judged it yet;
+- DRC of this run: Metal2 density in one centre window (24.6%) and Metal2
+  fill squares 0.415 um apart at 39 places. The fill was changed (commit
+  117a626), and `signoff run --only drc` on this run's layout, filled again
+  with it, passes every rule. A full `make signoff` from that commit has
+  not run yet;
 - utilization is 50.3% against 56% at placement, since the bank grid fixes
   the core.
 
