@@ -13,7 +13,7 @@ RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.
 SDC := constraints/malambo.sdc
 ORFS_SYNTH := $(BUILD)/synth/orfs/results/ihp-sg13g2/malambo/base
 
-.PHONY: all synth floorplan scan pdn place cts grt route eco final early check-floorplan clean-flow FORCE
+.PHONY: all synth floorplan scan pdn place cts grt route eco final early check-floorplan sdc-check clean-flow FORCE
 .PHONY: unit model-test function own-checks ci views signoff
 all: place
 
@@ -94,7 +94,7 @@ $(BUILD)/cts/malambo_chip.odb: $(BUILD)/cts/inputs.sha256
 
 grt: $(BUILD)/grt/malambo_chip.odb
 route: $(BUILD)/route/malambo_chip.odb
-eco: $(BUILD)/eco_slew/malambo_chip.odb
+eco: $(BUILD)/eco_shift/malambo_chip.odb
 final: $(BUILD)/final/malambo_chip.gds
 
 $(BUILD)/grt/inputs.sha256: $(BUILD)/cts/malambo_chip.odb FORCE
@@ -108,11 +108,23 @@ $(BUILD)/route/malambo_chip.odb: $(BUILD)/route/inputs.sha256
 	$(call openroad_stage,route)
 
 # Timing ECO on the routed database
+# Each pass ends with its result timed in both modes on its own extraction.
+ECO_INPUTS := $(COMMON) flow/eco_extract.tcl flow/eco.tcl flow/eco_report.tcl flow/stage_report.tcl
+
+define eco_report
+	for mode in func shift; do \
+	  ECO_STAGE=$(1) REPORT_MODE=$$mode $(STAGE_ENV) $(OPENROAD) flow/eco_report.tcl \
+	    > $(@D)/eco_report_$$mode.log 2>&1 & \
+	done; wait
+	cat $(@D)/reports/modes_func.txt $(@D)/reports/modes_shift.txt
+endef
+
 $(BUILD)/eco/inputs.sha256: $(BUILD)/route/malambo_chip.odb FORCE
-	$(call stamp,$< $(COMMON) flow/eco_extract.tcl flow/eco.tcl flow/stage_report.tcl,$(OPENROAD_VERSION) $(THREADS))
+	$(call stamp,$< $(ECO_INPUTS),$(OPENROAD_VERSION) $(THREADS))
 $(BUILD)/eco/malambo_chip.odb: $(BUILD)/eco/inputs.sha256
 	$(call openroad_stage,eco_extract)
 	$(call openroad_stage,eco)
+	$(call eco_report,eco)
 
 # A later ECO pass: extraction, then the pass, from one stage to the next
 define eco_pass
@@ -120,19 +132,20 @@ define eco_pass
 	ECO_FROM=$(1) ECO_TO=$(2) $(STAGE_ENV) $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(@D)/eco_extract.log
 	ECO_FROM=$(1) ECO_TO=$(2) ECO_MODE=$(3) $(STAGE_ENV) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(@D)/eco.log
 	@! grep -E 'WARNING STA-[0-9]+\].*(not found|matches nothing|no match)' $(@D)/eco.log
+	$(call eco_report,$(2))
 endef
 
-# Second ECO pass in scan shift
-$(BUILD)/eco_shift/inputs.sha256: $(BUILD)/eco/malambo_chip.odb FORCE
-	$(call stamp,$< $(COMMON) flow/eco_extract.tcl flow/eco.tcl flow/stage_report.tcl,$(OPENROAD_VERSION) $(THREADS))
-$(BUILD)/eco_shift/malambo_chip.odb: $(BUILD)/eco_shift/inputs.sha256
-	$(call eco_pass,eco,eco_shift,shift)
-
-# Third ECO pass: slews of the nets that the last detailed routes lengthened
-$(BUILD)/eco_slew/inputs.sha256: $(BUILD)/eco_shift/malambo_chip.odb FORCE
-	$(call stamp,$< $(COMMON) flow/eco_extract.tcl flow/eco.tcl flow/stage_report.tcl,$(OPENROAD_VERSION) $(THREADS))
+# Second ECO pass: slews of the nets that the first pass's route lengthened
+$(BUILD)/eco_slew/inputs.sha256: $(BUILD)/eco/malambo_chip.odb FORCE
+	$(call stamp,$< $(ECO_INPUTS),$(OPENROAD_VERSION) $(THREADS))
 $(BUILD)/eco_slew/malambo_chip.odb: $(BUILD)/eco_slew/inputs.sha256
-	$(call eco_pass,eco_shift,eco_slew,slew)
+	$(call eco_pass,eco,eco_slew,slew)
+
+# Last ECO pass in scan shift
+$(BUILD)/eco_shift/inputs.sha256: $(BUILD)/eco_slew/malambo_chip.odb FORCE
+	$(call stamp,$< $(ECO_INPUTS),$(OPENROAD_VERSION) $(THREADS))
+$(BUILD)/eco_shift/malambo_chip.odb: $(BUILD)/eco_shift/inputs.sha256
+	$(call eco_pass,eco_slew,eco_shift,shift)
 
 # Final database, GDS, fill and seal ring
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -146,7 +159,7 @@ KIT_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcel
            $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
            $(foreach m,$(SRAM_NAMES),$(KIT_SRAM)/lef/$(m).lef)
 
-$(BUILD)/final/inputs.sha256: $(BUILD)/eco_slew/malambo_chip.odb FORCE
+$(BUILD)/final/inputs.sha256: $(BUILD)/eco_shift/malambo_chip.odb FORCE
 	$(call stamp,$< $(COMMON) flow/finish.tcl flow/stage_report.tcl flow/stream.py flow/fill.py,$(OPENROAD_VERSION) $(THREADS) $(shell klayout -v))
 $(BUILD)/final/malambo_chip.gds: $(BUILD)/final/inputs.sha256
 	$(call openroad_stage,finish)
@@ -182,6 +195,11 @@ early: $(BUILD)/place/malambo_chip.odb
 check-floorplan: $(BUILD)/place/malambo_chip.odb
 	openroad -python -no_init -exit scripts/check_floorplan.py $<
 
+# The crossing rules stop on a planted crossing
+sdc-check: $(BUILD)/place/malambo_chip.odb
+	SDC_CHECK_ODB=$< openroad -no_init -exit -threads 4 tests/sdc/planted_crossing.tcl 2>&1 | tee $(BUILD)/sdc_check.log
+	grep -q '^sdc-check: pass$$' $(BUILD)/sdc_check.log
+
 clean-flow:
 	rm -rf $(BUILD)
 
@@ -202,4 +220,4 @@ own-checks:
 	scripts/own/run_all.sh $(BUILD)/final/malambo_chip.odb $(BUILD)/final/malambo_chip.v build/signoff/malambo
 
 # Continuous integration: function checks, then the flow through placement
-ci: unit model-test function place early check-floorplan
+ci: unit model-test function place early check-floorplan sdc-check

@@ -31,6 +31,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
+# Clock edges
+# The board's edge at the clock pads, from the driver that the sign-off
+# limits give every port, is 0.53 ns at slow, and the tree's delay cells
+# give up to 0.48 ns there.
+set_max_transition -clock_path 0.6 [all_clocks]
+
 # Test pins
 if {$mode eq "shift"} {
   # Shift mode: the test clock muxes put every flop on core_clk and the reset
@@ -117,52 +123,97 @@ set_false_path -hold -from [get_ports rst_n]
 # Clock domain crossings
 # Every crossing touches core_clk, so the bound is the core period. A Gray
 # pointer that changes every core cycle must not arrive a host period late.
+# The crossing registers are named by hierarchy and counted against the
+# specification, and a path between clocks from any other register stops
+# the read with an error.
 if {$mode ne "shift"} {
-  set crossing_bound 11.111
-  set first_stages {}
-  foreach cell [get_cells -quiet -hierarchical *first_stage*] {
-    if {![string match *_reset.* [get_full_name $cell]]} {
-      foreach pin [get_pins -of_objects $cell] {
-        if {[get_property $pin lib_pin_name] eq "D"} {
-          lappend first_stages $pin
+  set periods [dict create core_clk $core_period hst_clk $hst_period smp_clk $smp_period]
+
+  # Find registers by name, and check their count
+  proc crossing_registers {patterns expected what} {
+    set registers [get_cells -quiet $patterns]
+    set registers [lsearch -all -inline -not -regexp [lmap cell $registers {
+      expr {[llength [get_pins -quiet -of_objects $cell -filter "lib_pin_name == Q"]] ? [get_full_name $cell] : ""}
+    }] {^$}]
+    if {[llength $registers] != $expected} {
+      error "malambo.sdc: [llength $registers] $what, the specification has $expected"
+    }
+    return $registers
+  }
+
+  # Two-flop synchronizers (sync_2ff) take one foreign signal into their
+  # first stage, bounded and without a hold check. The reset synchronizers'
+  # first stages take a constant.
+  set first_stage_cells [crossing_registers *_sync.first_stage* 18 "synchronizer first stages"]
+  set first_stages [get_pins -of_objects [get_cells $first_stage_cells] -filter "lib_pin_name == D"]
+  set first_stage_names [lmap pin $first_stages {get_full_name $pin}]
+  set_max_delay 11.111 -ignore_clock_latency -to $first_stages
+  set_false_path -hold -to $first_stages
+
+  # Held data: FIFO words and the sample hold register are written in the
+  # launching domain and read only after a synchronized pointer or toggle
+  # says they are stable.
+  set held [dict create \
+    hst_clk [crossing_registers *u_in_fifo.g_entry* 72 "input FIFO word registers"] \
+    core_clk [crossing_registers *u_out_fifo.g_entry* 64 "output FIFO word registers"] \
+    smp_clk [crossing_registers {*u_sample_capture.hold_i* *u_sample_capture.hold_q*} 24 "sample hold registers"]]
+  puts "malambo.sdc: 18 synchronizer first stages, 72 + 64 FIFO word and 24 sample hold registers"
+
+  foreach launch {hst_clk core_clk smp_clk} {
+    set held_cells [get_cells [dict get $held $launch]]
+    set held_names [dict create]
+    foreach name [dict get $held $launch] {
+      dict set held_names $name 1
+    }
+    # all_registers -clock ignores the test clock muxes' case analysis, so
+    # each register is taken by the clocks at its clock pin.
+    set others {}
+    foreach pin [get_pins -of_objects [all_registers -cells] -filter "lib_pin_name == CLK"] {
+      if {$launch in [lmap clock [get_property $pin clocks] {get_name $clock}]} {
+        set cell [get_cells -of_objects $pin]
+        if {![dict exists $held_names [get_full_name $cell]]} {
+          lappend others $cell
         }
       }
     }
-  }
-  puts "malambo.sdc: [llength $first_stages] synchronizer first stages"
-  if {[llength $first_stages]} {
-    # Two-flop synchronizers (sync_2ff) take one foreign signal into their
-    # first stage, bounded and without a hold check.
-    set_max_delay $crossing_bound -ignore_clock_latency -to $first_stages
-    set_false_path -hold -to $first_stages
-  }
-
-  set first_stage_names [lmap pin $first_stages {get_full_name $pin}]
-  set periods [dict create core_clk $core_period hst_clk $hst_period smp_clk $smp_period]
-  foreach launch {hst_clk core_clk smp_clk} {
     foreach capture {core_clk hst_clk smp_clk} {
       if {$launch eq $capture} {
         continue
       }
       set bound [expr {min([dict get $periods $launch], [dict get $periods $capture])}]
-      set held {}
+      set_max_delay $bound -ignore_clock_latency -from $held_cells -to [get_clocks $capture]
+      set_false_path -hold -from $held_cells -to [get_clocks $capture]
+
+      # Scan links between domains end on a scan data pin, which carries no
+      # path with the scan enable low; shift mode times them on core_clk.
+      set scan_links {}
       foreach path [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] \
                       -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
         set pin [$path pin]
-        if {[get_full_name $pin] ni $first_stage_names} {
-          lappend held $pin
+        if {[get_property $pin lib_pin_name] eq "SCD"} {
+          lappend scan_links $pin
         }
       }
-      if {![llength $held]} {
-        continue
+      if {[llength $scan_links]} {
+        set_max_delay $bound -ignore_clock_latency -from [get_clocks $launch] -to $scan_links
+        set_false_path -hold -from [get_clocks $launch] -to $scan_links
       }
-      puts "malambo.sdc: [llength $held] held data bits from $launch to $capture"
-      # FIFO words and the sample hold register are written in the launching
-      # domain and read only after a synchronized pointer or toggle says they
-      # are stable. With the scan enable free (flow mode) the scan links
-      # between domains join them; shift mode times those on core_clk.
-      set_max_delay $bound -ignore_clock_latency -from [get_clocks $launch] -to $held
-      set_false_path -hold -from [get_clocks $launch] -to $held
+
+      # Stop on a path from any other register into the capturing domain
+      set stray {}
+      if {[llength $others]} {
+        foreach path [find_timing_paths -from $others -to [get_clocks $capture] \
+                        -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+          set pin [$path pin]
+          if {[get_property $pin lib_pin_name] ne "SCD" && [get_full_name $pin] ni $first_stage_names} {
+            lappend stray [get_full_name $pin]
+          }
+        }
+      }
+      if {[llength $stray]} {
+        error "malambo.sdc: [llength $stray] endpoints on $capture reached from $launch registers that are neither held nor synchronized: [lrange $stray 0 4]"
+      }
+      puts "malambo.sdc: $launch to $capture, [llength $scan_links] scan links"
     }
   }
 }

@@ -2,15 +2,6 @@
 
 set trunk_buffer sg13g2_buf_16
 
-proc microns {dbu} {
-  return [ord::dbu_to_microns $dbu]
-}
-
-proc pin_location {pin} {
-  set box [[sta::sta_to_db_pin $pin] getBBox]
-  return [list [microns [$box xCenter]] [microns [$box yCenter]]]
-}
-
 # Insert one trunk buffer in front of the given loads of a net
 # The buffer is marked as a netlist cell, so that the tree builder treats it
 # as a sink of the net above and builds the net below it as a root of its own.
@@ -24,18 +15,6 @@ proc trunk_buffer {net loads x y name} {
   [[$buffer getFirstOutput] getNet] rename ${name}_net
   puts [format "clock trunk: %-24s at %7.1f %7.1f drives %4d pins" [$buffer getName] $x $y [llength $loads]]
   return [$buffer getName]
-}
-
-# Mean location of some pins, in microns
-proc pins_centre {pins} {
-  set x 0.0
-  set y 0.0
-  foreach pin $pins {
-    lassign [pin_location $pin] pin_x pin_y
-    set x [expr {$x + $pin_x / [llength $pins]}]
-    set y [expr {$y + $pin_y / [llength $pins]}]
-  }
-  return [list $x $y]
 }
 
 # Split the loads of a net into groups of 8 along x, one buffer each

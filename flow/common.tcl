@@ -63,6 +63,28 @@ proc load_constraints {} {
   set_dont_use $::dont_use_cells
 }
 
+# Pin locations, in microns
+proc microns {dbu} {
+  return [ord::dbu_to_microns $dbu]
+}
+
+proc pin_location {pin} {
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  return [list [microns [$box xCenter]] [microns [$box yCenter]]]
+}
+
+# Mean location of some pins, in microns
+proc pins_centre {pins} {
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    lassign [pin_location $pin] pin_x pin_y
+    set x [expr {$x + $pin_x / [llength $pins]}]
+    set y [expr {$y + $pin_y / [llength $pins]}]
+  }
+  return [list $x $y]
+}
+
 # Write the stage's database
 proc save_stage {stage} {
   set folder $::env(BUILD)/$stage

@@ -1,10 +1,11 @@
 # Timing ECO on the routed database
 # The first pass (ECO_MODE func) repairs the functional clocks from the routed
-# database; the second (shift) repairs hold and slews in scan shift, where the
-# host and sample registers are clocked by core_clk through their test muxes.
-# The third (slew) repairs the slews and capacitances of nets that the two
-# passes' detailed routes lengthened, which nothing else sees after them, and
-# repairs setup or hold only where they are missed.
+# database. The second (slew) repairs the slews and capacitances of nets that
+# the first pass's detailed route lengthened, and setup or hold where they are
+# short. The last (shift) repairs hold in scan shift, where the host and
+# sample registers are clocked by core_clk through their test muxes, so that
+# no pass after it can move a shift path. flow/eco_report.tcl then times each
+# pass's result in both modes.
 
 source [file join [file dirname [info script]] common.tcl]
 set eco_mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
@@ -33,18 +34,45 @@ puts [format "eco: before, setup %.3f ns at slow, hold %.3f ns at fast" \
   [sta::time_sta_ui [sta::worst_slack_scene $slow max]] \
   [sta::time_sta_ui [sta::worst_slack_scene $fast min]]]
 
-# Drivers with slow edges on their extracted wires
+# Capacitance limits of the slow corner's output pins
+set max_capacitance [dict create]
+set file_id [open $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set cell ""
+set pin ""
+while {[gets $file_id line] >= 0} {
+  if {[regexp {^\s*cell\s*\(\s*"?([^")]+)"?\s*\)} $line -> cell]} {
+    set pin ""
+  } elseif {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin]} {
+  } elseif {$pin ne "" && [regexp {^\s*max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> limit]} {
+    dict set max_capacitance $cell/$pin [expr {$limit * 1e-12}]
+  }
+}
+close $file_id
+
+# Drivers with slow edges or heavy loads on their extracted wires
 # The detailed router can take a short net hundreds of um round a crowded
 # region (a 150 um decoder net was routed over 900 um in run signoff-straps,
 # 3.53 ns at slow against 2.507). repair_design judges such a net by its
 # placement, so it leaves it. Every standard-cell output above 1.88 ns at
-# slow on the extracted wires (75% of that limit) gets a buffer beside it,
-# which then drives the long wire.
+# slow on the extracted wires (75% of that limit), or above 75% of its
+# capacitance limit, gets buffers.
+set clock_nets [dict create]
+foreach db_net [sta::find_all_clk_nets] {
+  dict set clock_nets [$db_net getName] 1
+}
 set slow_drivers {}
 foreach cell [get_cells -filter "ref_name =~ sg13g2_* && ref_name !~ sg13g2_IOPad*" *] {
+  set ref [get_property $cell ref_name]
   foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net] || [dict exists $clock_nets [get_full_name $net]]} {
+      continue
+    }
     set slew [get_property $pin slew_max]
-    if {[llength [get_nets -quiet -of_objects $pin]] && [string is double -strict $slew] && $slew > 1.88} {
+    set key $ref/[get_property $pin lib_pin_name]
+    set heavy [expr {[dict exists $max_capacitance $key]
+                     && [$net capacitance $slow max] > 0.75 * [dict get $max_capacitance $key]}]
+    if {([string is double -strict $slew] && $slew > 1.88) || $heavy} {
       lappend slow_drivers $pin
     }
   }
@@ -52,7 +80,7 @@ foreach cell [get_cells -filter "ref_name =~ sg13g2_* && ref_name !~ sg13g2_IOPa
 # An SRAM input allows 0.595 ns at slow and 0.476 ns at typical, and
 # repair_design left a 0.62 ns address pin at slow in run signoff-straps
 # (a nand3_1 on 23 fF). Drivers of SRAM inputs above 0.45 ns at slow get
-# a buffer too.
+# buffers too.
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] -filter "direction == input"] {
   set slew [get_property $pin slew_max]
   if {[string is double -strict $slew] && $slew > 0.45} {
@@ -63,7 +91,7 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*" 
     }
   }
 }
-puts "eco: [llength $slow_drivers] drivers above 1.88 ns, or 0.45 ns into an SRAM, at slow: [lmap pin [lrange $slow_drivers 0 9] {get_full_name $pin}]"
+puts "eco: [llength $slow_drivers] drivers above 1.88 ns or 75% of their capacitance limit, or 0.45 ns into an SRAM, at slow: [lmap pin [lrange $slow_drivers 0 9] {get_full_name $pin}]"
 
 # Note every cell's master and place, and every net's pins
 proc net_pins {net} {
@@ -87,20 +115,87 @@ foreach net [$block getNets] {
 # lengthens, none of which this session sees.
 remove_fillers
 global_route -start_incremental
-foreach driver $slow_drivers {
-  set loads [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"]
-  set box [[sta::sta_to_db_pin $driver] getBBox]
-  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -buffer_name slew_buffer \
-    -location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]
+
+# Buffer each slow driver near its loads
+# Loads within 200 um of the driver share a buffer beside it. Farther loads
+# are grouped within 250 um of the farthest one left, and each group gets a
+# sg13g2_buf_8 at its centre, fed by sg13g2_buf_4 repeaters every 450 um
+# from the driver. In run signoff-packed a buffer beside the driver on
+# 0.8 pF, with loads 840 to 1,340 um away, left 2.536 ns at a load.
+proc manhattan {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
+set far_groups 0
+set repeaters 0
+foreach driver $slow_drivers {
+  set origin [pin_location $driver]
+  set near {}
+  set far {}
+  foreach load [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+    set place [pin_location $load]
+    if {[manhattan $origin $place] > 200} {
+      lappend far [list $load $place [manhattan $origin $place]]
+    } else {
+      lappend near $load
+    }
+  }
+  set far [lsort -real -decreasing -index 2 $far]
+  while {[llength $far]} {
+    set seed [lindex $far 0 1]
+    set group {}
+    set rest {}
+    foreach entry $far {
+      if {[manhattan $seed [lindex $entry 1]] <= 250} {
+        lappend group [lindex $entry 0]
+      } else {
+        lappend rest $entry
+      }
+    }
+    set far $rest
+    lassign [pins_centre $group] centre_x centre_y
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $group -buffer_name slew_buffer \
+      -location [list $centre_x $centre_y]]
+    incr far_groups
+    set input [get_pins -of_objects $buffer -filter "direction == input"]
+    set steps [expr {int([manhattan $origin [list $centre_x $centre_y]] / 450)}]
+    for {set step $steps} {$step > 0} {incr step -1} {
+      set fraction [expr {double($step) / ($steps + 1)}]
+      set x [expr {[lindex $origin 0] + $fraction * ($centre_x - [lindex $origin 0])}]
+      set y [expr {[lindex $origin 1] + $fraction * ($centre_y - [lindex $origin 1])}]
+      set repeater [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $input] \
+        -buffer_name slew_repeater -location [list $x $y]]
+      set input [get_pins -of_objects $repeater -filter "direction == input"]
+      incr repeaters
+    }
+  }
+  if {[llength $near]} {
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $near -buffer_name slew_buffer -location $origin
+  }
+}
+puts "eco: $far_groups load groups beyond 200 um buffered near their loads, with $repeaters repeaters"
+
+# Repair slews and capacitances
+# repair_design judges new nets by their placement, and its sg13g2_buf_1
+# wire buffers from the last pass of run signoff-packed missed on their
+# routed wires (survivor memory A_ADDR[2] 0.829 ns, 340 fF on one), so it
+# may not use sg13g2_buf_1.
+set_dont_use sg13g2_buf_1
 repair_design -slew_margin 25 -cap_margin 25 -verbose
+unset_dont_use sg13g2_buf_1
+
+# Repair setup and hold
+# Sign-off's extraction read setup as this session's does in run
+# signoff-packed, and hold at fast up to 0.039 ns worse (shift, out FIFO to
+# hst_out_data[7], +0.035 here against -0.004), so hold is repaired to
+# 0.06 ns.
+set hold_margin 0.06
 if {$eco_mode eq "func"} {
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
-} elseif {$eco_mode eq "slew" && [sta::worst_slack_scene $slow max] < 0} {
+} elseif {[sta::worst_slack_scene $slow max] < 0} {
   repair_timing -setup -repair_tns 100 -verbose
 }
-if {$eco_mode ne "slew" || [sta::worst_slack_scene $fast min] < 0} {
-  repair_timing -hold -hold_margin 0.03 -verbose
+if {$eco_mode ne "slew" || [sta::time_sta_ui [sta::worst_slack_scene $fast min]] < $hold_margin} {
+  repair_timing -hold -hold_margin $hold_margin -verbose
 }
 
 # Legalize new and resized cells only

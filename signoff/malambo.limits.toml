@@ -81,3 +81,10 @@ density = true
 [[goal]]
 figure = "bench_search_cycles"
 max = 37800
+
+# Outline at RTL freeze: 4.202 mm2 of macros and 0.873 mm2 of final
+# standard cells at 56% utilization give a 2,400 um core, and the pad ring
+# adds 712 um to the side
+[[goal]]
+figure = "die_area_um2"
+max = 9684000

@@ -9,11 +9,10 @@ sdc=${3:-$here/../../constraints/malambo.sdc}
 work=${4:-build/own/slew}
 mkdir -p "$work"
 
-# Measure only where the SDC limits the slew
-if ! grep -vE '^\s*#' "$sdc" | grep -q 'set_max_transition'; then
-  echo "note: $sdc sets no set_max_transition -clock_path, so no clock slew limit applies"
-  echo "slew: pass"
-  exit 0
+# Stop where the SDC sets no limit
+if ! grep -vE '^\s*#' "$sdc" | grep -q 'set_max_transition -clock_path'; then
+  echo "slew: FAIL, $sdc sets no set_max_transition -clock_path, so nothing can be judged"
+  exit 1
 fi
 
 # Run each corner and mode, three at a time, one thread each

@@ -20,8 +20,8 @@ proc set_max_transition {args} {
 source [file join [file dirname [info script]] load_corner.tcl]
 set prefix "slew: $corner $mode"
 if {![dict size $clock_path_limits]} {
-  puts "note: $corner $mode: the SDC sets no clock-path slew limit"
-  puts "$prefix pass"
+  puts "$prefix: the SDC sets no clock-path slew limit"
+  puts "$prefix FAIL"
   return
 }
 puts "$prefix: limits [dict get $clock_path_limits]"
@@ -57,4 +57,4 @@ foreach entry [lrange [lsort -real -decreasing -index 0 $over] 0 9] {
   puts [format "%s: over the limit: %.3f ns at %s (limit %s)" $prefix {*}$entry]
 }
 puts "$prefix: [llength $over] pins over the limit"
-puts "$prefix [expr {[llength $over] ? "FAIL" : "pass"}]"
+puts "$prefix [expr {[llength $over] || !$pins ? "FAIL" : "pass"}]"
