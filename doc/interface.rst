@@ -239,12 +239,21 @@ Receiver configuration payload:
      - Right shift of the telegram-wide frequency sum before it is added to a
        burst's own
    * - 9
-     - 7:0
+     - 3:0
+     - ``clip_level``
+     - 0
+     - Per-bin clip in the search lanes: I and Q of every bin are saturated to
+       the range -``clip_level`` to ``clip_level``, so -16 is clipped too. 0
+       turns the clip off
+   * - 9
+     - 7:4
      - reserved
      - 0
      - Written as zero and ignored
 
-The remaining bit of byte 8 is ignored.
+The remaining bit of byte 8 is ignored. ``clip_level`` acts only in the search
+lanes, not in the demodulator, and exists from the per-bin clip ECO on. The
+frozen design ignores all of byte 9, as if the level were 0.
 
 A configuration packet that changes ``rx_enable`` from 0 to 1 starts the
 channelizer at the next sample, with an empty column. One that clears it stops
@@ -252,9 +261,9 @@ the channelizer at once and drops its partial column. A search already running
 is finished, and detections already found are demodulated and reported.
 Other fields that change while the receiver runs take effect at the next column
 (``fft_shift``), the next search (``threshold``, ``pilot_position``,
-``pilot_bits``, ``search_lag``) and the next detection taken by the demodulator
-(``pilot_position``, ``pilot_bits``, ``freq_shift``). A column, search or
-detection in progress keeps the values it started with.
+``pilot_bits``, ``search_lag``, ``clip_level``) and the next detection taken by
+the demodulator (``pilot_position``, ``pilot_bits``, ``freq_shift``). A column,
+search or detection in progress keeps the values it started with.
 
 Chip packets
 ~~~~~~~~~~~~

@@ -211,6 +211,100 @@ Candidate list
   reset. A detection on a stale entry is therefore never suppressed, even when the
   column addresses repeat a ring turn later.
 
+Per-bin clip
+~~~~~~~~~~~~
+
+A strong narrowband interferer drives a few bins to the 5-bit limit, and every
+candidate whose bursts hop onto those bins takes a large score from them. Such
+candidates fill the candidate list ahead of a weaker telegram. The per-bin clip
+limits what one bin can give. In stage 5 each lane saturates the I and Q of its
+bin to -L to L, with L = ``clip_level`` (bits 3:0 of byte 9 of the receiver
+configuration), between the lane input register and the products. The clipped
+bin is also what the lane keeps as the previous pilot. Level 0 passes every
+value, -16 included, and is the reset value, so a host that never writes byte 9
+sees the chip as before. Levels 1 to 15 are symmetric, so -16 becomes -L even at
+level 15. The search takes ``clip_level`` at its start, as it takes
+``threshold``. The demodulator reads the ring unclipped, but the frequency sum
+that a detection brings it is formed from clipped bins. The clip is added as an
+ECO, described in the Per-bin clip ECO document, and the frozen database ignores
+byte 9.
+
+A bin clipped to L holds at most 2 L^2 of power. For a steady interferer every
+pilot pair gives the same product, and the pilot ratio turns add c of the five,
+where c is the number of pairs with equal pilot bits less the number with
+different bits, as a magnitude (3 for ``pilot_bits`` 0x30). A burst on the
+interferer then adds at most about 2.24 c L^2 to a score, where 1.12 is the
+largest excess of the magnitude approximation. Call the interferer's bins those
+in which it drives I or Q beyond the wanted telegram's bin amplitude
+a = 32 A / 2^n, where A is the telegram's amplitude at the sample bus and n is
+``fft_shift``. Let h be the largest number of bursts that one candidate of the
+loaded patterns places on those bins. Choose
+
+  L = floor(sqrt(``threshold`` / (2.24 c h)))
+
+and check that the telegram still clears the threshold: clipped at L, its 24
+bursts score about 120 min(L, a)^2.
+
+For example, with the testbench settings (``threshold`` 2000, ``fft_shift`` 8,
+``pilot_bits`` 0x30) a telegram at 8 dB Es/N0 over noise of 128 LSB has
+A = 56.8 LSB and a = 7.1. A tone of 1,500 LSB at bin 44.3 drives bins 43 to 46
+beyond 7.1, and the 32 patterns of the generated cases put at most h = 8 bursts
+of one candidate there (pattern 28 at offset 22). Then
+L = floor(sqrt(2000 / (2.24 x 3 x 8))) = 6, and the telegram keeps about
+120 x 36 = 4,320.
+
+The reference model checks this on a preloaded scene, built by ``clip_scene``
+in ``model/studies.py`` and run by ``python3 model/studies.py --only clip``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - configuration
+     - testbench settings, receiver disabled, the 32 patterns of the generated
+       cases
+   * - telegram
+     - pattern 3, anchor 1500, offset 3, sub-bin offset 0.1, 8 dB Es/N0, phase
+       0.7 rad, payload "clip telegram" filled with "." to 27 bytes
+   * - interferer
+     - tone of 1,500 LSB at bin 44.3 under noise of 128 LSB, seed 1101
+   * - preload
+     - the telegram's bank at each of its burst columns, and bank 7 at every
+       pilot column whose burst reaches bins 42 to 47, 1,639 bank writes in all
+   * - search
+     - one one-shot search at anchor 1500
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clip_level``
+     - Model result, one scene (ten scenes in brackets)
+   * - 0
+     - telegram missed. Four reports with a bad CRC, patterns 28, 31, 5 and 18
+       at offsets 21, 22, 22 and 22, the best scoring 10,569 (10 of 10 missed)
+   * - 1
+     - no detection, since every bin is -1, 0 or 1 and the best score is 179
+       (no detection in 10)
+   * - 2 and 3
+     - no detection, the clipped telegram scores 698 and 1,508 (no detection
+       in 10)
+   * - 4 to 6
+     - the telegram alone, with a good CRC and its payload. At level 6 it
+       scores 4,619 (10 of 10)
+   * - 7 to 13
+     - the telegram with a good CRC, and two or three interferer reports with
+       a bad CRC (10 of 10 found)
+   * - 14
+     - telegram missed, four interferer reports (3 of 10 found)
+   * - 15
+     - telegram missed, four interferer reports, because only -16 is changed
+       and the search is nearly as with the clip off (1 of 10 found)
+
+A testbench that repeats the scene expects at level 6 exactly one report:
+anchor 1500, pattern 3, offset 3, CRC good and the telegram's payload. With the
+clip off it expects no report of pattern 3 and only reports with a bad CRC.
+
 Demodulator
 -----------
 
@@ -335,6 +429,32 @@ its bits could arrive a host period apart.
 .. list-table::
    :header-rows: 1
 
+   * - Crossing registers
+     - Count
+     - Launched on
+   * - synchronizer first stages (``*_sync.first_stage``): 4-bit Gray write and
+       read pointers of each FIFO, the core-up flag and the sample toggle
+     - 18
+     - the other domain
+   * - input FIFO words (``u_in_fifo.g_entry``), 8 entries of 9 bits
+     - 72
+     - ``hst_clk``
+   * - output FIFO words (``u_out_fifo.g_entry``), 8 entries of 8 bits
+     - 64
+     - ``core_clk``
+   * - sample hold register (``hold_i``, ``hold_q``)
+     - 24
+     - ``smp_clk``
+
+The SDC finds these registers by name and stops if a count differs. It also
+stops on any path between two clocks that starts at another register and ends
+anywhere but a first stage or a scan data pin, so that a crossing added
+without a synchronizer cannot pass unnoticed. Scan links between domains carry
+no path while the scan enable is low, and ``shift`` times them on ``core_clk``.
+
+.. list-table::
+   :header-rows: 1
+
    * - Ports
      - Budget at the pins
    * - ``hst_in_*``, ``hst_out_ready``
@@ -448,11 +568,16 @@ macro's data output and the register that takes it.
 Floorplan
 ---------
 
-Utilization is standard-cell area over the core less the macro footprints, with
-a target of 56%. About 0.69 mm2 of cells after synthesis and scan, plus 15 to 20%
+Utilization is the final layout's standard-cell area, with the clock tree,
+repair and ECO cells in and fillers and fill left out, over the core less the
+macro footprints. Its target is at least 56%, and the die may take at most
+9,684,000 um2. About 0.69 mm2 of cells after synthesis and scan, plus 15 to 20%
 for the tree and repair, gives about 0.83 mm2, so the core is
 4.20 + 0.83 / 0.56 = 5.68 mm2, or 2,384 um square. Three banks side by side with
-two 15 um gaps need 3 x 784.48 + 30 = 2,383 um, so the bank grid just fits.
+two 15 um gaps need 3 x 784.48 + 30 = 2,383 um, so the bank grid just fits. With
+the pad ring the die is 3,096 um square, 9,585,216 um2. The placed design, before
+the tree and repair, sits about 10 points lower (50.3% placed against 60.5%
+final in run signoff-packed), and the floorplan check holds it below 60%.
 
 The banks form a 3 x 3 grid with the centre cell left for logic:
 
@@ -515,6 +640,13 @@ register tap, below which the tree builder makes the region's register tree,
 and a gate tap, which feeds the region's clock gates, memories, test clock
 muxes and bank branches through buffers of at most 8 loads. No tree wire
 crosses a bank, so the placement estimates of the tree hold after routing.
+
+Every clock pin is held to a 0.6 ns edge at every corner. The board's edge at
+the clock pads, from the ``sg13g2_buf_4`` driver assumed at every port, is
+0.53 ns at the slow corner, and the delay cells that balance the branches
+(``sg13g2_dlygate4sd3_1``) give up to 0.48 ns. The tree's buffers and register
+clock pins stay far below that, and the sign-off holds register clock pins to
+150 ps at the typical corner.
 
 Each bank has its own branch, which drives the bank's ``A_CLK`` and the clock
 gate of its output registers, so the registers are clocked about 0.77 ns after

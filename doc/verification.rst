@@ -451,10 +451,10 @@ passes. A check whose input is missing fails.
        or over the cuts of its via. A segment on no shape of the net fails.
    * - ``slew``
      - ``clock_slew.sh``
-     - Where the SDC sets ``set_max_transition -clock_path``, the slew at every
-       pin of a clock net (buffers, gates, muxes, clock pins) is within its
-       clocks' limit, at each corner and mode. The SDC sets no such limit, so
-       the check passes with a note.
+     - The slew at every pin of a clock net (pads, buffers, delay cells,
+       gates, muxes, clock pins) is within the SDC's
+       ``set_max_transition -clock_path`` for its clocks, 0.6 ns, at each
+       corner and mode. An SDC without that limit fails the check.
    * - ``latency``
      - ``clock_latency.sh``
      - At each corner, the clock of every bank output register arrives no
@@ -464,7 +464,9 @@ passes. A check whose input is missing fails.
    * - ``floorplan``
      - ``scripts/check_floorplan.py``
      - The CI floorplan and scan check passes on the final database, with
-       utilization within 56 +- 4% and every region's density within 75%.
+       the final utilization at least 56%, the die within 9,684,000 um2 and
+       every region's density within 75%. The placed figure is shown beside
+       it.
    * - ``pads``
      - ``pad_table.py``
      - ``doc/pads.rst`` equals the table generated from the database.

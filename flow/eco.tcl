@@ -65,7 +65,7 @@ foreach cell [get_cells -filter "ref_name =~ sg13g2_* && ref_name !~ sg13g2_IOPa
   set ref [get_property $cell ref_name]
   foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
     set net [get_nets -quiet -of_objects $pin]
-    if {![llength $net] || [dict exists $clock_nets [get_full_name $net]]} {
+    if {$net in {"" NULL} || [dict exists $clock_nets [get_full_name $net]]} {
       continue
     }
     set slew [get_property $pin slew_max]

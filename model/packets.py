@@ -48,7 +48,7 @@ def config_packet(config):
     payload[5] = config["pilot_bits"] & 0x3F
     payload[6:8] = field(config["search_lag"] & 0x7FF, 2)
     payload[8] = (config["fft_shift"] & 15) | ((config["freq_shift"] & 7) << 4)
-    payload[9] = 0
+    payload[9] = config.get("clip_level", 0) & 15
     return packet(CONFIG, payload)
 
 
@@ -61,6 +61,7 @@ def parse_config(payload):
         "search_lag": (payload[6] | (payload[7] << 8)) & 0x7FF,
         "fft_shift": payload[8] & 15,
         "freq_shift": (payload[8] >> 4) & 7,
+        "clip_level": payload[9] & 15,
     }
 
 

@@ -42,7 +42,14 @@ def magnitude(s):
     return np.maximum(ax, ay) + (np.minimum(ax, ay) >> 1)
 
 
-def score_all(ring, pattern_memory, anchor, pilot_position, pilot_bits):
+def clip_bins(values, level):
+    """Saturate I and Q to -level to level, as the lanes read them. Level 0 leaves every value, -16 too."""
+    if level == 0:
+        return values
+    return np.clip(values, -level, level)
+
+
+def score_all(ring, pattern_memory, anchor, pilot_position, pilot_bits, clip_level=0):
     """Scores (32, 24) and frequency sums (32, 24, 2) of every candidate at one anchor."""
     distance, base_bin = pattern_table(pattern_memory)
     columns = (anchor - distance[:, :, None] + pilot_position + np.arange(PILOTS)[None, None, :]) % COLUMNS
@@ -50,7 +57,7 @@ def score_all(ring, pattern_memory, anchor, pilot_position, pilot_bits):
     padded = ring.padded()
 
     # Gather pilots as (pattern, burst, offset, pilot, 2)
-    values = padded[columns[:, :, None, :], bins[:, :, :, None]]
+    values = clip_bins(padded[columns[:, :, None, :], bins[:, :, :, None]], clip_level)
     sums = pair_sums(values, pilot_bits)
     assert np.all(np.abs(sums) < 4096)
     score = magnitude(sums).sum(axis=1)
@@ -135,7 +142,8 @@ class CandidateList:
 
 def run_search(ring, pattern_memory, anchor, config, candidate_list, one_shot, lanes=6, lane_order=1):
     """One search: every candidate in loop order, detections offered to the list one at a time."""
-    score, freq = score_all(ring, pattern_memory, anchor, config["pilot_position"], config["pilot_bits"])
+    score, freq = score_all(ring, pattern_memory, anchor, config["pilot_position"], config["pilot_bits"],
+                            config.get("clip_level", 0))
     log = []
     for p in range(PATTERNS):
         for g in range(OFFSETS // lanes):

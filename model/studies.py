@@ -11,12 +11,14 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from channelizer import WINDOW, channelize, pack_column  # noqa: E402
+import packets as pk  # noqa: E402
+from channelizer import BINS_PER_BANK, WINDOW, channelize, pack_column  # noqa: E402
 from demodulator import demodulate  # noqa: E402
-from patterns import BURSTS, PILOTS, pattern_set, memory_image, pattern_table  # noqa: E402
+from malambo_model import Chip  # noqa: E402
+from patterns import BURSTS, PILOTS, SYMBOLS, pattern_set, memory_image, pattern_table  # noqa: E402
 from ring import COLUMNS, Ring  # noqa: E402
-from search import Detection, magnitude, score_all  # noqa: E402
-from telegram import Telegram, burst_symbols, spectrogram, synthesize, telegram_columns  # noqa: E402
+from search import OFFSETS, Detection, magnitude, pilot_turns, score_all  # noqa: E402
+from telegram import Telegram, amplitude, burst_symbols, spectrogram, synthesize, telegram_columns  # noqa: E402
 from viterbi import check, decode  # noqa: E402
 
 PILOT_POSITION = 15
@@ -236,6 +238,121 @@ def study_levels(pool, trials, es_n0_db):
     return rows
 
 
+# Per-bin clip against a narrowband interferer
+THRESHOLD = 2000
+CLIP_ANCHOR = 1500
+CLIP_PATTERN = 3
+CLIP_OFFSET = 3
+CLIP_FRACTION = 0.1
+CLIP_ES_N0 = 8.0
+CLIP_PHASE = 0.7
+CLIP_SEED = 1101
+CLIP_PAYLOAD = b"clip telegram".ljust(27, b".")
+INTERFERER_BIN = 44
+INTERFERER_LEVEL = 1500.0
+INTERFERER_BANK = INTERFERER_BIN // BINS_PER_BANK
+
+
+def clip_settings(level, threshold=THRESHOLD):
+    return {"rx_enable": 0, "threshold": threshold, "pilot_position": PILOT_POSITION, "pilot_bits": PILOT_BITS,
+            "search_lag": 0, "fft_shift": FFT_SHIFT, "freq_shift": FREQ_SHIFT, "clip_level": level}
+
+
+def clip_scene(seed=CLIP_SEED, phase=CLIP_PHASE):
+    """Telegram and interferer as bank writes: the telegram's bank at its burst columns, and the
+    interferer's bank at every pilot column whose bins reach it."""
+    telegram = Telegram(CLIP_PAYLOAD, PATTERNS[CLIP_PATTERN], CLIP_ANCHOR, CLIP_OFFSET, CLIP_FRACTION, CLIP_ES_N0,
+                        phase=phase)
+    banks = {}
+    for k in range(BURSTS):
+        bank = telegram.burst_bin(k) // BINS_PER_BANK
+        assert bank != INTERFERER_BANK, "telegram burst under the interferer"
+        start = telegram.burst_start(k)
+        for column in range(start, start + SYMBOLS):
+            banks.setdefault(column, set()).add(bank)
+    for entries in PATTERNS:
+        for distance, base_bin in entries:
+            if base_bin + OFFSETS - 1 >= INTERFERER_BANK * BINS_PER_BANK:
+                for j in range(PILOTS):
+                    banks.setdefault(CLIP_ANCHOR - distance + PILOT_POSITION + j, set()).add(INTERFERER_BANK)
+    columns = sorted(banks)
+    assert columns[-1] - columns[0] < COLUMNS, "scene wraps onto itself"
+
+    # Synthesize the whole scene once, so that the tone runs on across columns
+    rng = np.random.default_rng(seed)
+    samples_i, samples_q = synthesize(columns, [telegram], PILOT_POSITION, PILOT_BITS, NOISE_SIGMA, rng,
+                                      tone=(INTERFERER_BIN, INTERFERER_LEVEL))
+    spec = channelize(samples_i, samples_q, FFT_SHIFT)
+    words = []
+    for column, bins in zip(columns, spec):
+        packed = pack_column(bins)
+        for bank in sorted(banks[column]):
+            words.append((column % COLUMNS, bank, packed[bank]))
+    return telegram, words
+
+
+def clip_run(words, level, threshold=THRESHOLD, **options):
+    """Configure, write patterns, clear, preload and run one one-shot search through the model chip."""
+    chip = Chip(**options)
+    host = [pk.config_packet(clip_settings(level, threshold))]
+    host += [pk.pattern_write(address, word) for address, word in enumerate(MEMORY) if address % 16 < 12]
+    host.append(pk.ring_clear())
+    host += [pk.bank_write(column, bank, word) for column, bank, word in words]
+    host.append(pk.one_shot(CLIP_ANCHOR % COLUMNS))
+    chip.host(b"".join(host))
+    chip.settle()
+    return chip
+
+
+def clip_reports(chip, telegram):
+    """Reports of the telegram with a good CRC and its payload, and all other reports."""
+    reports = [pk.parse_report(data) for data in chip.output if data[0] == pk.REPORT]
+    found = [r for r in reports if r["crc_ok"] and r["payload"] == telegram.payload and r["pattern"] == CLIP_PATTERN
+             and r["offset"] == CLIP_OFFSET and r["anchor"] == CLIP_ANCHOR % COLUMNS]
+    others = [r for r in reports if r not in found]
+    return found, others
+
+
+def clip_level_rule(threshold=THRESHOLD):
+    """Level from the rule of the specification, with the figures that it uses."""
+    bin_amplitude = amplitude(CLIP_ES_N0, NOISE_SIGMA) * sum(WINDOW) / 4096 / (1 << FFT_SHIFT)
+
+    # Interferer bins: where the tone alone drives I or Q beyond the telegram's bin amplitude
+    tone_i, tone_q = synthesize(range(4), [], 0, 0, 0.0, np.random.default_rng(0),
+                                tone=(INTERFERER_BIN, INTERFERER_LEVEL), noise=False)
+    tone = np.abs(channelize(tone_i, tone_q, FFT_SHIFT)).max(axis=(0, 2))
+    bins = [b for b in range(len(tone)) if tone[b] > bin_amplitude]
+    _, base_bin = pattern_table(MEMORY)
+    hits = max(int(np.isin(base_bin[p] + f, bins).sum()) for p in range(len(PATTERNS)) for f in range(OFFSETS))
+    turns = pilot_turns(PILOT_BITS)
+    coherent = abs(sum(1 if equal else -1 for equal in turns))
+    level = int(math.floor(math.sqrt(threshold / (2.24 * coherent * hits))))
+    return {"bin_amplitude": bin_amplitude, "bins": bins, "hits": hits, "coherent": coherent, "level": level,
+            "telegram_floor": 120 * min(level, bin_amplitude) ** 2}
+
+
+def study_clip_trial(args):
+    seed, levels = args
+    telegram, words = clip_scene(seed, phase=CLIP_PHASE + 0.5 * (seed - CLIP_SEED))
+    out = []
+    for level in levels:
+        chip = clip_run(words, level)
+        found, others = clip_reports(chip, telegram)
+        out.append((chip.searches[-1]["best"], len(chip.searches[-1]["log"]), len(found), len(others)))
+    return out
+
+
+def study_clip(pool, scenes):
+    levels = list(range(16))
+    results = pool.map(study_clip_trial, [(CLIP_SEED + n, levels) for n in range(scenes)])
+    rows = []
+    for i, level in enumerate(levels):
+        best, detections, found, others = (np.array([r[i][k] for r in results]) for k in range(4))
+        rows.append((level, int(best.min()), int(best.max()), float(detections.mean()), int((found > 0).sum()),
+                     int(((found > 0) & (others == 0)).sum()), float(others.mean())))
+    return rows
+
+
 def table(headers, rows):
     widths = [max(len(h), *(len(r[i]) for r in rows)) for i, h in enumerate(headers)]
     rule = "  ".join("=" * w for w in widths)
@@ -249,7 +366,7 @@ def main():
     parser = argparse.ArgumentParser(description="Score, soft-bit error and threshold studies.")
     parser.add_argument("--trials", type=int, default=100, help="telegrams per point")
     parser.add_argument("--jobs", type=int, default=4)
-    parser.add_argument("--only", default="r1,r2,shift,noise,side,timing,level")
+    parser.add_argument("--only", default="r1,r2,shift,noise,side,timing,level,clip")
     args = parser.parse_args()
     only = args.only.split(",")
 
@@ -306,6 +423,19 @@ def main():
             rows = study_levels(pool, max(10, args.trials // 2), 6.0)
             print(table(["noise sigma (LSB)", "bin noise sigma (LSB)", "soft-bit errors", "CRC pass"],
                         [(str(s), f"{b:.2f}", f"{e:.3f}", f"{c:.2f}") for s, b, e, c in rows]), flush=True)
+
+        if "clip" in only:
+            rule = clip_level_rule()
+            print(f"Per-bin clip: telegram bin amplitude {rule['bin_amplitude']:.1f} LSB, interferer bins "
+                  f"{rule['bins'][0]} to {rule['bins'][-1]}, at most {rule['hits']} bursts of one candidate on them, "
+                  f"{rule['coherent']} coherent pilot pairs, level {rule['level']}, clipped telegram score about "
+                  f"{rule['telegram_floor']:.0f}", flush=True)
+            scenes = max(4, args.trials // 10)
+            rows = study_clip(pool, scenes)
+            print(table(["clip_level", "best score, lowest", "highest", "mean detections",
+                         f"telegram found of {scenes}", "found alone", "mean other reports"],
+                        [(str(lv), str(lo), str(hi), f"{d:.0f}", str(f), str(a), f"{o:.1f}")
+                         for lv, lo, hi, d, f, a, o in rows]), flush=True)
 
 
 if __name__ == "__main__":

@@ -13,6 +13,9 @@ import packets as pk  # noqa: E402
 from channelizer import WINDOW, fft_columns  # noqa: E402
 from demodulator import rotate, vector_angle  # noqa: E402
 from malambo_model import read_hex, replay  # noqa: E402
+from patterns import BURSTS, PILOTS, memory_image, pattern_set, pattern_table  # noqa: E402
+from search import magnitude, score_all  # noqa: E402
+from studies import clip_level_rule, clip_reports, clip_run, clip_scene  # noqa: E402
 from viterbi import bytes_to_bits, check, crc16, decode, decode_exact, encode, frame_bits  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -101,6 +104,73 @@ def test_packets():
                              "search_lag": 1234, "fft_shift": 8, "freq_shift": 1})
     assert sum(data) & 0xFF == 0 and len(data) == 13
     assert pk.parse_config(data[2:12])["threshold"] == 0x1ABCD
+
+
+def test_clip_arithmetic():
+    rng = np.random.default_rng(11)
+    ring_bins = rng.integers(-16, 16, (2048, 48, 2))
+    memory = memory_image(pattern_set(1))
+    distance, base_bin = pattern_table(memory)
+
+    class Bins:
+        def padded(self):
+            out = np.zeros((2048, 80, 2), dtype=np.int64)
+            out[:, :48] = ring_bins
+            return out
+
+    # Clip each component by the interface document's rule, then follow the lane arithmetic
+    def reference(value, level):
+        if level == 0 or (BREAK == "clip" and value == -16):
+            return value
+        return max(-level, min(level, value))
+
+    anchor = 1234
+    for level in (0, 1, 6, 15):
+        score, freq = score_all(Bins(), memory, anchor, 15, 0x30, level)
+        for p, f in zip(rng.integers(0, 32, 12), rng.integers(0, 24, 12)):
+            total = 0
+            freq_sum = np.zeros(2, dtype=np.int64)
+            for k in range(BURSTS):
+                bin_index = base_bin[p, k] + f
+                pilots = []
+                for j in range(PILOTS):
+                    column = (anchor - distance[p, k] + 15 + j) % 2048
+                    value = ring_bins[column, bin_index] if bin_index < 48 else (0, 0)
+                    pilots.append([reference(int(v), level) for v in value])
+                s = np.zeros(2, dtype=np.int64)
+                for j in range(1, PILOTS):
+                    (ai, aq), (bi, bq) = pilots[j - 1], pilots[j]
+                    x = bi * ai + bq * aq
+                    y = bq * ai - bi * aq
+                    equal = ((0x30 >> j) & 1) == ((0x30 >> (j - 1)) & 1)
+                    s += np.array([y, -x] if equal else [-y, x])
+                total += int(magnitude(s))
+                freq_sum += s
+            assert score[p, f] == total, f"level {level}, pattern {p}, offset {f}: score {score[p, f]}, not {total}"
+            assert tuple(freq[p, f]) == tuple(freq_sum), f"level {level}, pattern {p}, offset {f}: frequency sum"
+
+    # Level in bits 3:0 of byte 9, bits 7:4 ignored
+    payload = bytearray(pk.config_packet({"rx_enable": 0, "threshold": 0, "pilot_position": 0, "pilot_bits": 0,
+                                          "search_lag": 0, "fft_shift": 8, "freq_shift": 1, "clip_level": 6})[2:12])
+    assert payload[9] == 6
+    payload[9] = 0xF6
+    assert pk.parse_config(payload)["clip_level"] == 6
+
+
+def test_clip_interferer():
+    rule = clip_level_rule()
+    assert rule["level"] == 6, f"the level rule gives {rule['level']}"
+    telegram, words = clip_scene()
+    for options in (dict(lanes=4), dict(lanes=8, lane_order=-1)):
+        chip = clip_run(words, 0, **options)
+        found, others = clip_reports(chip, telegram)
+        assert not found and others and not any(r["crc_ok"] for r in others), f"clip off {options}: {len(found)} found"
+        chip = clip_run(words, rule["level"], **options)
+        found, others = clip_reports(chip, telegram)
+        assert len(found) == 1 and not others, \
+            f"level {rule['level']} {options}: {len(found)} found, {len(others)} other reports"
+    print(f"  {len(words)} bank writes, telegram found alone at level {rule['level']} and missed with the clip off",
+          flush=True)
 
 
 def test_cases():

@@ -90,7 +90,7 @@ kit in `$PDK_ROOT`.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: unit tests, model self-test, `signoff run --only lock,design,bench,coverage,mutants`, synthesis and the flow through placement, `signoff run --early` on the placed database and the floorplan check |
+| `make ci` | the test command: unit tests, model self-test, `signoff run --only lock,design,bench,coverage,mutants`, synthesis and the flow through placement, `signoff run --early` on the placed database, the floorplan check, and the crossing rules on the placed database with and without a planted crossing (`make sdc-check`) |
 | `make place` | synthesis, floorplan with pad ring and macros, scan, power grid, placement |
 | `make unit` | the unit testbenches in `tests/unit` |
 | `make function` | the sign-off function checks |
