@@ -116,12 +116,16 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 
-# Buffer each slow driver near its loads
-# Loads within 200 um of the driver share a buffer beside it. Farther loads
-# are grouped within 250 um of the farthest one left, and each group gets a
-# sg13g2_buf_8 at its centre, fed by sg13g2_buf_4 repeaters every 450 um
-# from the driver. In run signoff-packed a buffer beside the driver on
-# 0.8 pF, with loads 840 to 1,340 um away, left 2.536 ns at a load.
+# Buffer each slow driver, and its far loads near them
+# Each slow driver gets a buffer beside it, which drives the long wires:
+# sg13g2_buf_8 where some loads lie over 300 um away, else sg13g2_buf_4.
+# Loads over 300 um from the driver are grouped within 250 um of the
+# farthest one left, and each group gets a sg13g2_buf_4 at its centre, with
+# a sg13g2_buf_4 repeater every 600 um on the way. In run signoff-packed a
+# sg13g2_buf_4 beside the driver on 0.8 pF, with loads 840 to 1,340 um
+# away, left 2.536 ns at a load. The drivers themselves keep only a short
+# wire, since a weak driver facing the long wire missed setup by 2.8 ns in
+# a trial.
 proc manhattan {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
@@ -129,17 +133,15 @@ set far_groups 0
 set repeaters 0
 foreach driver $slow_drivers {
   set origin [pin_location $driver]
-  set near {}
   set far {}
   foreach load [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
     set place [pin_location $load]
-    if {[manhattan $origin $place] > 200} {
+    if {[manhattan $origin $place] > 300} {
       lappend far [list $load $place [manhattan $origin $place]]
-    } else {
-      lappend near $load
     }
   }
   set far [lsort -real -decreasing -index 2 $far]
+  set group_inputs {}
   while {[llength $far]} {
     set seed [lindex $far 0 1]
     set group {}
@@ -153,11 +155,11 @@ foreach driver $slow_drivers {
     }
     set far $rest
     lassign [pins_centre $group] centre_x centre_y
-    set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $group -buffer_name slew_buffer \
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $group -buffer_name slew_buffer \
       -location [list $centre_x $centre_y]]
     incr far_groups
     set input [get_pins -of_objects $buffer -filter "direction == input"]
-    set steps [expr {int([manhattan $origin [list $centre_x $centre_y]] / 450)}]
+    set steps [expr {int([manhattan $origin [list $centre_x $centre_y]] / 600)}]
     for {set step $steps} {$step > 0} {incr step -1} {
       set fraction [expr {double($step) / ($steps + 1)}]
       set x [expr {[lindex $origin 0] + $fraction * ($centre_x - [lindex $origin 0])}]
@@ -167,12 +169,13 @@ foreach driver $slow_drivers {
       set input [get_pins -of_objects $repeater -filter "direction == input"]
       incr repeaters
     }
+    lappend group_inputs $input
   }
-  if {[llength $near]} {
-    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $near -buffer_name slew_buffer -location $origin
-  }
+  set loads [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"]
+  insert_buffer -buffer_cell [expr {[llength $group_inputs] ? "sg13g2_buf_8" : "sg13g2_buf_4"}] \
+    -load_pins $loads -buffer_name slew_buffer -location $origin
 }
-puts "eco: $far_groups load groups beyond 200 um buffered near their loads, with $repeaters repeaters"
+puts "eco: $far_groups load groups beyond 300 um buffered near their loads, with $repeaters repeaters"
 
 # Repair slews and capacitances
 # repair_design judges new nets by their placement, and its sg13g2_buf_1
@@ -191,8 +194,8 @@ unset_dont_use sg13g2_buf_1
 set hold_margin 0.06
 if {$eco_mode eq "func"} {
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
-} elseif {[sta::worst_slack_scene $slow max] < 0} {
-  repair_timing -setup -repair_tns 100 -verbose
+} elseif {$eco_mode eq "slew" || [sta::worst_slack_scene $slow max] < 0} {
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
 }
 if {$eco_mode ne "slew" || [sta::time_sta_ui [sta::worst_slack_scene $fast min]] < $hold_margin} {
   repair_timing -hold -hold_margin $hold_margin -verbose

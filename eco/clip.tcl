@@ -1,0 +1,362 @@
+# Clip ECO on the signed-off database
+# Brings the patched netlist's new registers and lane clips into the
+# database, as eco/netlist_patch.py lists them, places only the new cells and
+# routes only the touched nets.
+
+source [file join [file dirname [info script]] .. flow common.tcl]
+load_design $::env(ECO_START)
+source $::env(PATCH_TCL)
+set block [ord::get_db_block]
+set eco_to $::env(ECO_TO)
+set eco_dir $::env(BUILD)/$eco_to
+file mkdir $eco_dir/reports
+
+# Scan twins of the synthesized flops
+set scan_twin {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2}
+
+proc master {name} {
+  set cell [[ord::get_db] findMaster $name]
+  if {$cell eq "NULL"} {
+    error "clip: no master $name"
+  }
+  return $cell
+}
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [microns [$box xCenter]] [microns [$box yCenter]]]
+}
+
+proc iterm_centre {iterm} {
+  return [inst_centre [$iterm getInst]]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc input_iterms {net} {
+  return [lsearch -all -inline -not [lmap iterm [$net getITerms] {
+    expr {[$iterm getIoType] eq "INPUT" ? $iterm : ""}
+  }] {}]
+}
+
+proc driver_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Nets that carry one signal, below a net through buffers
+proc signal_tree {net} {
+  set nets [list $net]
+  foreach iterm [input_iterms $net] {
+    set cell [[[$iterm getInst] getMaster] getName]
+    if {[string match sg13g2_buf_* $cell]} {
+      set output [[$iterm getInst] getFirstOutput]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend nets {*}[signal_tree [$output getNet]]
+      }
+    }
+  }
+  return $nets
+}
+
+# Net of a signal's tree that a new load at a place should join
+# A net with fewer than 8 loads is taken, the nearest first, so that no net
+# goes over the fanout limit.
+set added_loads [dict create]
+proc tap {net place} {
+  set best ""
+  foreach candidate [signal_tree $net] {
+    set loads [expr {[llength [input_iterms $candidate]] + [expr {[dict exists $::added_loads [$candidate getName]] ? [dict get $::added_loads [$candidate getName]] : 0}]}]
+    if {$loads >= 8} {
+      continue
+    }
+    set driver [driver_iterm $candidate]
+    set origin [expr {$driver eq "NULL" ? $place : [iterm_centre $driver]}]
+    set cost [distance $origin $place]
+    if {$best eq "" || $cost < [lindex $best 0]} {
+      set best [list $cost $candidate]
+    }
+  }
+  if {$best eq ""} {
+    error "clip: no net below [$net getName] has room for another load"
+  }
+  set chosen [lindex $best 1]
+  dict incr ::added_loads [$chosen getName]
+  return $chosen
+}
+
+# New nets, one per name
+set new_nets [dict create]
+proc new_net {name} {
+  if {![dict exists $::new_nets $name]} {
+    regsub {\$_[A-Z0-9_]+_/Q$} $name "" plain
+    set net [odb::dbNet_create $::block $plain]
+    if {$net eq "NULL"} {
+      error "clip: can't create net $plain"
+    }
+    dict set ::new_nets $name $net
+  }
+  return [dict get $::new_nets $name]
+}
+
+# Database net of a reference, for a load at a place
+proc reference_net {reference place} {
+  lassign $reference kind name pin
+  switch $kind {
+    new {
+      return [new_net $name]
+    }
+    cell {
+      set inst [$::block findInst $name]
+      if {$inst eq "NULL"} {
+        error "clip: the database has no cell $name"
+      }
+      return [tap [[$inst findITerm $pin] getNet] $place]
+    }
+    default {
+      error "clip: can't connect $reference"
+    }
+  }
+}
+
+set touched [dict create]
+proc touch {net} {
+  dict set ::touched [$net getName] $net
+}
+
+# Free the rows
+remove_fillers
+global_route -start_incremental
+
+# Cut each lane input register's output
+# The register keeps its scan link, and its functional loads move to the
+# clip's output.
+set cut_inputs [dict create]
+foreach cut $patch_cuts {
+  lassign $cut register pin clipped
+  set inst [$block findInst $register]
+  set iterm [$inst findITerm $pin]
+  set loads_net [$iterm getNet]
+  set raw_net [odb::dbNet_create $block "[regsub {\$_[A-Z0-9_]+_$} $register ""]_raw"]
+  $iterm disconnect
+  $iterm connect $raw_net
+  foreach load [input_iterms $loads_net] {
+    set scan 0
+    if {[[$load getMTerm] getName] eq "SCD"} {
+      set scan 1
+    } elseif {[string match sg13g2_buf_* [[[$load getInst] getMaster] getName]]} {
+      set below [[[$load getInst] getFirstOutput] getNet]
+      set scan [expr {[llength [input_iterms $below]] == 1
+                      && [[[lindex [input_iterms $below] 0] getMTerm] getName] eq "SCD"}]
+    }
+    if {$scan} {
+      $load disconnect
+      $load connect $raw_net
+    }
+  }
+  dict set new_nets $clipped $loads_net
+  dict set cut_inputs $register $raw_net
+  touch $loads_net
+  touch $raw_net
+}
+puts "clip: [llength $patch_cuts] lane input registers cut"
+
+# Place a new cell
+proc place_at {inst place} {
+  lassign $place x y
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+}
+
+# Net of a clip's port or local wire
+proc local_net {name port_nets item} {
+  lassign $item kind bit
+  if {$kind eq "port"} {
+    return [dict get $port_nets $bit]
+  }
+  return [new_net "$name.$bit"]
+}
+
+# Lane clips
+# Each clip's gates start at the centre of its input registers and their
+# loads, beside the lane's Booth rows.
+set new_cells {}
+foreach instance $patch_instances {
+  lassign $instance name inputs body aliases
+  set places {}
+  foreach {port reference} $inputs {
+    if {[lindex $reference 0] eq "cell" && [dict exists $cut_inputs [lindex $reference 1]]} {
+      set register [$block findInst [lindex $reference 1]]
+      lappend places [inst_centre $register]
+      foreach load [input_iterms [dict get $new_nets "$name.[string map {sample clipped} $port]"]] {
+        lappend places [iterm_centre $load]
+      }
+    }
+  }
+  set x [expr {[tcl::mathop::+ {*}[lmap place $places {lindex $place 0}]] / [llength $places]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap place $places {lindex $place 1}]] / [llength $places]}]
+  set centre [list $x $y]
+
+  # Ports of the clip, as nets of the database
+  set port_nets [dict create]
+  foreach {port reference} $inputs {
+    if {[lindex $reference 0] eq "cell" && [dict exists $cut_inputs [lindex $reference 1]]} {
+      dict set port_nets $port [dict get $cut_inputs [lindex $reference 1]]
+    } else {
+      dict set port_nets $port [reference_net $reference $centre]
+    }
+  }
+  foreach {port net} [dict get $new_nets] {
+    if {[string match "$name.clipped*" $port]} {
+      dict set port_nets [string range $port [string length "$name."] end] $net
+    }
+  }
+  foreach alias $aliases {
+    lassign $alias lhs rhs
+    error "clip: $name assigns $lhs = $rhs, which the script does not join"
+  }
+  foreach gate $body {
+    lassign $gate gate_name cell connections
+    set inst [odb::dbInst_create $block [master $cell] "$name.$gate_name"]
+    foreach {pin item} $connections {
+      set net [local_net $name $port_nets $item]
+      [$inst findITerm $pin] connect $net
+      touch $net
+    }
+    place_at $inst $centre
+    lappend new_cells $inst
+  }
+  puts [format "clip: %s, %d gates at (%.0f, %.0f)" $name [llength $body] $x $y]
+}
+
+# New registers, as scan flops
+set new_registers {}
+foreach register $patch_registers {
+  lassign $register name cell pins
+  set inst [odb::dbInst_create $block [master [dict get $scan_twin $cell]] $name]
+  lappend new_registers $inst
+  lappend new_cells $inst
+}
+
+# Place each register beside its data source, then connect it
+foreach register $patch_registers inst $new_registers {
+  lassign $register name cell pins
+  set source [dict get $pins D]
+  if {[lindex $source 0] eq "cell"} {
+    set place [inst_centre [$block findInst [lindex $source 1]]]
+  } else {
+    set place [inst_centre [$block findInst [regsub {/Q$} [lindex $source 1] ""]]]
+  }
+  place_at $inst $place
+  foreach {pin reference} $pins {
+    set net [reference_net $reference $place]
+    [$inst findITerm $pin] connect $net
+    touch $net
+  }
+}
+
+# Stitch each group of new registers into the nearest chain
+# The group goes in ahead of the nearest flop of its unit whose scan input
+# comes from another flop, so that one link is broken.
+proc stitch {group prefix} {
+  set places [lmap inst $group {inst_centre $inst}]
+  set centre [list [expr {[tcl::mathop::+ {*}[lmap p $places {lindex $p 0}]] / [llength $places]}] \
+                   [expr {[tcl::mathop::+ {*}[lmap p $places {lindex $p 1}]] / [llength $places]}]]
+  set best ""
+  foreach inst [$::block getInsts] {
+    if {![string match "${prefix}*" [$inst getName]] || $inst in $group} {
+      continue
+    }
+    set scan_in [$inst findITerm SCD]
+    if {$scan_in eq "NULL" || [$scan_in getNet] eq "NULL"} {
+      continue
+    }
+    set driver [driver_iterm [$scan_in getNet]]
+    if {$driver eq "NULL" || [string match sg13g2_IOPad* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set cost [distance [inst_centre $inst] $centre]
+    if {$best eq "" || $cost < [lindex $best 0]} {
+      set best [list $cost $inst]
+    }
+  }
+  set next [lindex $best 1]
+  set scan_in [$next findITerm SCD]
+  set link [$scan_in getNet]
+  touch $link
+  foreach inst $group {
+    [$inst findITerm SCD] connect $link
+    [$inst findITerm SCE] connect [tap [[$next findITerm SCE] getNet] [inst_centre $inst]]
+    touch [[$inst findITerm SCE] getNet]
+    set link [[$inst findITerm Q] getNet]
+  }
+  $scan_in disconnect
+  $scan_in connect $link
+  touch $link
+  puts "clip: [llength $group] registers stitched ahead of [$next getName]"
+}
+set packet_group {}
+set search_group {}
+foreach inst $new_registers {
+  if {[string match u_core.u_packet.* [$inst getName]]} {
+    lappend packet_group $inst
+  } else {
+    lappend search_group $inst
+  }
+}
+stitch $packet_group u_core.u_packet.
+stitch $search_group u_core.u_search.u_sequencer.
+
+# Legalize the new cells only
+set locked {}
+foreach inst [$block getInsts] {
+  if {$inst ni $new_cells && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] in {SIGNAL CLOCK}} {
+      touch [$iterm getNet]
+    }
+  }
+}
+puts "clip: [llength $new_cells] cells added, [dict size $touched] nets to route"
+
+# Route the touched nets
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_connect
+global_route -end_incremental -congestion_report_file $eco_dir/reports/congestion.rpt
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+detailed_route -output_drc $eco_dir/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
+
+# Antenna repair, as in the timing ECO
+set antenna_round 0
+while {[check_antennas -report_file $eco_dir/reports/antenna.rpt] > 0 && $antenna_round < 3} {
+  incr antenna_round
+  repair_antennas sg13g2_antennanp -ratio_margin 10
+  global_connect
+  detailed_route -output_drc $eco_dir/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
+}
+
+# Fill and supplies
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+check_placement -verbose
+global_connect
+save_stage $eco_to
