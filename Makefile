@@ -14,7 +14,7 @@ SDC := constraints/malambo.sdc
 ORFS_SYNTH := $(BUILD)/synth/orfs/results/ihp-sg13g2/malambo/base
 
 .PHONY: all synth floorplan scan pdn place cts grt route eco final early check-floorplan sdc-check clean-flow FORCE
-.PHONY: unit model-test function own-checks ci views signoff
+.PHONY: unit model-test function own-checks own-checks-clip ci views signoff
 all: place
 
 # Content stamps
@@ -113,7 +113,7 @@ ECO_INPUTS := $(COMMON) flow/eco_extract.tcl flow/eco.tcl flow/eco_report.tcl fl
 
 define eco_report
 	for mode in func shift; do \
-	  ECO_STAGE=$(1) REPORT_MODE=$$mode $(STAGE_ENV) $(OPENROAD) flow/eco_report.tcl \
+	  ECO_STAGE=$(1) REPORT_MODE=$$mode $(STAGE_ENV) BUILD=$(or $(2),$(BUILD)) $(OPENROAD) flow/eco_report.tcl \
 	    > $(@D)/eco_report_$$mode.log 2>&1 & \
 	done; wait
 	cat $(@D)/reports/modes_func.txt $(@D)/reports/modes_shift.txt
@@ -126,13 +126,14 @@ $(BUILD)/eco/malambo_chip.odb: $(BUILD)/eco/inputs.sha256
 	$(call openroad_stage,eco)
 	$(call eco_report,eco)
 
-# A later ECO pass: extraction, then the pass, from one stage to the next
+# A later ECO pass: extraction, then the pass, from one stage to the next,
+# in the flow's folder or the one given fourth
 define eco_pass
 	@mkdir -p $(@D)
-	ECO_FROM=$(1) ECO_TO=$(2) $(STAGE_ENV) $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(@D)/eco_extract.log
-	ECO_FROM=$(1) ECO_TO=$(2) ECO_MODE=$(3) $(STAGE_ENV) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(@D)/eco.log
+	ECO_FROM=$(1) ECO_TO=$(2) $(STAGE_ENV) BUILD=$(or $(4),$(BUILD)) $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(@D)/eco_extract.log
+	ECO_FROM=$(1) ECO_TO=$(2) ECO_MODE=$(3) $(STAGE_ENV) BUILD=$(or $(4),$(BUILD)) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(@D)/eco.log
 	@! grep -E 'WARNING STA-[0-9]+\].*(not found|matches nothing|no match)' $(@D)/eco.log
-	$(call eco_report,$(2))
+	$(call eco_report,$(2),$(4))
 endef
 
 # Second ECO pass: slews of the nets that the first pass's route lengthened
@@ -161,17 +162,83 @@ KIT_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcel
 
 $(BUILD)/final/inputs.sha256: $(BUILD)/eco_shift/malambo_chip.odb FORCE
 	$(call stamp,$< $(COMMON) flow/finish.tcl flow/stage_report.tcl flow/stream.py flow/fill.py,$(OPENROAD_VERSION) $(THREADS) $(shell klayout -v))
-$(BUILD)/final/malambo_chip.gds: $(BUILD)/final/inputs.sha256
-	$(call openroad_stage,finish)
-	klayout -zz -rd def_file=$(BUILD)/final/malambo_chip.def -rd lyt=$(PLATFORM_DIR)/sg13g2.lyt \
+# Final database, streamed, sealed and filled, in a flow folder
+define finish
+	@mkdir -p $(1)/final
+	$(STAGE_ENV) BUILD=$(1) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(1)/final/finish.log
+	@! grep -E 'WARNING STA-[0-9]+\].*(not found|matches nothing|no match)' $(1)/final/finish.log
+	klayout -zz -rd def_file=$(1)/final/malambo_chip.def -rd lyt=$(PLATFORM_DIR)/sg13g2.lyt \
 	  -rd map_file=$(PLATFORM_DIR)/sg13g2.map -rd lef_files="$(KIT_LEF)" \
-	  -rd gds_files="$(KIT_GDS)" -rd output=$(BUILD)/final/unfilled.gds \
-	  -r flow/stream.py 2>&1 | tee $(BUILD)/final/stream.log
+	  -rd gds_files="$(KIT_GDS)" -rd output=$(1)/final/unfilled.gds \
+	  -r flow/stream.py 2>&1 | tee $(1)/final/stream.log
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_PATH) klayout -n sg13g2 -zz \
-	  -rd width=$(DIE_UM) -rd height=$(DIE_UM) -rd output=$(BUILD)/final/sealring.gds \
-	  -r $(KLAYOUT_PATH)/tech/scripts/sealring.py 2>&1 | tee $(BUILD)/final/sealring.log
-	klayout -zz -rd input=$(BUILD)/final/unfilled.gds -rd seal=$(BUILD)/final/sealring.gds \
-	  -rd output=$@ -r flow/fill.py 2>&1 | tee $(BUILD)/final/fill.log
+	  -rd width=$(DIE_UM) -rd height=$(DIE_UM) -rd output=$(1)/final/sealring.gds \
+	  -r $(KLAYOUT_PATH)/tech/scripts/sealring.py 2>&1 | tee $(1)/final/sealring.log
+	klayout -zz -rd input=$(1)/final/unfilled.gds -rd seal=$(1)/final/sealring.gds \
+	  -rd output=$(1)/final/malambo_chip.gds -r flow/fill.py 2>&1 | tee $(1)/final/fill.log
+endef
+
+$(BUILD)/final/malambo_chip.gds: $(BUILD)/final/inputs.sha256
+	$(call finish,$(BUILD))
+
+# Clip ECO on the signed-off database
+# The patched copy of the design is synthesized as the frozen one was, its
+# new registers and lane clips are brought into the final database, and two
+# timing passes and the finish follow, all in their own folder.
+CLIP := build/clip
+CLIP_FLOW := $(CLIP)/flow
+CLIP_SYNTH := $(CLIP_FLOW)/synth/orfs/results/ihp-sg13g2/malambo/base
+SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib:$(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+.PHONY: clip clip-copy clip-unit clip-count
+
+clip: $(CLIP_FLOW)/final/malambo_chip.gds
+
+$(CLIP)/inputs.sha256: FORCE
+	$(call stamp,eco/apply.sh eco/rtl.patch eco/tb.patch design.json $$(find rtl tb tests model -type f -not -path '*/build/*' | sort),)
+$(CLIP)/design.json: $(CLIP)/inputs.sha256
+	eco/apply.sh $(CLIP)
+
+clip-copy: $(CLIP)/design.json
+
+clip-unit: $(CLIP)/design.json
+	@for unit in $(UNITS); do echo "unit: $$unit"; $(MAKE) --no-print-directory -C $(CLIP)/src/tests/unit/$$unit || exit 1; done
+
+$(CLIP_FLOW)/synth/inputs.sha256: $(CLIP)/design.json FORCE
+	$(call stamp,$(CLIP)/design.json $$(find $(CLIP)/src/rtl -type f | sort) eco/config.mk flow/config.mk,$(shell yosys -V))
+$(CLIP_FLOW)/synth/malambo_chip.v: $(CLIP_FLOW)/synth/inputs.sha256
+	rm -rf $(CLIP_FLOW)/synth/orfs
+	env -u MAKEFLAGS $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/eco/config.mk \
+	  PATCHED_DIR=$(CURDIR)/$(CLIP)/src WORK_HOME=$(CURDIR)/$(CLIP_FLOW)/synth/orfs NUM_CORES=$(THREADS) \
+	  YOSYS_EXE=$$(command -v yosys) OPENROAD_EXE=$$(command -v openroad) \
+	  TMPDIR=/tmp $(CURDIR)/$(CLIP_SYNTH)/1_2_yosys.v 2>&1 | tee $(CLIP_FLOW)/synth/synth.log
+	cp $(CLIP_SYNTH)/1_2_yosys.v $@
+
+$(CLIP_FLOW)/insert/inputs.sha256: $(BUILD)/final/malambo_chip.odb $(BUILD)/synth/malambo_chip.v $(CLIP_FLOW)/synth/malambo_chip.v FORCE
+	$(call stamp,$(BUILD)/final/malambo_chip.odb $(BUILD)/synth/malambo_chip.v $(CLIP_FLOW)/synth/malambo_chip.v $(COMMON) eco/netlist_patch.py eco/clip.tcl,$(OPENROAD_VERSION) $(THREADS))
+$(CLIP_FLOW)/insert/malambo_chip.odb: $(CLIP_FLOW)/insert/inputs.sha256
+	$(PYTHON) eco/netlist_patch.py $(BUILD)/synth/malambo_chip.v $(CLIP_FLOW)/synth/malambo_chip.v \
+	  $(SLOW_LIBS) $(CLIP_FLOW)/insert/patch.tcl | tee $(CLIP_FLOW)/insert/netlist_patch.log
+	BUILD=$(CLIP_FLOW) ECO_START=$(BUILD)/final/malambo_chip.odb PATCH_TCL=$(CLIP_FLOW)/insert/patch.tcl ECO_TO=insert \
+	  $(OPENROAD) eco/clip.tcl 2>&1 | tee $(CLIP_FLOW)/insert/clip.log
+
+$(CLIP_FLOW)/eco_slew/inputs.sha256: $(CLIP_FLOW)/insert/malambo_chip.odb FORCE
+	$(call stamp,$< $(ECO_INPUTS),$(OPENROAD_VERSION) $(THREADS))
+$(CLIP_FLOW)/eco_slew/malambo_chip.odb: $(CLIP_FLOW)/eco_slew/inputs.sha256
+	$(call eco_pass,insert,eco_slew,slew,$(CLIP_FLOW))
+
+$(CLIP_FLOW)/eco_shift/inputs.sha256: $(CLIP_FLOW)/eco_slew/malambo_chip.odb FORCE
+	$(call stamp,$< $(ECO_INPUTS),$(OPENROAD_VERSION) $(THREADS))
+$(CLIP_FLOW)/eco_shift/malambo_chip.odb: $(CLIP_FLOW)/eco_shift/inputs.sha256
+	$(call eco_pass,eco_slew,eco_shift,shift,$(CLIP_FLOW))
+
+$(CLIP_FLOW)/final/inputs.sha256: $(CLIP_FLOW)/eco_shift/malambo_chip.odb FORCE
+	$(call stamp,$< $(COMMON) flow/finish.tcl flow/stage_report.tcl flow/stream.py flow/fill.py,$(OPENROAD_VERSION) $(THREADS) $(shell klayout -v))
+$(CLIP_FLOW)/final/malambo_chip.gds: $(CLIP_FLOW)/final/inputs.sha256
+	$(call finish,$(CLIP_FLOW))
+
+# Changed instances against the signed-off database, under 2%
+clip-count: $(CLIP_FLOW)/final/malambo_chip.gds
+	openroad -python -no_init -exit eco/count_changes.py $(BUILD)/final/malambo_chip.odb $(CLIP_FLOW)/final/malambo_chip.odb
 
 # Hand-off views, one corner per session
 VIEW_DIR := build/views
@@ -184,9 +251,13 @@ views: $(BUILD)/final/malambo_chip.gds
 	cp $< $(VIEW_DIR)/malambo_chip.gds
 
 # Full sign-off of the final layout, then the own checks
-signoff: $(BUILD)/final/malambo_chip.gds
-	signoff run signoff/malambo.toml -j 8 --record --out build/signoff/malambo
-	$(MAKE) --no-print-directory own-checks
+signoff: $(BUILD)/final/malambo_chip.gds $(CLIP_FLOW)/final/malambo_chip.gds
+	status=0; \
+	signoff run signoff/malambo.toml -j 8 --record --out build/signoff/malambo || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	signoff run signoff/malambo_eco.toml -j 8 --record --out build/signoff/malambo_eco || status=1; \
+	$(MAKE) --no-print-directory own-checks-clip clip-count || status=1; \
+	exit $$status
 
 # Checks on the placed design
 early: $(BUILD)/place/malambo_chip.odb
@@ -218,6 +289,10 @@ function:
 # Own checks on the final layout, after a full sign-off run
 own-checks:
 	scripts/own/run_all.sh $(BUILD)/final/malambo_chip.odb $(BUILD)/final/malambo_chip.v build/signoff/malambo
+
+own-checks-clip:
+	BUILD=$(CLIP_FLOW) PLACED=$(BUILD)/place/malambo_chip.odb OWN_WORK=build/own_clip scripts/own/run_all.sh $(CLIP_FLOW)/final/malambo_chip.odb \
+	  $(CLIP_FLOW)/final/malambo_chip.v build/signoff/malambo_eco
 
 # Continuous integration: function checks, then the flow through placement
 ci: unit model-test function place early check-floorplan sdc-check

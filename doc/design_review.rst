@@ -260,3 +260,117 @@ itself. Neither is fixed in this design, and both stay open.
        which doubles the ring and the search load and is outside this plan
      - model study (doc/model.rst); the half-symbol case of bench
        ``offsets`` uses a timing at which the telegram still decodes
+
+Per-bin clip ECO review
+-----------------------
+
+The per-bin clip ECO plan was reviewed before its patch was written, from the
+requirements and the plan. Its claims were checked against the frozen RTL,
+the reference model, and the final database of run ``signoff-packed`` with
+its sign-off extraction. Timing is at the slow corner in ``func`` with 5% OCV
+unless a row says otherwise. The plan, and for E4 the specification, must
+carry each fix before the patch is written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - E1
+     - Each of the 40 lane input registers (``samples``) drives the scan
+       input of the next flop in its chain on its own output net, and
+       ``samples[0]`` does so through a hold delay cell. If the clip drives
+       that net, as the plan assumes, the clip sits in 40 scan links. In
+       ``shift`` the level registers hold shifted data. With level 5 and
+       lane 3's Q at 15 the clip gives 5, so ``samples[38]`` passes 0 to the
+       scan input of ``samples[10]`` where the chain holds 1.
+     - high
+     - The register keeps its net, with the scan link and the hold cell, and
+       that net feeds the clip. The functional loads move to the clip's
+       output net. These are the Booth inputs, ``previous`` and the 14
+       buffers that repair placed on these nets. Only pins move, so no
+       instance is added to the count
+     - scan shift simulation of every chain on the ECO netlist
+   * - E2
+     - The timing table uses clock tree stage parasitics. On the sign-off
+       extraction the worst path from the lane input registers has +3.052 ns
+       (``samples[3]`` to lane 0 ``pair_q[12]``, 7.19 ns from clock to data
+       pin), not +3.44 ns. The ``sample_ratio`` path has +1.953 ns (lane 3
+       ``pair_q[10]``), not +2.54 ns.
+     - low
+     - Figures corrected. With the plan's 1.37 ns, the clip path keeps about
+       +1.7 ns and becomes the worst stage 5 path, so the clip still fits
+     - ECO sign-off ``slack``
+   * - E3
+     - The Liberty limits every net to a fanout of 8. In a Yosys and ABC
+       mapping of the eight clips to the slow Liberty (240 cells, which
+       matches the plan's 60 per bin), each level bit drives 24 to 36
+       inputs. That needs 3 to 5 buffers per bit, 17 in all, where the plan
+       allows about 8 with the clock leaves. The level path also gains a
+       buffer stage that the plan's estimate (the sample path plus the wire)
+       leaves out.
+     - low
+     - Figures corrected. The count stays under 1%, and the level path is
+       timed only by the ECO's own sign-off
+     - ECO sign-off ``electrical`` (fanout) and ``slack``
+   * - E4
+     - The rule for a level assumes that every pilot pair of a steady
+       interferer gives the same product. Clipping breaks this, because the
+       tone then steps unevenly round the square. In the specification's
+       scene at level 6, 35 to 51 bursts per seed on bins 43 to 46 exceed the
+       rule's bound of 242, and reach 324. With ``pilot_bits`` 0x06 (c = 1)
+       the rule gives level 10. Pattern 28 at offset 21 then scores 2,065
+       against the threshold of 2,000 at seed 1108 and is reported with the
+       telegram.
+     - medium
+     - The rule in the specification now counts all five pairs for any
+       ``pilot_bits``, L = floor(sqrt(``threshold`` / (11.2 h))), which
+       gives level 4 for both settings. The telegram estimate of
+       120 min(L, a)^2 (1,920 here) is given as a floor, and where it falls
+       below the threshold the scene is run on the model. The model's rule
+       and its study follow, the study for both pilot settings. At level 4
+       the telegram is found alone in 10 of 10 scenes for each (best scores
+       2,352 and up). The best other candidate at ``pilot_bits`` 0x06 is
+       486. The testbench scene of the specification expects the telegram
+       alone at level 4
+     - ``test_clip_interferer`` in ``make model-test``. It requires level 4
+       from the rule and the telegram alone at that level in the
+       specification's scene (4 and 8 lanes) and at ``pilot_bits`` 0x06,
+       seed 1108. Given level 10 (``MODEL_TEST_BREAK=clip_level``) it fails
+
+These parts of the plan were checked and no fault was found. Byte 9 was
+followed through the parser in every state, with a bad check byte, an unknown
+type, a wrong length, an abort mark after byte 9, and a bank read just before.
+A configuration is never refused as busy. The level loads only when a
+configuration is accepted, and a bank read cannot
+write slot 9 meanwhile, because the parser takes no byte until the read is
+answered. The clip function matches the interface document for all 32 values
+at all 16 levels in Icarus. Level 0 and level 15 mean the same in the
+specification, the interface document, the model and the plan. A search copies
+the level at its start, and its first bin reaches a lane nine cycles later at
+the earliest, so a running search keeps its level.
+
+Each leaf buffer of ``u_config_gate`` and ``u_start_gate`` drives 6 loads, so
+a group of four fits on two leaves. The root of ``u_config_gate`` already
+drives 8 leaves, so a new clock buffer must go on the gate's output. The new
+registers are on ``core_clk`` only and match none of the crossing patterns of
+the SDC. Breaking one link inside a chain leaves its ends on the
+``hst_out_data`` registers. At the fast corner, the neighbouring load paths
+(``threshold`` and ``pilot_bits`` to their search copies) hold +0.056 and
++0.050 ns, below the ECO's 0.06 ns hold margin, so each new load path can be
+expected to take a hold buffer, as the plan says. The lane input registers
+hold +0.056 ns to ``previous``, and the clip only adds delay there.
+
+The final database has 53,777 standard cells without fillers. Of these, 4,189
+are antenna diodes, which the 49,588 of the plan also leaves out, so the limit
+is 991 changed cells. At the fast corner 133 endpoints in ``func`` and 145 in
+``shift`` are below the 0.06 ns hold margin. Even if each of them takes a
+buffer, the count stays near 600 cells (1.2%). The centre slot has about 93,000 um2 of filler
+in its west part, far more than the clip needs. The level path could not be
+timed, because its register does not exist in the database. The typical
+corner, the reset and scan enable connections of the new registers, and the
+planned testbench additions were not checked.

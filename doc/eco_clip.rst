@@ -2,7 +2,7 @@ Per-bin clip ECO
 ================
 
 The per-bin clip of the specification (Search engine, Per-bin clip) is added to
-the signed-off database as an ECO. It needs 8 new flops and a clip of about 60
+the signed-off database as an ECO. It needs 8 new flops and a clip of about 116
 gates in each of the four search lanes. A 4-bit level register in the packet
 engine takes bits 3:0 of byte 9 of the receiver configuration, the search
 sequencer copies it at every search start, and each lane saturates I and Q
@@ -38,9 +38,16 @@ Line numbers are those of the frozen files.
      - new input ``clip_level`` and output ``search_clip_level[3:0]``, loaded
        in the search start block beside ``anchor``, with reset to 0
    * - ``search_lane.sv``
-     - 6, 36, 54 to 55, 102
-     - new input ``clip_level``, the clip function below, a 10-bit
+     - 6, 53 to 55, 102
+     - new input ``clip_level``, the clip instance ``u_clip``, and a 10-bit
        ``clipped`` bus that feeds ``bi``, ``bq`` and the ``previous`` register
+   * - ``search_lane_clip.sv``
+     - new file
+     - the clip, a module with inputs ``sample[9:0]`` and ``level[3:0]`` and
+       output ``clipped[9:0]``, marked ``keep_hierarchy``
+   * - ``design.json``
+     - 23
+     - ``rtl/search_lane_clip.sv`` added ahead of ``rtl/search_lane.sv``
 
 The clip compares the 4 low bits of each component with the level, taking the
 ones' complement of a negative value, so that -16 is caught without a sixth
@@ -48,17 +55,19 @@ bit:
 
 .. code-block:: systemverilog
 
-   function automatic logic [4:0] clip(input logic [4:0] value, input logic [3:0] level);
+   function automatic logic [4:0] clip(input logic [4:0] value, input logic [3:0] limit);
      logic over;
-     over = value[4] ? (~value[3:0] >= level) : (value[3:0] > level);
-     if ((level != 4'd0) && over) begin
-       return value[4] ? -{1'b0, level} : {1'b0, level};
+     over = value[4] ? (~value[3:0] >= limit) : (value[3:0] > limit);
+     if ((limit != 4'd0) && over) begin
+       return value[4] ? -{1'b0, limit} : {1'b0, limit};
      end
      return value;
    endfunction
 
-The function was simulated in Icarus against the rule of the interface document
-for all 32 values and 16 levels, with no mismatch in 512.
+The clip is a module of its own, so that the synthesis of the patched copy
+keeps each lane's clip together as ``u_clip`` and the physical ECO can copy its
+gates into the database. The sign bit of a component never changes, so bits 4
+and 9 of ``clipped`` are copies of those of ``sample``.
 
 Because ``previous`` takes the clipped bin, the product's second operand is
 already clipped and the clip sits only on the path from the lane input
@@ -91,14 +100,27 @@ whose test enable already opens them in ``shift``. The physical ECO stitches
 each group of four into the chain that passes its neighbours by breaking one
 link, so one existing flop per group gets a new scan input and one chain grows
 by 4 flops in each case. The clock gates ``u_config_gate`` and
-``u_start_gate`` already drive 47 and 46 flops through leaf buffers, so
-each group is tied to a leaf buffer with spare fanout, keeping every tree net
-at 8 loads or fewer, or to one new buffer.
+``u_start_gate`` already drive 47 and 46 flops through leaf buffers of 6 flops
+each, so each group is split over two leaves, keeping every tree net at 8 loads
+or fewer. A new leaf would not fit under ``u_config_gate``, whose root already
+drives 8 leaves.
 
 A search that starts in the cycle in which a configuration is loaded takes the
 old level, as it takes the old ``threshold``. The first bin reaches a lane nine
 cycles after the start at the earliest, because the first pattern word is read
 before it, so the lanes never see the copy change during a search.
+
+Lane input registers
+--------------------
+
+Each of the 40 lane input registers (``samples``) drives the scan input of the
+next flop in its chain on its output net, ``samples[0]`` through a hold delay
+cell. These nets stay as they are, with the scan links and the hold cell, and
+each one feeds its clip input. The functional loads move to the clip's output
+net. These are the Booth rows and ``previous`` of each lane, and the 14 buffers
+that repair placed on these nets. If the clip drove the register's own net
+instead, it would sit in 40 scan links. In ``shift`` the level registers hold
+shifted data, so the clip could change a bit on its way along the chain.
 
 Byte 9 in the parser
 --------------------
@@ -127,55 +149,51 @@ Size
 ----
 
 The limit is 2% of the standard-cell instances of the final layout, which has
-49,588 cells with fill left out, so 991 instances. The basis is a Yosys
-synthesis (with ABC mapping to the slow Liberty) of ``search_lane`` alone on a
-scratch copy, with and without the clip, and of the clip of one bin by itself.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Cells
-   * - ``search_lane`` without the clip
-     - 766
-   * - ``search_lane`` with the clip, synthesized again
-     - 867
-   * - clip of one bin (I and Q, 5 logic levels)
-     - 60
+49,588 cells with fill and antenna diodes left out, so 991 instances. The basis
+is the synthesis of the patched copy with the chip's settings (ABC area
+script), which keeps each clip as one ``u_clip`` instance of about 116 cells.
 
 .. list-table::
    :header-rows: 1
 
    * - ECO instances
      - Estimate
-   * - clip gates, 4 lanes x 60
-     - 240 new
+   * - clip gates, 4 lanes x 116
+     - 464 new
    * - level registers
      - 8 new
-   * - buffers for the level fanout (4 bits to 8 clips) and clock leaves
-     - about 8 new
-   * - lane input registers whose output moves to the clip
-     - 40 changed
+   * - buffers for the level fanout, 3 to 5 for each level bit, since every
+       net is limited to 8 loads and a bit reaches 24 to 36 clip inputs
+     - about 17 new
+   * - hold buffers on the two new load paths
+     - up to 8 new
+   * - total added before timing repair
+     - about 497 (1.0%)
+   * - loads moved from the lane input registers' nets to the clip outputs
+     - 226 reconnected
    * - scan links broken
-     - 2 changed
-   * - total before timing repair
-     - about 300 (0.6%)
+     - 2 reconnected
 
-The clip drives the net that the lane input register drove, so the Booth and
-``previous`` inputs of each lane, about 53, keep their net and are not changed. If the
-ECO tool moves those loads instead, 212 more instances change, about 510 in
-all (1.0%). Timing and slew repair may add 100 to 200 more, which still leaves
-the change under 1.5%. The new cells take about 3,000 um2, 0.35% of the cell
-area, placed in the centre slot beside the lanes.
+The limit counts cells added, removed, resized and moved, as the sign-off's
+frozen check reports them. A reconnected cell keeps its master and its place,
+so it is listed apart. Timing and slew repair may add 100 to 200 cells. The
+frozen database also has 133 hold endpoints in ``func`` and 145 in ``shift``
+below the ECO's hold margin of 0.06 ns. If each of them took a buffer, about
+975 cells would be added (1.97%), just under the limit, so the count after hold
+repair decides and the ECO's own record gives it. Counting the 228 reconnected
+cells as changed as well, that worst case would be over the limit. The new
+cells take about 4,800 um2, 0.6% of the cell area, placed in the centre slot
+beside the lanes.
 
 Timing
 ------
 
 The clip lengthens stage 5, from the lane input register through the clip, the
-Booth rows and the 13-bit pair sum to the pair register. At the clock tree
-stage (placement parasitics, slow corner) the worst such path has a slack of
-+3.44 ns, with 6.42 ns from clock to data pin. The path from ``sample_ratio``, which does
-not pass the clip, has +2.54 ns.
+Booth rows and the 13-bit pair sum to the pair register. On the sign-off
+extraction of the final database (slow corner, ``func``, 5% OCV) the worst such
+path has a slack of +3.052 ns (``samples[3]`` to lane 0 ``pair_q[12]``), with
+7.19 ns from clock to data pin. The path from ``sample_ratio``, which does not
+pass the clip, has +1.953 ns (lane 3 ``pair_q[10]``).
 
 .. list-table::
    :header-rows: 1
@@ -189,20 +207,23 @@ not pass the clip, has +2.54 ns.
    * - ``search_lane`` alone, lane input to pair register D, no wires
      - 4.67 ns
      - 6.05 ns
-   * - stage 5 in the clock tree database, slack
-     - +3.44 ns
-     - about +2.1 ns, estimated as the slack less 1.37 ns
+   * - stage 5 on the sign-off extraction, slack
+     - +3.052 ns
+     - about +1.7 ns, estimated as the slack less 1.37 ns
 
-So stage 5 keeps about 2 ns at the slow corner before routed parasitics and
-OCV, which the ECO's own sign-off measures. The clip must sit next to the
-Booth rows, because its output fans out to about five Booth inputs per bit.
-The level path, from ``search_clip_level`` through the clip, is as long as the
-sample path plus the wire from the sequencer. The copy should therefore be
-placed at the lanes, not at the pattern memory. The clip only adds delay to
-stage 5, so it brings no hold risk there. The two new load paths
-(``slot[9]`` to ``clip_level``, and ``clip_level`` to ``search_clip_level``)
-run flop to flop with no logic, like their neighbours for ``fft_shift`` and
-``threshold``, and may need one hold buffer each at the fast corner.
+So stage 5 keeps about 1.7 ns at the slow corner, and the clip path becomes
+its worst path, ahead of ``sample_ratio``. The ECO's own sign-off measures it
+on the new layout. The clip must sit next to the Booth rows, because its
+output fans out to about five Booth inputs per bit. The level path, from
+``search_clip_level`` through the clip, is as long as the sample path plus the
+wire from the sequencer and one stage of the level's fanout buffers. The copy
+should therefore be placed at the lanes, not at the pattern memory. The clip
+only adds delay to stage 5, so it brings no hold risk there. The two new load
+paths (``slot[9]`` to ``clip_level``, and ``clip_level`` to
+``search_clip_level``) run flop to flop with no logic. The search copies of
+``threshold`` and ``pilot_bits``, loaded the same way, hold +0.056 and
++0.050 ns at the fast corner, below the ECO's hold margin of 0.06 ns, so each
+new bit may need a hold buffer.
 
 Tests in the patch
 ------------------
@@ -210,7 +231,25 @@ Tests in the patch
 Every existing bench run writes byte 9 as zero, which keeps the clip off, and
 the generated cases do not change. The patch adds the interferer scene of the
 specification to the chip testbench as a new test, expecting the telegram
-alone at level 6 and no report of its pattern with the clip off. It connects
-``clip_level`` in the search unit benches and adds clipped vectors to them. It
-also lets the packet unit bench check ``clip_level`` after each configuration,
-whose random payloads already carry a random byte 9.
+alone at level 4 and no report of its pattern with the clip off. It also
+changes three unit benches, which run on the copy with
+``make -C OUT/src/tests/unit/search`` and ``make -C OUT/src/tests/unit/packet``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Added checks
+   * - search lane
+     - every pair of bins at each of the levels 1 to 15, against I and Q
+       saturated to -L to L, 15 checks of 1,048,576 pairs
+   * - search engine, 4, 6 and 8 lanes
+     - one-shot searches at levels 0, 1, 3, 6, 10 and 15 over a telegram that
+       reaches -16, every candidate's score and frequency sums compared with
+       the unit's own reference, which clips as the interface document says.
+       Two triggered searches, one at level 6 and one at level 1, each with
+       the other level written in its first cycle, whose list entries show
+       the level that the search started with
+   * - packet
+     - ``clip_level`` after every configuration, reset and faulty packet,
+       with random payloads and a fixed byte 9 of 0xF3

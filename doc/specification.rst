@@ -229,29 +229,35 @@ that a detection brings it is formed from clipped bins. The clip is added as an
 ECO, described in the Per-bin clip ECO document, and the frozen database ignores
 byte 9.
 
-A bin clipped to L holds at most 2 L^2 of power. For a steady interferer every
-pilot pair gives the same product, and the pilot ratio turns add c of the five,
-where c is the number of pairs with equal pilot bits less the number with
-different bits, as a magnitude (3 for ``pilot_bits`` 0x30). A burst on the
-interferer then adds at most about 2.24 c L^2 to a score, where 1.12 is the
-largest excess of the magnitude approximation. Call the interferer's bins those
-in which it drives I or Q beyond the wanted telegram's bin amplitude
-a = 32 A / 2^n, where A is the telegram's amplitude at the sample bus and n is
-``fft_shift``. Let h be the largest number of bursts that one candidate of the
-loaded patterns places on those bins. Choose
+A bin clipped to L holds at most 2 L^2 of power, so each of the five pilot
+pairs of a burst gives a product of at most 2 L^2. Count all five pairs,
+whatever ``pilot_bits`` is. The pairs of an unclipped tone agree, and the pilot
+ratio turns would cancel some of them, but a clipped tone steps unevenly round
+the square and its pairs no longer agree. A burst on the interferer therefore
+adds at most 2.24 x 5 L^2 = 11.2 L^2 to a score, where 1.12 is the largest
+excess of the magnitude approximation. Call the interferer's bins those in which
+it drives I or Q beyond the wanted telegram's bin amplitude a = 32 A / 2^n,
+where A is the telegram's amplitude at the sample bus and n is ``fft_shift``.
+Let h be the largest number of bursts that one candidate of the loaded patterns
+places on those bins. Choose
 
-  L = floor(sqrt(``threshold`` / (2.24 c h)))
+  L = floor(sqrt(``threshold`` / (11.2 h)))
 
-and check that the telegram still clears the threshold: clipped at L, its 24
-bursts score about 120 min(L, a)^2.
+and check that the telegram still clears the threshold. Clipped at L, its 24
+bursts score at least about 120 min(L, a)^2, and up to twice that when both of
+its components are clipped. Where this floor falls below the threshold, run the
+scene on the reference model.
 
 For example, with the testbench settings (``threshold`` 2000, ``fft_shift`` 8,
 ``pilot_bits`` 0x30) a telegram at 8 dB Es/N0 over noise of 128 LSB has
 A = 56.8 LSB and a = 7.1. A tone of 1,500 LSB at bin 44.3 drives bins 43 to 46
 beyond 7.1, and the 32 patterns of the generated cases put at most h = 8 bursts
 of one candidate there (pattern 28 at offset 22). Then
-L = floor(sqrt(2000 / (2.24 x 3 x 8))) = 6, and the telegram keeps about
-120 x 36 = 4,320.
+L = floor(sqrt(2000 / (11.2 x 8))) = 4 for any ``pilot_bits``. The floor of
+120 x 16 = 1,920 is just below the threshold, but in the model's scene the
+telegram scores 2,352 or more at level 4. Counting only the pairs that an
+unclipped tone adds would give level 6 for 0x30 and level 10 for 0x06, and at
+level 10 an interferer candidate clears the threshold (see below).
 
 The reference model checks this on a preloaded scene, built by ``clip_scene``
 in ``model/studies.py`` and run by ``python3 model/studies.py --only clip``:
@@ -263,12 +269,14 @@ in ``model/studies.py`` and run by ``python3 model/studies.py --only clip``:
      - Value
    * - configuration
      - testbench settings, receiver disabled, the 32 patterns of the generated
-       cases
+       cases. A second run uses ``pilot_bits`` 0x06
    * - telegram
      - pattern 3, anchor 1500, offset 3, sub-bin offset 0.1, 8 dB Es/N0, phase
        0.7 rad, payload "clip telegram" filled with "." to 27 bytes
    * - interferer
-     - tone of 1,500 LSB at bin 44.3 under noise of 128 LSB, seed 1101
+     - tone of 1,500 LSB at bin 44.3 under noise of 128 LSB, seed 1101. The
+       ten scenes use seeds 1101 to 1110, with the telegram's phase 0.5 rad
+       further at each
    * - preload
      - the telegram's bank at each of its burst columns, and bank 7 at every
        pilot column whose burst reaches bins 42 to 47, 1,639 bank writes in all
@@ -290,8 +298,8 @@ in ``model/studies.py`` and run by ``python3 model/studies.py --only clip``:
      - no detection, the clipped telegram scores 698 and 1,508 (no detection
        in 10)
    * - 4 to 6
-     - the telegram alone, with a good CRC and its payload. At level 6 it
-       scores 4,619 (10 of 10)
+     - the telegram alone, with a good CRC and its payload. At level 4 it
+       scores 2,530 (10 of 10, 2,352 to 2,737)
    * - 7 to 13
      - the telegram with a good CRC, and two or three interferer reports with
        a bad CRC (10 of 10 found)
@@ -301,7 +309,13 @@ in ``model/studies.py`` and run by ``python3 model/studies.py --only clip``:
      - telegram missed, four interferer reports, because only -16 is changed
        and the search is nearly as with the clip off (1 of 10 found)
 
-A testbench that repeats the scene expects at level 6 exactly one report:
+With ``pilot_bits`` 0x06 the telegram is found alone at levels 4 to 9 in 10 of
+10 scenes, scoring 2,403 to 2,529 at level 4. At level 10 pattern 28 at offset
+21 scores 2,065 in the scene of seed 1108 and is reported with the telegram
+(9 of 10 alone). With the clip off the telegram is found in every scene, with
+three interferer reports.
+
+A testbench that repeats the scene expects at level 4 exactly one report:
 anchor 1500, pattern 3, offset 3, CRC good and the telegram's payload. With the
 clip off it expects no report of pattern 3 and only reports with a bad CRC.
 

@@ -240,6 +240,78 @@ The eleven runs take about 32 s of processor time together, run one after the
 other on this machine, and about 38 s when coverage and mutants run beside them.
 The limit is 40 s.
 
+Per-bin clip run
+~~~~~~~~~~~~~~~~
+
+The per-bin clip ECO adds the run ``clip`` to the bench of the patched copy
+only. ``eco/tb.patch`` adds it to the ``bench`` key of the copy's
+``design.json``, with two cases that you regenerate with
+``python3 model/make_cases.py --clip DIR``. Both play the clip scene of the
+specification (Search engine, Per-bin clip): a telegram at anchor 1500,
+pattern 3 and offset 3, preloaded through 1,639 bank writes under a tone of
+1,500 LSB at bin 44.3, then one-shot searches at anchor 1500. The frozen cases
+and their README stay as they are.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 30 28
+
+   * - Case
+     - Searches
+     - Model result
+     - Own check of the testbench
+   * - ``clip_off``
+     - one at ``clip_level`` 0
+     - four reports with a bad CRC (patterns 28, 31, 5 and 18)
+     - no report of pattern 3 and none with a good CRC
+   * - ``clip_levels``
+     - at level 4, with a configuration for level 0 taken while it runs,
+       then at levels 0, 1 and 15 over the same banks
+     - the telegram alone, then the four interferer reports, no detection,
+       and four interferer reports again
+     - the first report is the telegram with a good CRC and the payload
+       "clip telegram" filled with "." to 27 bytes, and no other report has
+       a good CRC
+
+Level 4 is the level that the rule of the specification gives for this scene.
+The decoder's choice between equal path metrics is left free, and it changes
+the payload of some interferer reports, which fail their CRC in every case.
+The generator therefore writes ``expect.mask`` beside ``expect.hex``, with 00
+for each byte on which the model's variants disagree, and it stops when they
+disagree anywhere but in the payload of a report with a bad CRC. The testbench
+does not compare those bytes. Neither case requests a status, because the
+count of detections dropped from a full list depends on the order in which
+lanes that end together offer their detections.
+
+To run it, build the bench from the copy that ``eco/apply.sh OUT`` writes and
+start it from ``OUT/src`` with ``+test=clip``. On the patched copy all twelve
+runs pass, ``clip`` in 5.9 ms of simulated time and about 5 s of processor
+time, and the twelve take about 32 s together. Played without ``expect.mask``,
+``clip`` passes as well, so the RTL breaks ties as the model does by default.
+
+The run was seen to fail on these inputs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Input
+     - Result
+   * - frozen RTL, which ignores byte 9
+     - ``clip_levels`` fails on an interferer report where the model expects
+       the telegram
+   * - patched RTL with the lanes fed from the configuration register instead
+       of the copy taken at the search start
+     - the same failure, because the level-0 configuration reaches the first
+       search
+   * - ``clip_off`` played in place of ``clip_levels``
+     - the own check fails: the search at the derived level did not report
+       the telegram
+   * - ``clip_levels`` played in place of ``clip_off``
+     - the own check fails on the telegram's report
+   * - ``expect.mask`` one line short
+     - the case stops before its first step
+
 Results
 -------
 

@@ -11,6 +11,11 @@ set eco_to $::env(ECO_TO)
 set eco_dir $::env(BUILD)/$eco_to
 file mkdir $eco_dir/reports
 
+# Database names escape the brackets of bus bits
+proc db_name {name} {
+  return [string map {[ {\[} ] {\]}} $name]
+}
+
 # Scan twins of the synthesized flops
 set scan_twin {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2}
 
@@ -24,7 +29,7 @@ proc master {name} {
 
 proc inst_centre {inst} {
   set box [$inst getBBox]
-  return [list [microns [$box xCenter]] [microns [$box yCenter]]]
+  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
 proc iterm_centre {iterm} {
@@ -65,13 +70,33 @@ proc signal_tree {net} {
   return $nets
 }
 
+# Net at the top of a signal's buffers
+proc signal_root {net} {
+  set driver [driver_iterm $net]
+  while {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    set input [lindex [input_iterms_of_inst [$driver getInst]] 0]
+    if {$input eq "" || [$input getNet] eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+    set driver [driver_iterm $net]
+  }
+  return $net
+}
+
+proc input_iterms_of_inst {inst} {
+  return [lsearch -all -inline -not [lmap iterm [$inst getITerms] {
+    expr {[$iterm getIoType] eq "INPUT" && [$iterm getSigType] ni {POWER GROUND} ? $iterm : ""}
+  }] {}]
+}
+
 # Net of a signal's tree that a new load at a place should join
 # A net with fewer than 8 loads is taken, the nearest first, so that no net
 # goes over the fanout limit.
 set added_loads [dict create]
 proc tap {net place} {
   set best ""
-  foreach candidate [signal_tree $net] {
+  foreach candidate [signal_tree [signal_root $net]] {
     set loads [expr {[llength [input_iterms $candidate]] + [expr {[dict exists $::added_loads [$candidate getName]] ? [dict get $::added_loads [$candidate getName]] : 0}]}]
     if {$loads >= 8} {
       continue
@@ -96,7 +121,7 @@ set new_nets [dict create]
 proc new_net {name} {
   if {![dict exists $::new_nets $name]} {
     regsub {\$_[A-Z0-9_]+_/Q$} $name "" plain
-    set net [odb::dbNet_create $::block $plain]
+    set net [odb::dbNet_create $::block [db_name $plain]]
     if {$net eq "NULL"} {
       error "clip: can't create net $plain"
     }
@@ -113,7 +138,7 @@ proc reference_net {reference place} {
       return [new_net $name]
     }
     cell {
-      set inst [$::block findInst $name]
+      set inst [$::block findInst [db_name $name]]
       if {$inst eq "NULL"} {
         error "clip: the database has no cell $name"
       }
@@ -140,10 +165,10 @@ global_route -start_incremental
 set cut_inputs [dict create]
 foreach cut $patch_cuts {
   lassign $cut register pin clipped
-  set inst [$block findInst $register]
+  set inst [$block findInst [db_name $register]]
   set iterm [$inst findITerm $pin]
   set loads_net [$iterm getNet]
-  set raw_net [odb::dbNet_create $block "[regsub {\$_[A-Z0-9_]+_$} $register ""]_raw"]
+  set raw_net [odb::dbNet_create $block [db_name "[regsub {\$_[A-Z0-9_]+_$} $register ""]_raw"]]
   $iterm disconnect
   $iterm connect $raw_net
   foreach load [input_iterms $loads_net] {
@@ -192,7 +217,7 @@ foreach instance $patch_instances {
   set places {}
   foreach {port reference} $inputs {
     if {[lindex $reference 0] eq "cell" && [dict exists $cut_inputs [lindex $reference 1]]} {
-      set register [$block findInst [lindex $reference 1]]
+      set register [$block findInst [db_name [lindex $reference 1]]]
       lappend places [inst_centre $register]
       foreach load [input_iterms [dict get $new_nets "$name.[string map {sample clipped} $port]"]] {
         lappend places [iterm_centre $load]
@@ -213,7 +238,7 @@ foreach instance $patch_instances {
     }
   }
   foreach {port net} [dict get $new_nets] {
-    if {[string match "$name.clipped*" $port]} {
+    if {[string first "$name.clipped\[" $port] == 0} {
       dict set port_nets [string range $port [string length "$name."] end] $net
     }
   }
@@ -223,7 +248,7 @@ foreach instance $patch_instances {
   }
   foreach gate $body {
     lassign $gate gate_name cell connections
-    set inst [odb::dbInst_create $block [master $cell] "$name.$gate_name"]
+    set inst [odb::dbInst_create $block [master $cell] [db_name "$name.$gate_name"]]
     foreach {pin item} $connections {
       set net [local_net $name $port_nets $item]
       [$inst findITerm $pin] connect $net
@@ -239,7 +264,7 @@ foreach instance $patch_instances {
 set new_registers {}
 foreach register $patch_registers {
   lassign $register name cell pins
-  set inst [odb::dbInst_create $block [master [dict get $scan_twin $cell]] $name]
+  set inst [odb::dbInst_create $block [master [dict get $scan_twin $cell]] [db_name $name]]
   lappend new_registers $inst
   lappend new_cells $inst
 }
@@ -249,9 +274,9 @@ foreach register $patch_registers inst $new_registers {
   lassign $register name cell pins
   set source [dict get $pins D]
   if {[lindex $source 0] eq "cell"} {
-    set place [inst_centre [$block findInst [lindex $source 1]]]
+    set place [inst_centre [$block findInst [db_name [lindex $source 1]]]]
   } else {
-    set place [inst_centre [$block findInst [regsub {/Q$} [lindex $source 1] ""]]]
+    set place [inst_centre [$block findInst [db_name [regsub {/Q$} [lindex $source 1] ""]]]]
   }
   place_at $inst $place
   foreach {pin reference} $pins {

@@ -17,7 +17,7 @@ from demodulator import demodulate  # noqa: E402
 from malambo_model import Chip  # noqa: E402
 from patterns import BURSTS, PILOTS, SYMBOLS, pattern_set, memory_image, pattern_table  # noqa: E402
 from ring import COLUMNS, Ring  # noqa: E402
-from search import OFFSETS, Detection, magnitude, pilot_turns, score_all  # noqa: E402
+from search import OFFSETS, Detection, magnitude, score_all  # noqa: E402
 from telegram import Telegram, amplitude, burst_symbols, spectrogram, synthesize, telegram_columns  # noqa: E402
 from viterbi import check, decode  # noqa: E402
 
@@ -247,22 +247,28 @@ CLIP_FRACTION = 0.1
 CLIP_ES_N0 = 8.0
 CLIP_PHASE = 0.7
 CLIP_SEED = 1101
+CLIP_PILOT_BITS = (0x30, 0x06)
 CLIP_PAYLOAD = b"clip telegram".ljust(27, b".")
 INTERFERER_BIN = 44
 INTERFERER_LEVEL = 1500.0
 INTERFERER_BANK = INTERFERER_BIN // BINS_PER_BANK
 
 
-def clip_settings(level, threshold=THRESHOLD):
-    return {"rx_enable": 0, "threshold": threshold, "pilot_position": PILOT_POSITION, "pilot_bits": PILOT_BITS,
+def clip_settings(level, threshold=THRESHOLD, pilot_bits=PILOT_BITS):
+    return {"rx_enable": 0, "threshold": threshold, "pilot_position": PILOT_POSITION, "pilot_bits": pilot_bits,
             "search_lag": 0, "fft_shift": FFT_SHIFT, "freq_shift": FREQ_SHIFT, "clip_level": level}
 
 
-def clip_scene(seed=CLIP_SEED, phase=CLIP_PHASE):
+def clip_phase(seed):
+    """Telegram phase of the scene of a seed."""
+    return CLIP_PHASE + 0.5 * (seed - CLIP_SEED)
+
+
+def clip_scene(seed=CLIP_SEED, pilot_bits=PILOT_BITS):
     """Telegram and interferer as bank writes: the telegram's bank at its burst columns, and the
     interferer's bank at every pilot column whose bins reach it."""
     telegram = Telegram(CLIP_PAYLOAD, PATTERNS[CLIP_PATTERN], CLIP_ANCHOR, CLIP_OFFSET, CLIP_FRACTION, CLIP_ES_N0,
-                        phase=phase)
+                        phase=clip_phase(seed))
     banks = {}
     for k in range(BURSTS):
         bank = telegram.burst_bin(k) // BINS_PER_BANK
@@ -280,7 +286,7 @@ def clip_scene(seed=CLIP_SEED, phase=CLIP_PHASE):
 
     # Synthesize the whole scene once, so that the tone runs on across columns
     rng = np.random.default_rng(seed)
-    samples_i, samples_q = synthesize(columns, [telegram], PILOT_POSITION, PILOT_BITS, NOISE_SIGMA, rng,
+    samples_i, samples_q = synthesize(columns, [telegram], PILOT_POSITION, pilot_bits, NOISE_SIGMA, rng,
                                       tone=(INTERFERER_BIN, INTERFERER_LEVEL))
     spec = channelize(samples_i, samples_q, FFT_SHIFT)
     words = []
@@ -291,10 +297,10 @@ def clip_scene(seed=CLIP_SEED, phase=CLIP_PHASE):
     return telegram, words
 
 
-def clip_run(words, level, threshold=THRESHOLD, **options):
+def clip_run(words, level, threshold=THRESHOLD, pilot_bits=PILOT_BITS, **options):
     """Configure, write patterns, clear, preload and run one one-shot search through the model chip."""
     chip = Chip(**options)
-    host = [pk.config_packet(clip_settings(level, threshold))]
+    host = [pk.config_packet(clip_settings(level, threshold, pilot_bits))]
     host += [pk.pattern_write(address, word) for address, word in enumerate(MEMORY) if address % 16 < 12]
     host.append(pk.ring_clear())
     host += [pk.bank_write(column, bank, word) for column, bank, word in words]
@@ -324,27 +330,28 @@ def clip_level_rule(threshold=THRESHOLD):
     bins = [b for b in range(len(tone)) if tone[b] > bin_amplitude]
     _, base_bin = pattern_table(MEMORY)
     hits = max(int(np.isin(base_bin[p] + f, bins).sum()) for p in range(len(PATTERNS)) for f in range(OFFSETS))
-    turns = pilot_turns(PILOT_BITS)
-    coherent = abs(sum(1 if equal else -1 for equal in turns))
-    level = int(math.floor(math.sqrt(threshold / (2.24 * coherent * hits))))
-    return {"bin_amplitude": bin_amplitude, "bins": bins, "hits": hits, "coherent": coherent, "level": level,
+
+    # Every pilot pair counts, whatever the pilot bits, since the pairs of a clipped tone disagree
+    pairs = PILOTS - 1
+    level = int(math.floor(math.sqrt(threshold / (2.24 * pairs * hits))))
+    return {"bin_amplitude": bin_amplitude, "bins": bins, "hits": hits, "pairs": pairs, "level": level,
             "telegram_floor": 120 * min(level, bin_amplitude) ** 2}
 
 
 def study_clip_trial(args):
-    seed, levels = args
-    telegram, words = clip_scene(seed, phase=CLIP_PHASE + 0.5 * (seed - CLIP_SEED))
+    seed, levels, pilot_bits = args
+    telegram, words = clip_scene(seed, pilot_bits)
     out = []
     for level in levels:
-        chip = clip_run(words, level)
+        chip = clip_run(words, level, pilot_bits=pilot_bits)
         found, others = clip_reports(chip, telegram)
         out.append((chip.searches[-1]["best"], len(chip.searches[-1]["log"]), len(found), len(others)))
     return out
 
 
-def study_clip(pool, scenes):
+def study_clip(pool, scenes, pilot_bits):
     levels = list(range(16))
-    results = pool.map(study_clip_trial, [(CLIP_SEED + n, levels) for n in range(scenes)])
+    results = pool.map(study_clip_trial, [(CLIP_SEED + n, levels, pilot_bits) for n in range(scenes)])
     rows = []
     for i, level in enumerate(levels):
         best, detections, found, others = (np.array([r[i][k] for r in results]) for k in range(4))
@@ -428,14 +435,16 @@ def main():
             rule = clip_level_rule()
             print(f"Per-bin clip: telegram bin amplitude {rule['bin_amplitude']:.1f} LSB, interferer bins "
                   f"{rule['bins'][0]} to {rule['bins'][-1]}, at most {rule['hits']} bursts of one candidate on them, "
-                  f"{rule['coherent']} coherent pilot pairs, level {rule['level']}, clipped telegram score about "
+                  f"{rule['pairs']} pilot pairs, level {rule['level']}, clipped telegram score at least about "
                   f"{rule['telegram_floor']:.0f}", flush=True)
             scenes = max(4, args.trials // 10)
-            rows = study_clip(pool, scenes)
-            print(table(["clip_level", "best score, lowest", "highest", "mean detections",
-                         f"telegram found of {scenes}", "found alone", "mean other reports"],
-                        [(str(lv), str(lo), str(hi), f"{d:.0f}", str(f), str(a), f"{o:.1f}")
-                         for lv, lo, hi, d, f, a, o in rows]), flush=True)
+            for pilot_bits in CLIP_PILOT_BITS:
+                print(f"pilot_bits 0x{pilot_bits:02X}", flush=True)
+                rows = study_clip(pool, scenes, pilot_bits)
+                print(table(["clip_level", "best score, lowest", "highest", "mean detections",
+                             f"telegram found of {scenes}", "found alone", "mean other reports"],
+                            [(str(lv), str(lo), str(hi), f"{d:.0f}", str(f), str(a), f"{o:.1f}")
+                             for lv, lo, hi, d, f, a, o in rows]), flush=True)
 
 
 if __name__ == "__main__":

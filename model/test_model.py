@@ -159,17 +159,30 @@ def test_clip_arithmetic():
 
 def test_clip_interferer():
     rule = clip_level_rule()
-    assert rule["level"] == 6, f"the level rule gives {rule['level']}"
+    assert rule["level"] == 4, f"the level rule gives {rule['level']}"
+
+    # Level 10 is what counting only the agreeing pilot pairs gave for pilot_bits 0x06
+    level = 10 if BREAK == "clip_level" else rule["level"]
+
+    # Specification's scene: missed with the clip off, found alone at the derived level
     telegram, words = clip_scene()
     for options in (dict(lanes=4), dict(lanes=8, lane_order=-1)):
         chip = clip_run(words, 0, **options)
         found, others = clip_reports(chip, telegram)
         assert not found and others and not any(r["crc_ok"] for r in others), f"clip off {options}: {len(found)} found"
-        chip = clip_run(words, rule["level"], **options)
+        chip = clip_run(words, level, **options)
         found, others = clip_reports(chip, telegram)
         assert len(found) == 1 and not others, \
-            f"level {rule['level']} {options}: {len(found)} found, {len(others)} other reports"
-    print(f"  {len(words)} bank writes, telegram found alone at level {rule['level']} and missed with the clip off",
+            f"level {level} {options}: {len(found)} found, {len(others)} other reports"
+
+    # Scene in which an interferer candidate clears the threshold at level 10
+    telegram, words = clip_scene(1108, 0x06)
+    chip = clip_run(words, level, pilot_bits=0x06)
+    found, others = clip_reports(chip, telegram)
+    assert len(found) == 1 and not others, \
+        f"pilot_bits 0x06, seed 1108, level {level}: {len(found)} found, other reports " + \
+        ", ".join(f"pattern {r['pattern']} offset {r['offset']} score {r['score']}" for r in others)
+    print(f"  telegram found alone at level {level} for pilot_bits 0x30 and 0x06, and missed with the clip off",
           flush=True)
 
 

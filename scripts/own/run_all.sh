@@ -7,7 +7,7 @@ build=${BUILD:-build/flow}
 odb=${1:-${ODB:-$build/final/malambo_chip.odb}}
 netlist=${2:-${NETLIST:-$build/final/malambo_chip.v}}
 signoff=${3:-${SIGNOFF:-build/signoff/malambo}}
-work=build/own
+work=${OWN_WORK:-build/own}
 tech_lef=$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 mkdir -p "$work"
 echo "own: database $odb, netlist $netlist, sign-off output $signoff"
@@ -18,7 +18,7 @@ checks=(
   "current|openroad -python -no_init -exit scripts/own/supply_current.py $odb $signoff/ir $tech_lef"
   "slew|scripts/own/clock_slew.sh $odb $signoff/parasitics constraints/malambo.sdc $work/slew"
   "latency|scripts/own/clock_latency.sh $odb $signoff/parasitics $work/latency"
-  "floorplan|openroad -python -no_init -exit scripts/check_floorplan.py $odb $build/place/malambo_chip.odb"
+  "floorplan|openroad -python -no_init -exit scripts/check_floorplan.py $odb ${PLACED:-$build/place/malambo_chip.odb}"
   "layers|openroad -python -no_init -exit scripts/own/signal_layers.py $odb Metal5"
   "pads|openroad -python -no_init -exit scripts/own/pad_table.py $odb $work/pads.rst && diff -u doc/pads.rst $work/pads.rst"
 )
