@@ -189,7 +189,7 @@ CLIP := build/clip
 CLIP_FLOW := $(CLIP)/flow
 CLIP_SYNTH := $(CLIP_FLOW)/synth/orfs/results/ihp-sg13g2/malambo/base
 SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib:$(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
-.PHONY: clip clip-copy clip-unit clip-count
+.PHONY: clip clip-copy clip-unit clip-count clip-function
 
 clip: $(CLIP_FLOW)/final/malambo_chip.gds
 
@@ -286,6 +286,10 @@ model-test:
 function:
 	signoff run signoff/malambo.toml -j 6 --only lock,design,bench,coverage,mutants --out build/signoff/function
 
+# The clip ECO's bench on its patched copy
+clip-function: $(CLIP)/design.json
+	signoff run signoff/malambo_eco.toml -j 6 --only lock,design,bench --out build/signoff/clip_function
+
 # Own checks on the final layout, after a full sign-off run
 own-checks:
 	scripts/own/run_all.sh $(BUILD)/final/malambo_chip.odb $(BUILD)/final/malambo_chip.v build/signoff/malambo
@@ -295,4 +299,4 @@ own-checks-clip:
 	  $(CLIP_FLOW)/final/malambo_chip.v build/signoff/malambo_eco
 
 # Continuous integration: function checks, then the flow through placement
-ci: unit model-test function place early check-floorplan sdc-check
+ci: unit model-test function clip-function place early check-floorplan sdc-check

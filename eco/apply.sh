@@ -29,6 +29,7 @@ design["files"] = [prefix + name for name in design["files"]]
 design["bench"]["files"] = [prefix + name for name in design["bench"]["files"]]
 design["bench"]["inc"] = [prefix + name for name in design["bench"]["inc"]]
 design["bench"]["data"] = [prefix + name for name in design["bench"]["data"]]
+design["bench"]["plusargs"] = [f"{run} +cases={prefix}tests/cases" for run in design["bench"]["plusargs"]]
 json.dump(design, open(f"{out}/design.json", "w"), indent=2)
 print(f"apply: {out}/design.json lists {len(design['files'])} sources and {len(design['bench']['plusargs'])} bench runs")
 EOF
