@@ -54,8 +54,10 @@ close $file_id
 # region (a 150 um decoder net was routed over 900 um in run signoff-straps,
 # 3.53 ns at slow against 2.507). repair_design judges such a net by its
 # placement, so it leaves it. Every standard-cell output above 1.88 ns at
-# slow on the extracted wires (75% of that limit), or above 75% of its
-# capacitance limit, gets buffers.
+# slow on the extracted wires (75% of that limit), or above 90% of its
+# capacitance limit, gets buffers. This extraction read the capacitance of
+# run signoff-packed's worst net as sign-off did (340 fF), and 75% took 306
+# drivers and stalled global routing in a trial.
 set clock_nets [dict create]
 foreach db_net [sta::find_all_clk_nets] {
   dict set clock_nets [$db_net getName] 1
@@ -71,7 +73,7 @@ foreach cell [get_cells -filter "ref_name =~ sg13g2_* && ref_name !~ sg13g2_IOPa
     set slew [get_property $pin slew_max]
     set key $ref/[get_property $pin lib_pin_name]
     set heavy [expr {[dict exists $max_capacitance $key]
-                     && [$net capacitance $slow max] > 0.75 * [dict get $max_capacitance $key]}]
+                     && [$net capacitance $slow max] > 0.9 * [dict get $max_capacitance $key]}]
     if {([string is double -strict $slew] && $slew > 1.88) || $heavy} {
       lappend slow_drivers $pin
     }
@@ -91,7 +93,7 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*" 
     }
   }
 }
-puts "eco: [llength $slow_drivers] drivers above 1.88 ns or 75% of their capacitance limit, or 0.45 ns into an SRAM, at slow: [lmap pin [lrange $slow_drivers 0 9] {get_full_name $pin}]"
+puts "eco: [llength $slow_drivers] drivers above 1.88 ns or 90% of their capacitance limit, or 0.45 ns into an SRAM, at slow: [lmap pin [lrange $slow_drivers 0 9] {get_full_name $pin}]"
 
 # Note every cell's master and place, and every net's pins
 proc net_pins {net} {
