@@ -240,15 +240,21 @@ $(CLIP_FLOW)/final/malambo_chip.gds: $(CLIP_FLOW)/final/inputs.sha256
 clip-count: $(CLIP_FLOW)/final/malambo_chip.gds
 	openroad -python -no_init -exit eco/count_changes.py $(BUILD)/final/malambo_chip.odb $(CLIP_FLOW)/final/malambo_chip.odb
 
-# Hand-off views, one corner per session
-VIEW_DIR := build/views
-views: $(BUILD)/final/malambo_chip.gds
-	@mkdir -p $(VIEW_DIR)
+# Hand-off views, one corner per session, of the signed-off layout and of
+# the clip ECO's
+define views
+	@mkdir -p $(2)
 	for corner in typ slow fast; do \
-	  BUILD=$(BUILD) VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl \
-	    2>&1 | tee $(VIEW_DIR)/views_$$corner.log || exit 1; \
+	  BUILD=$(1) VIEW_DIR=$(2) VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl \
+	    2>&1 | tee $(2)/views_$$corner.log || exit 1; \
 	done
-	cp $< $(VIEW_DIR)/malambo_chip.gds
+	BUILD=$(1) VIEW_DIR=$(2) VIEW_CORNER=typ VIEW_MODE=shift $(OPENROAD) flow/views.tcl 2>&1 | tee $(2)/views_shift.log
+	cp $(1)/final/malambo_chip.gds $(2)/malambo_chip.gds
+endef
+
+views: $(BUILD)/final/malambo_chip.gds $(CLIP_FLOW)/final/malambo_chip.gds
+	$(call views,$(BUILD),build/views)
+	$(call views,$(CLIP_FLOW),build/views_clip)
 
 # Full sign-off of the final layout, then the own checks
 signoff: $(BUILD)/final/malambo_chip.gds $(CLIP_FLOW)/final/malambo_chip.gds

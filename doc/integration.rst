@@ -46,9 +46,13 @@ same layout and then runs the full sign-off and the project's own checks on it.
      - ``make views``
      - OpenRCX with the platform's rules
    * - Constraints
-     - ``build/views/malambo_chip.sdc``
+     - ``build/views/malambo_chip_func.sdc``, ``malambo_chip_shift.sdc``
      - ``make views``
-     - ``write_sdc``, functional mode
+     - ``write_sdc``, one session for each mode
+
+The same views of the layout with the per-bin clip are written to
+``build/views_clip/`` from ``build/clip/flow/final/``, the database that the
+clip ECO makes from the signed-off one (``make clip``).
 
 Corners
 -------
@@ -86,9 +90,10 @@ The netlist contains the eight scan chains that placement stitched, from
 ``hst_in_data[n]`` to ``hst_out_data[n]``. Use it with the kit's cell models
 for gate-level simulation, and with the SPEF of the same corner for timing.
 
-The SDC is written in functional mode with propagated clocks. The
-committed ``constraints/malambo.sdc`` remains the source: it selects the
-functional, shift or flow mode from ``SIGNOFF_MODE`` or ``MALAMBO_MODE``.
+Each SDC is written with propagated clocks, one for ``func`` and one for
+``shift``. The committed ``constraints/malambo.sdc`` remains the source: it
+selects the functional, shift or flow mode from ``SIGNOFF_MODE`` or
+``MALAMBO_MODE``.
 
 The abstract and the timing models describe the chip as a block. They serve
 for board-level or package-level tools that read LEF and Liberty. Note that

@@ -23,10 +23,17 @@ foreach path [glob $kit_sram/lib/RM_IHPSG13_1P_*_$sram_suffix.lib] {
 }
 read_db $::env(BUILD)/final/malambo_chip.odb
 
-# Functional constraints with the built tree
-set ::env(MALAMBO_MODE) func
+# Constraints of the mode with the built tree
+# A session with VIEW_MODE shift writes that mode's SDC alone.
+set mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "func"}]
+set ::env(MALAMBO_MODE) $mode
 set ::clock_tree_built 1
 read_sdc $project_dir/constraints/malambo.sdc
+if {$mode ne "func"} {
+  write_sdc $view_dir/malambo_chip_$mode.sdc
+  puts "views: wrote the $mode SDC"
+  return
+}
 
 # Parasitics at this corner
 # Extraction uses the flow's RC rules, the same at every corner.
@@ -42,6 +49,6 @@ puts "views: wrote $view_dir/malambo_chip_$corner.lib"
 if {$corner eq "typ"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/malambo_chip.lef
   write_verilog $view_dir/malambo_chip.v
-  write_sdc $view_dir/malambo_chip.sdc
+  write_sdc $view_dir/malambo_chip_func.sdc
   puts "views: wrote LEF, netlist and SDC"
 }
