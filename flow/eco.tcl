@@ -70,7 +70,15 @@ foreach cell [get_cells -filter "ref_name =~ sg13g2_* && ref_name !~ sg13g2_IOPa
     if {$net in {"" NULL} || [dict exists $clock_nets [get_full_name $net]]} {
       continue
     }
+    # A long wire's far end can be much slower than its driver's pin, as at
+    # five buffer inputs of 2.57 to 3.14 ns behind drivers at 1 ns in a trial
     set slew [get_property $pin slew_max]
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set load_slew [get_property $load slew_max]
+      if {[string is double -strict $load_slew] && (![string is double -strict $slew] || $load_slew > $slew)} {
+        set slew $load_slew
+      }
+    }
     set key $ref/[get_property $pin lib_pin_name]
     set heavy [expr {[dict exists $max_capacitance $key]
                      && [$net capacitance $slow max] > 0.9 * [dict get $max_capacitance $key]}]
@@ -91,6 +99,14 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*" 
         && [lsearch -exact [lmap known $slow_drivers {get_full_name $known}] [get_full_name $driver]] < 0} {
       lappend slow_drivers $driver
     }
+  }
+}
+# SRAM outputs allow 64 fF, and the survivor memory's read data pins carried
+# 67.68 fF in run signoff-packed, so those above 90% get buffers too.
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] -filter "direction == output"] {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net ni {"" NULL} && [$net capacitance $slow max] > 0.9 * 64e-15} {
+    lappend slow_drivers $pin
   }
 }
 puts "eco: [llength $slow_drivers] drivers above 1.88 ns or 90% of their capacitance limit, or 0.45 ns into an SRAM, at slow: [lmap pin [lrange $slow_drivers 0 9] {get_full_name $pin}]"
