@@ -253,3 +253,49 @@ changes three unit benches, which run on the copy with
    * - packet
      - ``clip_level`` after every configuration, reset and faulty packet,
        with random payloads and a fixed byte 9 of 0xF3
+
+Physical stage
+--------------
+
+``make clip`` builds the ECO database from the signed-off one in
+``build/clip/flow``, and ``make signoff`` signs it off at the same limits with
+``signoff/malambo_eco.toml``. The steps are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Script
+     - Result
+   * - patched copy
+     - ``eco/apply.sh``
+     - ``build/clip/src`` with both patches, and ``build/clip/design.json``
+   * - synthesis of the copy
+     - ORFS with ``eco/config.mk``
+     - the patched netlist, with each ``u_clip`` kept as a module
+   * - netlist patch
+     - ``eco/netlist_patch.py``
+     - the registers that the frozen netlist lacks, with their fan-in cones
+       traced back to cells that the database has, the gates of the four
+       clips, and the cut of each lane input register
+   * - insertion
+     - ``eco/clip.tcl``
+     - the gates and scan flops in the database, placed beside their loads
+       with every other cell locked, and only the touched nets routed again
+   * - timing passes
+     - ``flow/eco.tcl``, ``slew`` then ``shift``
+     - slews, setup and hold repaired as in the frozen flow, each pass timed
+       in both modes
+   * - finish
+     - ``flow/finish.tcl`` and the stream, seal ring and fill
+     - the ECO's GDS
+   * - change count
+     - ``eco/count_changes.py``
+     - added, removed, resized and moved standard cells against the
+       signed-off database, which must stay under 2%
+
+Each new register's clock, reset, data and scan enable join the net of the
+same signal that lies nearest and has fewer than 8 loads, following the
+signal through its buffers, so that no net goes over the fanout limit. The
+lane input registers keep their nets' scan links (a scan input, or a buffer
+that feeds only one), and every other load moves to the clip's output.

@@ -574,19 +574,30 @@ Each check was seen to fail on a bad input:
        on a TopMetal2 strap
      - that segment at 125% of the 16 mA/um limit
    * - ``slew``
-     - SDC with ``set_max_transition -clock_path 0.15 [all_clocks]`` added
+     - SDC with ``set_max_transition -clock_path 0.15 [all_clocks]`` added;
+       the limit 0.2 ns on run signoff-packed's final layout; an SDC without
+       the limit
      - 6,747 to 6,758 clock pins over the limit at each corner and mode of
-       the placed database, which has no tree
+       the placed database, which has no tree; 110 pins over at slow in
+       ``func``; the check stops and fails
    * - ``latency``
      - placed database with twelve delay cells in front of bank 0's ``A_CLK``
      - bank 0 clocked 7.3 ns after its registers at the slow corner
    * - ``floorplan``
-     - the placed database itself
-     - utilization 50.8%
+     - run signoff-packed's placed database given as the final one
+     - final utilization 50.3%, under 56%
    * - ``pads``
      - placed database with the ``sts_irq`` bond pad on no net, and a table
        with one coordinate changed
      - the generator stops, and the comparison shows the line
+   * - crossing rules (``make sdc-check``, in CI)
+     - the placed database with a register on ``hst_clk`` planted in front
+       of one on ``core_clk``
+     - the SDC stops: 1 endpoint on ``core_clk`` reached from ``hst_clk``
+       registers that are neither held nor synchronized
+   * - ``eco/count_changes.py``
+     - run signoff-packed's final database against run signoff-closure's
+     - 1,405 changed instances (2.61%), over the bound
 
 On the placed database, with a netlist written from it, the checks give:
 
