@@ -194,7 +194,7 @@ SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib:$(PLATFORM_D
 clip: $(CLIP_FLOW)/final/malambo_chip.gds
 
 $(CLIP)/inputs.sha256: FORCE
-	$(call stamp,eco/apply.sh eco/rtl.patch eco/tb.patch design.json $$(find rtl tb tests model -type f -not -path '*/build/*' | sort),)
+	$(call stamp,eco/apply.sh eco/rtl.patch eco/tb.patch design.json $$(find rtl tb tests model -type f -not -path '*/build/*' -not -path '*/__pycache__/*' | sort),)
 $(CLIP)/design.json: $(CLIP)/inputs.sha256
 	eco/apply.sh $(CLIP)
 
@@ -204,7 +204,7 @@ clip-unit: $(CLIP)/design.json
 	@for unit in $(UNITS); do echo "unit: $$unit"; $(MAKE) --no-print-directory -C $(CLIP)/src/tests/unit/$$unit || exit 1; done
 
 $(CLIP_FLOW)/synth/inputs.sha256: $(CLIP)/design.json FORCE
-	$(call stamp,$(CLIP)/design.json $$(find $(CLIP)/src/rtl -type f | sort) eco/config.mk flow/config.mk,$(shell yosys -V))
+	$(call stamp,$(CLIP)/design.json $$(find $(CLIP)/src/rtl -type f | sort) eco/config.mk flow/config.mk,$(shell yosys -V) $(THREADS))
 $(CLIP_FLOW)/synth/malambo_chip.v: $(CLIP_FLOW)/synth/inputs.sha256
 	rm -rf $(CLIP_FLOW)/synth/orfs
 	env -u MAKEFLAGS $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/eco/config.mk \
