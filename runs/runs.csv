@@ -18,3 +18,4 @@ signoff-first,2026-12-24,b2c19e8,full sign-off (stopped by the kernel at 45 GB; 
 signoff-full,2026-12-24,538231d,full sign-off (func and shift at slow typical fast; open: short on TopMetal1 rtl electrical clocks),0.063,0.000,0.011,0,,873002
 signoff-straps,2026-12-24,e7af774,full sign-off (func and shift at slow typical fast; open: rtl electrical clocks gatesim and Metal2 density in two windows),0.077,0.000,0.012,0,,874084
 signoff-packed,2026-12-24,ec7edb2,full sign-off (func and shift at slow typical fast; open: electrical shift hold at fast and Metal2 density and fill spacing),0.045,0.000,-0.004,0,,875368
+signoff-closure,2026-12-25,f0fa472,full sign-off (func and shift at slow typical fast; failed: electrical rtl; open: routing tool row),0.012,0.000,0.030,0,0,885255
