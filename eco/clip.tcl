@@ -208,6 +208,9 @@ proc local_net {name port_nets item} {
   return [new_net "$name.$bit"]
 }
 
+set clip_centres [dict create]
+set level_feeds [dict create]
+
 # Lane clips
 # Each clip's gates start at the centre of its input registers and their
 # loads, beside the lane's Booth rows.
@@ -257,6 +260,12 @@ foreach instance $patch_instances {
     place_at $inst $centre
     lappend new_cells $inst
   }
+  dict set clip_centres $name $centre
+  foreach {port reference} $inputs {
+    if {[lindex $reference 0] eq "new"} {
+      dict lappend level_feeds [lindex $reference 1] $name
+    }
+  }
   puts [format "clip: %s, %d gates at (%.0f, %.0f)" $name [llength $body] $x $y]
 }
 
@@ -269,11 +278,18 @@ foreach register $patch_registers {
   lappend new_cells $inst
 }
 
-# Place each register beside its data source, then connect it
+# Place each register, then connect it
+# A register that feeds the clips sits at the centre of the lanes, since it
+# drives about 30 clip inputs: beside the packet engine it gave setup -3.6 ns
+# in the first build. Others sit beside their data source.
 foreach register $patch_registers inst $new_registers {
   lassign $register name cell pins
   set source [dict get $pins D]
-  if {[lindex $source 0] eq "cell"} {
+  if {[dict exists $level_feeds "$name/Q"]} {
+    set places [lmap lane [dict get $level_feeds "$name/Q"] {dict get $clip_centres $lane}]
+    set place [list [expr {[tcl::mathop::+ {*}[lmap p $places {lindex $p 0}]] / [llength $places]}] \
+                    [expr {[tcl::mathop::+ {*}[lmap p $places {lindex $p 1}]] / [llength $places]}]]
+  } elseif {[lindex $source 0] eq "cell"} {
     set place [inst_centre [$block findInst [db_name [lindex $source 1]]]]
   } else {
     set place [inst_centre [$block findInst [db_name [regsub {/Q$} [lindex $source 1] ""]]]]
@@ -285,6 +301,37 @@ foreach register $patch_registers inst $new_registers {
     touch $net
   }
 }
+
+# Buffer each level bit in each lane
+# The clip's level inputs take a sg13g2_buf_4 of their own in each lane, at
+# the lane's clip, so that the register drives four buffers and no more.
+set level_buffers 0
+foreach {key lanes} $level_feeds {
+  set level_net [new_net $key]
+  foreach lane [lsort -unique $lanes] {
+    set prefix [db_name "$lane."]
+    set loads [lsearch -all -inline -not [lmap iterm [input_iterms $level_net] {
+      expr {[string first $prefix [[$iterm getInst] getName]] == 0 ? $iterm : ""}
+    }] {}]
+    if {![llength $loads]} {
+      continue
+    }
+    incr level_buffers
+    set buffer [odb::dbInst_create $block [master sg13g2_buf_4] [db_name "$lane.level_buffer$level_buffers"]]
+    set lane_net [odb::dbNet_create $block [db_name "$lane.level$level_buffers"]]
+    foreach load $loads {
+      $load disconnect
+      $load connect $lane_net
+    }
+    [$buffer findITerm A] connect $level_net
+    [$buffer findITerm X] connect $lane_net
+    place_at $buffer [dict get $clip_centres $lane]
+    lappend new_cells $buffer
+    touch $lane_net
+    touch $level_net
+  }
+}
+puts "clip: $level_buffers level buffers"
 
 # Stitch each group of new registers into the nearest chain
 # The group goes in ahead of the nearest flop of its unit whose scan input
