@@ -15,13 +15,14 @@ set folder $::env(BUILD)/$stage/reports
 read_spef -corner slow $::env(BUILD)/$stage/eco_slow.spef
 read_spef -corner fast $::env(BUILD)/$stage/eco_fast.spef
 
-# Worst slack and its path's ends, one line per check
+# Worst slack and its path's ends, one line per check (the paths of all
+# groups sorted by slack, so that the ends are the worst path's)
 set lines {}
 foreach {corner delay check} {slow max setup slow min hold fast min hold} {
   set scene [sta::find_scene $corner]
   set slack [sta::time_sta_ui [sta::worst_slack_scene $scene $delay]]
   set ends "-"
-  set path [lindex [find_timing_paths -scenes $corner -path_delay $delay -group_path_count 1] 0]
+  set path [lindex [find_timing_paths -scenes $corner -path_delay $delay -group_path_count 1 -sort_by_slack] 0]
   if {$path ne ""} {
     set pins [[$path path] pins]
     set ends "[get_full_name [lindex $pins end]] -> [get_full_name [$path pin]]"
