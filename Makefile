@@ -14,7 +14,7 @@ SDC := constraints/malambo.sdc
 ORFS_SYNTH := $(BUILD)/synth/orfs/results/ihp-sg13g2/malambo/base
 
 .PHONY: all synth floorplan scan pdn place cts grt route eco final early check-floorplan sdc-check clean-flow FORCE
-.PHONY: unit model-test function own-checks own-checks-clip ci views signoff
+.PHONY: unit model-test function own-checks own-checks-clip ci views signoff excerpts
 all: place
 
 # Content stamps
@@ -303,6 +303,14 @@ own-checks:
 own-checks-clip:
 	BUILD=$(CLIP_FLOW) PLACED=$(BUILD)/place/malambo_chip.odb OWN_WORK=build/own_clip scripts/own/run_all.sh $(CLIP_FLOW)/final/malambo_chip.odb \
 	  $(CLIP_FLOW)/final/malambo_chip.v build/signoff/malambo_eco
+
+# Report excerpts of a full run of both levels for runs/:
+# make excerpts RUN=name COMMIT=hash
+excerpts:
+	@test -n "$(RUN)" -a -n "$(COMMIT)" || { echo "excerpts: give RUN and COMMIT"; exit 1; }
+	$(PYTHON) scripts/run_excerpts.py build/signoff/malambo build/own $(RUN) malambo $(COMMIT) runs/$(RUN)_reports.rst
+	$(PYTHON) scripts/run_excerpts.py build/signoff/malambo_eco build/own_clip $(RUN) malambo_eco $(COMMIT) \
+	  runs/$(RUN)_eco_reports.rst
 
 # Continuous integration: function checks, then the flow through placement
 ci: unit model-test function clip-function place early check-floorplan sdc-check
