@@ -14,7 +14,7 @@ SDC := constraints/malambo.sdc
 ORFS_SYNTH := $(BUILD)/synth/orfs/results/ihp-sg13g2/malambo/base
 
 .PHONY: all synth floorplan scan pdn place cts grt route eco final early check-floorplan sdc-check clean-flow FORCE
-.PHONY: unit model-test function own-checks own-checks-clip ci views signoff excerpts
+.PHONY: unit model-test function own-checks own-checks-clip ci views views-base views-clip signoff excerpts
 all: place
 
 # Content stamps
@@ -252,8 +252,10 @@ define views
 	cp $(1)/final/malambo_chip.gds $(2)/malambo_chip.gds
 endef
 
-views: $(BUILD)/final/malambo_chip.gds $(CLIP_FLOW)/final/malambo_chip.gds
+views: views-base views-clip
+views-base: $(BUILD)/final/malambo_chip.gds
 	$(call views,$(BUILD),build/views)
+views-clip: $(CLIP_FLOW)/final/malambo_chip.gds
 	$(call views,$(CLIP_FLOW),build/views_clip)
 
 # Full sign-off of the final layout, then the own checks
