@@ -10,7 +10,8 @@ Building the views
 ------------------
 
 You build the layout with ``make final`` and the other views with
-``make views``. Both start from the stages that are already built and redo a
+``make views`` (``make views-base`` and ``make views-clip`` build one level
+each). Both start from the stages that are already built and redo a
 stage only when the content of its inputs changes. ``make signoff`` builds the
 same layout and then runs the full sign-off and the project's own checks on it.
 
@@ -98,3 +99,22 @@ selects the functional, shift or flow mode from ``SIGNOFF_MODE`` or
 The abstract and the timing models describe the chip as a block. They serve
 for board-level or package-level tools that read LEF and Liberty. Note that
 the pads' own timing is inside the models, so port timing is at the bond pads.
+
+What the views leave out
+------------------------
+
+- The SRAMs, pads, bond pads and corner cells are the kit's cells: the GDS
+  places them by reference, and their layouts come from the kit at stream-out.
+  The netlist, SPEF and abstract treat them as cells, not as their contents.
+- The SPEF of each corner comes from the platform's nominal extraction rules,
+  the same at every corner. The sign-off scales that capacitance by 1.12 at
+  slow and 0.88 at fast, so the views' SPEF at slow and fast is not the
+  sign-off's.
+- The timing models are written with the SDC's driving cells and port loads
+  in place, so each input arc includes the driving cell's delay and each
+  output arc the SDC's load. A system that sets its own drive and load counts
+  them twice.
+- The abstract marks the pad ring and core as obstructions on every layer
+  that they use; it gives no room for routing over the chip.
+- The netlist has no supply pins. Power intent is one supply pair for the
+  core (VDD, VSS) and one for the pads (IOVDD, IOVSS); there is no UPF.

@@ -32,7 +32,7 @@ read_sdc $project_dir/constraints/malambo.sdc
 if {$mode ne "func"} {
   write_sdc $view_dir/malambo_chip_$mode.sdc
   puts "views: wrote the $mode SDC"
-  return
+  exit 0
 }
 
 # Parasitics at this corner
