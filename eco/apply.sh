@@ -6,7 +6,9 @@ out=${1:?usage: eco/apply.sh OUT_DIR}
 cd "$(dirname "$0")/.."
 
 # Copy the frozen sources
-rm -rf "$out"
+# Only the copy is replaced: the folder also holds the copy's content stamp
+# and the clip flow's stages, which must outlive a new copy.
+rm -rf "$out/src" "$out/design.json"
 mkdir -p "$out/src"
 cp -r rtl tb tests model design.json "$out/src/"
 rm -rf "$out/src/tests/unit"/*/build
