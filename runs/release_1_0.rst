@@ -1,0 +1,148 @@
+Release 1.0 runs
+================
+
+This record covers the sign-off runs of release 1.0: the base level
+(``signoff/malambo.toml``, run ``release-1.0``) and the clip ECO level
+(``signoff/malambo_eco.toml``, run ``release-1.0-eco``). Both layouts and
+both runs come from the files of commit 77662cc, in a checkout whose build
+folder kept the content-stamped stages of earlier runs, so that a stage was
+redone only where its inputs' content had changed. Each row in
+``runs/runs.csv`` names the run, and ``signoff run --record`` wrote the
+figures to ``runs/signoff.csv``. The steps were those of ``make signoff``,
+run one after the other: the base layout, its sign-off with ``-j 8`` and its
+own checks, then the clip level's layout, its sign-off and own checks and the
+change count. The base layout and its sign-off ran at commit 3e965c2, whose
+flow, constraints, design and sign-off files are those of 77662cc (later
+commits changed only make targets for views and excerpts, the views script,
+the copy step of the clip ECO, and documents).
+
+.. image:: malambo_routed.png
+
+Base level: run release-1.0
+---------------------------
+
+What changed since run signoff-closure
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The three ECO passes ran again from the routed database with commit
+755375a: each net is judged by the slowest of its load pins, not its
+driver's pin, and SRAM outputs above 90% of their 64 fF are buffered. The
+placement, tree and route stages were reused from signoff-closure (their
+inputs were unchanged).
+
+The functional pass began at setup -1.284 ns, took 207 drivers (138 load
+groups beyond 300 um, 90 repeaters), changed 798 cells and routed 1,360 nets
+again, to 0 violations. The slow-edge pass took 52 drivers and changed 201
+cells; the shift pass took 3 drivers (among them the pattern memory's
+``A_DOUT[8]``) and changed 121. The last pass's own extraction gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup at slow
+     - Hold at slow
+     - Hold at fast
+   * - ``func``
+     - +0.0214 ns
+     - +0.0850 ns
+     - +0.0601 ns
+   * - ``shift``
+     - +3.3378 ns
+     - +0.0850 ns
+     - +0.0601 ns
+
+The final database has 50,193 cells and 886,656 um2 of cell area (54,378
+placed instances with antenna diodes, 909,435 um2, as the sign-off counts
+them).
+
+Sign-off
+~~~~~~~~
+
+Verdict: SIGNOFF FAIL, with 27 checks passed, ``routing`` open on its
+``tool:`` row, and one failing item: ``electrical`` failed only on its
+``pending/*`` item, "nothing fails under the pending row malambo:electrical:
+remove the row". Every slew, capacitance and fanout item of ``electrical``
+passed in both modes at all three corners (0 pins over), and so did
+``port_buffers``. The ``rtl`` check passed all 7 items in this full run and
+noted that nothing failed under the row ``malambo:rtl``. Both rows are now
+removed from ``signoff/pending``. The run has not been repeated with the
+shorter list, so the verdict that this list gives, SIGNOFF OPEN with the
+``routing`` row alone, has not been printed by a full run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Worst setup
+     - Worst hold
+   * - ``func``, slow
+     - +0.0214 ns, ``u_viterbi.cycle[0]`` to bank 0's ``metric_out[384]``
+     - +0.0850 ns
+   * - ``func``, typical
+     - +3.779 ns, ``sts_busy`` register to its pad
+     - +0.068 ns
+   * - ``func``, fast
+     - +5.302 ns
+     - +0.045 ns
+   * - ``shift``, slow
+     - +3.338 ns, ``rst_n`` to ``g_slot[5].value[1]``
+     - +0.085 ns
+   * - ``shift``, typical
+     - +6.579 ns
+     - +0.068 ns
+   * - ``shift``, fast
+     - +8.398 ns
+     - +0.038 ns
+
+The paths' ends and the port budgets are in ``runs/release-1.0_reports.rst``.
+
+Before and after, for the items that signoff-closure left open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - signoff-closure
+     - release-1.0
+   * - slews over at slow
+     - 5, at the inputs of the ECO's long-wire buffers (worst
+       ``slew_buffer21691/A`` 3.143 ns against 2.507)
+     - 0 at every corner and mode (those buffers were made by the earlier
+       ECO build and are not in this one)
+   * - survivor memory ``A_DOUT[1]``, ``A_DOUT[32]`` capacitance
+     - 67.32 and 65.65 fF (limit 64)
+     - no pin over its limit
+   * - ``rtl`` in the full run
+     - 1,385 of 6,520 registers reported different
+     - 7 of 7 items pass (6,469 of 6,542 registers proved, 73 compare
+       points on 64 random runs of 20,000 cycles)
+   * - setup, func at slow
+     - +0.0116 ns
+     - +0.0214 ns
+   * - worst hold
+     - +0.030 ns (shift, fast)
+     - +0.038 ns (shift, fast)
+
+Clocks: port-register spread at slow 0.459 ns for ``core_clk``, 0.308 ns for
+``hst_clk``, 0.471 ns for ``smp_clk``; register clock slew 134 ps at typical;
+mean ``core_clk`` insertion 2.895 ns at slow. IR drop 0.111% (1.33 mV) on VDD
+and 0.167% (2.00 mV) on VSS. Power 13.87 mW on the bench workload. DRC 0,
+LVS, antenna, grid, crossings, gate-level simulation (22 of 22), mutants
+(93.3% and 95.0%), coverage (100% lines and branches), bench, equivalence
+and the die goal passed. Wire length 3,827,066 um, 0 router violations.
+
+The earlier full run's ``rtl`` failure (signoff-closure) has no cause found:
+the same check on the same kind of inputs passed alone then and in this full
+run now. It is noted here, as seen once.
+
+Own checks
+~~~~~~~~~~
+
+8 of 8 passed (``make own-checks``): scan shift through all 8 chains, reset
+states (0 unknown control outputs), current density (0 segments over; worst
+VSS Metal1 23% of its limit), clock slew (worst 0.531 ns at the
+``core_clk`` pad at slow, limit 0.6; 11,660 clock pins in ``func``), SRAM
+clock latency (clock pins 2.08 to 2.38 ns at slow), floorplan (final
+utilization 61.2%, placed 50.3%, die 9,585,216 um2), signal layers (50,666
+routed nets, none above Metal5) and the pad table against ``doc/pads.rst``.
