@@ -70,3 +70,51 @@ Next
 Place the sequencer's copy of the level at the centre of the four lanes,
 buffer its fanout in the insertion, and let the timing passes, finish, change
 count and ``signoff/malambo_eco.toml`` run to the end.
+
+Release build on run release-1.0's layout (stopped)
+----------------------------------------------------
+
+With the scripts of commit 77662cc, ``make clip`` rebuilt the patched copy
+and its synthesis and inserted the clip into run release-1.0's final
+database: 40 lane input registers cut, 464 clip gates (116 per lane, each
+lane's gates started at one point), 8 level registers at the centre of the
+lanes and 16 ``sg13g2_buf_4`` level buffers, 488 cells added and 549 nets to
+route. Legalizing the new cells (every other cell locked) moved them by
+15,536 um in all, 93.8 um at most, and added 27,243 um (1%) of HPWL.
+
+Detailed routing of the touched nets did not converge. Its violations after
+each iteration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Base layout
+     - Violations by iteration
+   * - first (a621e48)
+     - signoff-closure
+     - 2,070 at the start, 0 at the end
+   * - level registers at the lanes (0822dce)
+     - signoff-closure
+     - 6,315, 2,493, 2,283, 703, 205, 144, 87, 70, 46, 40, 17, 15, 9, 9;
+       the 14th iteration had not ended when the session stopped it
+   * - release (77662cc)
+     - release-1.0
+     - 16,827, 8,016, 7,444, 4,919, 3,593, 2,773, 2,190, 2,028, 1,492,
+       1,262; stopped in the 10th iteration after about two hours, at 1,209
+
+The run was stopped as not converging. It wrote no DRC report, so the
+violations' kinds and places are not known. What differs between the
+builds: the second and third place the 8 level registers at the centre of
+the lanes, where each register's clock, reset and scan nets join the
+nearest net of the same signal with fewer than 8 loads (a clock leaf there,
+whose wires are destroyed and routed again), and put a level buffer in the
+middle of each lane's clip gates; the third starts from release-1.0's
+layout instead of signoff-closure's. Next: run the
+insertion to global route, read its congestion report and a first
+detailed-route iteration's DRC report by layer and place, and spread each
+lane's gates by bit (each bit's gates at the centre of that bit's register
+and loads) before routing in detail again.
+
+The ECO level therefore has no sign-off run, no change count on a final
+database and no views.

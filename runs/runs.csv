@@ -21,3 +21,4 @@ signoff-packed,2026-12-24,ec7edb2,full sign-off (func and shift at slow typical 
 signoff-closure,2026-12-25,f0fa472,full sign-off (func and shift at slow typical fast; failed: electrical rtl; open: routing tool row),0.012,0.000,0.030,0,0,885255
 clip-first,2026-12-25,a621e48,clip ECO insertion on signoff-closure (475 cells added; first timing pass not ended; no sign-off),-3.559,,-0.002,0,0,
 release-1.0,2026-12-25,3e965c2,full sign-off (func and shift at slow typical fast; failed: electrical on its stale pending row only; open: routing tool row),0.021,0.000,0.038,0,0,886656
+clip-release,2026-12-25,77662cc,clip ECO insertion on release-1.0 (488 cells added; detailed route stopped at 1209 violations after 10 iterations; no sign-off),,,,,,
