@@ -146,3 +146,10 @@ VSS Metal1 23% of its limit), clock slew (worst 0.531 ns at the
 clock latency (clock pins 2.08 to 2.38 ns at slow), floorplan (final
 utilization 61.2%, placed 50.3%, die 9,585,216 um2), signal layers (50,666
 routed nets, none above Metal5) and the pad table against ``doc/pads.rst``.
+
+A second run of the base sign-off, with the shorter pending list, was
+started twice and stopped by the kernel both times for want of memory: once
+at 44.6 GB beside the clip insertion (4.5 GB), and once alone with ``-j 8``
+at 49.0 GB, after ``power`` had passed. The first run of this record had
+passed alone with ``-j 8``. So the verdict with the shorter list is still
+not shown by a full run.

@@ -60,8 +60,9 @@ Open:
 
 - The base level is not signed off. Its run failed only on the pending rows
   `malambo:electrical` and `malambo:rtl`, since nothing failed under them;
-  they are removed, and no full run has yet shown the verdict of the shorter
-  list.
+  they are removed. Two later full runs with the shorter list were stopped
+  by the kernel for want of memory (see below), so no full run has yet shown
+  its verdict.
 - `routing` (a `tool:` row in `signoff/pending`): the check counts the kit's
   bond pad cells as signal wiring above Metal5, so
   `scripts/own/signal_layers.py` stands in and finds no routed wire above
@@ -73,14 +74,20 @@ Open:
 - The per-bin clip of the late change (`eco/`, `doc/eco_clip.rst`) is
   specified, reviewed (E1 to E4 in `doc/design_review.rst`) and in the
   reference model; its bench passes on the patched copy (17 of 17) and runs
-  in CI. Its layout on run release-1.0's database and its sign-off are being
-  built; they are not recorded yet.
+  in CI. Its layout is not built: on release-1.0's database the scripted
+  insertion adds 488 cells, but detailed routing of the 549 touched nets did
+  not converge (16,827 to 1,209 violations in ten iterations, stopped;
+  `runs/eco_clip.rst`). The ECO level therefore has no sign-off run, change
+  count, views or release figures, and release 1.0 is not complete: only
+  the base level is built, through full sign-off and has views
+  (`make views-base`).
 - Two weaknesses of the plan, listed in `doc/design_review.rst` (M1, M2):
   strong telegrams also give bad-CRC reports at nearby anchors, and
   telegrams that start between columns are often lost.
 
-The sign-off run needs up to 40 GB of memory; run it with nothing else on the
-machine. The chip is flat, so flat timing across a hierarchy does not apply.
+The sign-off run needs 45 GB of memory or more: run it with nothing else on
+the machine. The kernel stopped one run at 44.6 GB with a 4.5 GB layout run
+beside it, and another alone at 49.0 GB with `-j 8`, on a 48 GB machine. The chip is flat, so flat timing across a hierarchy does not apply.
 
 ## Using the repository
 
