@@ -116,5 +116,44 @@ detailed-route iteration's DRC report by layer and place, and spread each
 lane's gates by bit (each bit's gates at the centre of that bit's register
 and loads) before routing in detail again.
 
+Two probes then ran the same insertion with detailed routing cut to its
+first two iterations, on 7 threads each, to read the router's DRC report
+(scratch copies of ``eco/clip.tcl``, not committed): one as committed, and
+one that, before legalizing, moves each lane's gates for 20 rounds to the
+mean place of the other pins on the clip's own nets (its cut sample inputs,
+its clipped outputs and its internal nets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe
+     - Legalized HPWL
+     - Violations, iterations 0 and 1
+     - After iteration 1, by kind
+     - By layer
+   * - as committed
+     - 3,396,329 um
+     - 16,827, 8,016
+     - 6,410 shorts, 1,604 metal spacing, 2 cut shorts
+     - Metal2 5,907, Metal3 1,114, Metal4 774, Metal5 219
+   * - gates spread along their nets
+     - 3,390,832 um
+     - 14,158, 6,722
+     - 5,437 shorts, 1,283 metal spacing
+     - Metal2 4,889, Metal3 870, Metal4 748, Metal5 214
+
+In both, the violations lie in the lanes' region: 100 um bins from
+(1200, 1400) to (1600, 1700) hold most of them, the largest (1300-1400,
+1500-1600) with about 1,900. VDD and VSS are the nets most often named
+(1,022 and 892 times), then single signal nets with up to 95. So the new
+gates and nets do not fit the routing room left among the lanes' cells:
+Metal2 is where most shorts lie, at the cells' pins. Spreading the gates
+along their nets lowered the count by about a sixth, which is not enough.
+Next: judge the insertion at global route with the lanes' region's
+capacity in view (the incremental global route wrote no congestion
+report), and place the clips where the rows have room, for example in the
+free sites next to the lane input registers away from the Booth rows, or
+with the level buffers and registers outside the lanes' centre.
+
 The ECO level therefore has no sign-off run, no change count on a final
 database and no views.
