@@ -145,7 +145,8 @@ its clipped outputs and its internal nets).
 In both, the violations lie in the lanes' region: 100 um bins from
 (1200, 1400) to (1600, 1700) hold most of them, the largest (1300-1400,
 1500-1600) with about 1,900. VDD and VSS are the nets most often named
-(1,022 and 892 times), then single signal nets with up to 95. So the new
+(together 1,022 times in the first probe and 892 in the second), then single
+signal nets with up to 95. So the new
 gates and nets do not fit the routing room left among the lanes' cells:
 Metal2 is where most shorts lie, at the cells' pins. Spreading the gates
 along their nets lowered the count by about a sixth, which is not enough.
