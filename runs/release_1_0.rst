@@ -152,4 +152,12 @@ started twice and stopped by the kernel both times for want of memory: once
 at 44.6 GB beside the clip insertion (4.5 GB), and once alone with ``-j 8``
 at 49.0 GB, after ``power`` had passed. The first run of this record had
 passed alone with ``-j 8``. So the verdict with the shorter list is still
-not shown by a full run.
+not shown by a full run then.
+
+A third start, alone with ``-j 6`` at commit bf488a5 (row
+``release-1.0-again``; the layout, design, constraints and sign-off files
+unchanged), ran to the end in 96 minutes: SIGNOFF OPEN, with 28 checks
+passed and ``routing`` open on its ``tool:`` row alone. Its figures equal
+those above (setup +0.021 ns, hold +0.038 ns, IR 0.167%, power 13.87 mW;
+``runs/signoff.csv`` did not change). The own checks, run again on its
+output, passed 8 of 8.

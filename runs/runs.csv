@@ -22,3 +22,4 @@ signoff-closure,2026-12-25,f0fa472,full sign-off (func and shift at slow typical
 clip-first,2026-12-25,a621e48,clip ECO insertion on signoff-closure (475 cells added; first timing pass not ended; no sign-off),-3.559,,-0.002,0,0,
 release-1.0,2026-12-25,3e965c2,full sign-off (func and shift at slow typical fast; failed: electrical on its stale pending row only; open: routing tool row),0.021,0.000,0.038,0,0,886656
 clip-release,2026-12-25,77662cc,clip ECO insertion on release-1.0 (488 cells added; detailed route stopped at 1209 violations after 10 iterations; no sign-off),,,,,,
+release-1.0-again,2026-12-25,bf488a5,full sign-off of release-1.0's layout with the shorter pending list (-j 6; func and shift at slow typical fast; open: routing tool row),0.021,0.000,0.038,0,0,886656

@@ -38,7 +38,7 @@ corners.
 | RTL against the final netlist | proved | 7 of 7 items | release-1.0 |
 | DRC, LVS | SIGNOFF PASS | both pass (SRAMs, pads and fillers as black boxes) | release-1.0 |
 | Power | none set | 13.87 mW on the bench workload | release-1.0 |
-| Full sign-off | SIGNOFF PASS | not signed off: the run failed only on two pending rows whose checks now pass (removed since); `routing` stays open on a `tool:` row | release-1.0 |
+| Full sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, `routing` open on its `tool:` row | release-1.0-again |
 
 ## Status
 
@@ -58,11 +58,11 @@ pass 8 of 8. The RTL is frozen (`runs/rtl_freeze.rst`), with the die at
 
 Open:
 
-- The base level is not signed off. Its run failed only on the pending rows
-  `malambo:electrical` and `malambo:rtl`, since nothing failed under them;
-  they are removed. Two later full runs with the shorter list were stopped
-  by the kernel for want of memory (see below), so no full run has yet shown
-  its verdict.
+- The base level is not signed off: its full run `release-1.0-again`
+  (same layout, shorter pending list, `-j 6`) ends SIGNOFF OPEN, with every
+  check passed but `routing`, which stays open on its `tool:` row. The
+  first run, `release-1.0`, failed only on the two pending rows whose checks
+  now pass (removed since).
 - `routing` (a `tool:` row in `signoff/pending`): the check counts the kit's
   bond pad cells as signal wiring above Metal5, so
   `scripts/own/signal_layers.py` stands in and finds no routed wire above
@@ -87,7 +87,8 @@ Open:
 
 The sign-off run needs 45 GB of memory or more: run it with nothing else on
 the machine. The kernel stopped one run at 44.6 GB with a 4.5 GB layout run
-beside it, and another alone at 49.0 GB with `-j 8`, on a 48 GB machine. The chip is flat, so flat timing across a hierarchy does not apply.
+beside it, and another alone at 49.0 GB with `-j 8`, on a 48 GB machine;
+alone with `-j 6` it ran to the end. The chip is flat, so flat timing across a hierarchy does not apply.
 
 ## Using the repository
 
