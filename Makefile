@@ -261,9 +261,9 @@ views-clip: $(CLIP_FLOW)/final/malambo_chip.gds
 # Full sign-off of the final layout, then the own checks
 signoff: $(BUILD)/final/malambo_chip.gds $(CLIP_FLOW)/final/malambo_chip.gds
 	status=0; \
-	signoff run signoff/malambo.toml -j 8 --record --out build/signoff/malambo || status=1; \
+	signoff run signoff/malambo.toml -j 6 --record --out build/signoff/malambo || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	signoff run signoff/malambo_eco.toml -j 8 --record --out build/signoff/malambo_eco || status=1; \
+	signoff run signoff/malambo_eco.toml -j 6 --record --out build/signoff/malambo_eco || status=1; \
 	$(MAKE) --no-print-directory own-checks-clip clip-count || status=1; \
 	exit $$status
 
