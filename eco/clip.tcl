@@ -155,8 +155,15 @@ proc touch {net} {
   dict set ::touched [$net getName] $net
 }
 
-# Free the rows
+# Free the rows, with the routing resources that flow/grt.tcl gives
+# Without the layer adjustments the incremental global route counts more
+# room on Metal2 and Metal3 than the detailed router finds.
 remove_fillers
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.35
+set_global_routing_layer_adjustment Metal3 0.25
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.1
 global_route -start_incremental
 
 # Cut each lane input register's output
@@ -385,15 +392,32 @@ foreach inst $new_registers {
 stitch $packet_group u_core.u_packet.
 stitch $search_group u_core.u_search.u_sequencer.
 
-# Legalize the new cells only
+# Place and legalize the new cells only
+# Every other cell is locked. The new cells start where the steps above put
+# them and are spread by global placement to a density of 0.6 along their
+# nets, then legalized with two free sites on each side, so that their pins
+# stay reachable on Metal2. A keep-out covers the crossing between the lanes
+# and the pattern memory's corner (x 1380 to 1530 um, y 1380 to 1620 um),
+# where the memory's read data turns toward the lanes and the routing probes
+# found most violations (runs/eco_clip.rst).
+set new_set [dict create]
+foreach inst $new_cells {
+  dict set new_set [$inst getName] 1
+}
 set locked {}
 foreach inst [$block getInsts] {
-  if {$inst ni $new_cells && [$inst getPlacementStatus] eq "PLACED"} {
+  if {![dict exists $new_set [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
+set keep_out [odb::dbBlockage_create $block {*}[lmap um {1380 1380 1530 1620} {ord::microns_to_dbu $um}]]
+global_placement -skip_initial_place -density 0.6
+foreach inst $new_cells {
+  dpl::set_padding_inst $inst 2 2
+}
 detailed_placement
+odb::dbBlockage_destroy $keep_out
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
