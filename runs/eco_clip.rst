@@ -158,3 +158,67 @@ with the level buffers and registers outside the lanes' centre.
 
 The ECO level therefore has no sign-off run, no change count on a final
 database and no views.
+
+Routing probes on the rebuilt layout
+------------------------------------
+
+The machine was replaced, so ``make final`` rebuilt release-1.0's layout
+from the committed files (3444c0d's flow; the routed wire length,
+3,827,066 um, is release-1.0's). Four probes then ran the insertion with
+detailed routing cut after its first iterations (scratch copies of
+``eco/clip.tcl``, 6 threads each, not committed). All four start each
+lane's gates at the lane's point as before and then spread the new cells by
+global placement alone (``global_placement -skip_initial_place``, every
+other cell locked), before legalizing them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe
+     - Start database
+     - Settings
+     - Legalization (total, largest move)
+     - Violations after each iteration
+   * - spread
+     - detailed route, before the timing ECO
+     - density 0.7, no layer adjustments
+     - 2,780 um, 50.2 um
+     - 11,087, 5,453, 4,671
+   * - keep-out
+     - detailed route, before the timing ECO
+     - density 0.7, the flow's layer adjustments, keep-out box
+     - 3,011 um, 107.2 um
+     - 3,088, 1,993, 2,033
+   * - padding 1
+     - final
+     - as keep-out, one free site each side at legalization
+     - 4,382 um, 86.3 um
+     - 5,200, 2,863 (stopped)
+   * - padding 2
+     - final
+     - as keep-out, density 0.6, two free sites each side
+     - 4,638 um, 112.7 um
+     - 3,509, 1,566, 1,548, 125
+
+What the reports showed:
+
+- spread: 3,658 of 4,671 violations on Metal2, 2,815 of them shorts; the
+  100 um bins with most lie between x 1,350 and 1,500 um and y 1,400 and
+  1,600 um, beside the pattern memory's corner (the macro spans x 1,523 to
+  1,940 um and y 1,474 to 1,665 um, pins on its south edge), where its read
+  data turns toward the lanes. Global placement had put 124 of the new
+  cells there, since few cells stand there: the room is taken by wires, not
+  cells.
+- keep-out: with no new cell in x 1,380 to 1,530 um and y 1,380 to
+  1,620 um, the first iteration fell to 3,088; the rest lie on the new nets
+  themselves (``samples[11]_raw`` 106 times, lane 1's clip nets next),
+  1,967 of 2,033 on Metal2, where the new cells had been legalized into
+  one-site gaps between locked cells.
+- padding 2: with two free sites on each side of each new cell and a lower
+  density, 125 violations were left after the fourth iteration, 108 on
+  Metal2 in the bins at x 1,300 to 1,400 um, y 1,400 to 1,500 um.
+
+The layer adjustments are those of ``flow/grt.tcl``; the clip session had
+none, so its incremental global route counted more room on Metal2 and
+Metal3 than the detailed router finds. ``eco/clip.tcl`` now sets them, and
+places the new cells as the padding 2 probe did.
