@@ -1,7 +1,7 @@
 include = "signoff/malambo.limits.toml"
 name = "malambo_eco"
 # The clip ECO: the patched copy of the design that eco/apply.sh writes, and
-# the database that the clip stage and two timing passes make from the
+# the database that the clip stage and three timing passes make from the
 # signed-off one
 design = "build/clip/design.json"
 # Gate-level runs of the final netlist take about 440 s each alone, and two
