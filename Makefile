@@ -183,9 +183,9 @@ $(BUILD)/final/malambo_chip.gds: $(BUILD)/final/inputs.sha256
 
 # Clip ECO on the signed-off database
 # The patched copy of the design is synthesized as the frozen one was, its
-# new registers and lane clips are brought into the final database, and three
-# timing passes (slews, functional, scan shift) and the finish follow, all in
-# their own folder.
+# new registers and lane clips are brought into the final database, and the
+# base flow's three timing passes and the finish follow, all in their own
+# folder.
 CLIP := build/clip
 CLIP_FLOW := $(CLIP)/flow
 CLIP_SYNTH := $(CLIP_FLOW)/synth/orfs/results/ihp-sg13g2/malambo/base
@@ -222,22 +222,22 @@ $(CLIP_FLOW)/insert/malambo_chip.odb: $(CLIP_FLOW)/insert/inputs.sha256
 	BUILD=$(CLIP_FLOW) ECO_START=$(BUILD)/final/malambo_chip.odb PATCH_TCL=$(CLIP_FLOW)/insert/patch.tcl ECO_TO=insert \
 	  $(OPENROAD) eco/clip.tcl 2>&1 | tee $(CLIP_FLOW)/insert/clip.log
 
-$(CLIP_FLOW)/eco_slew/inputs.sha256: $(CLIP_FLOW)/insert/malambo_chip.odb FORCE
-	$(call stamp,$< $(ECO_INPUTS),$(OPENROAD_VERSION) $(THREADS))
-$(CLIP_FLOW)/eco_slew/malambo_chip.odb: $(CLIP_FLOW)/eco_slew/inputs.sha256
-	$(call eco_pass,insert,eco_slew,slew,$(CLIP_FLOW))
-
-# A functional pass on the routed clip: the slew pass's repairs are timed
-# on estimates, and their routes through the lanes come out longer
-$(CLIP_FLOW)/eco_func/inputs.sha256: $(CLIP_FLOW)/eco_slew/malambo_chip.odb FORCE
+# As in the base flow: a functional pass, a pass on the slews and setup that
+# its routes changed, then scan shift
+$(CLIP_FLOW)/eco_func/inputs.sha256: $(CLIP_FLOW)/insert/malambo_chip.odb FORCE
 	$(call stamp,$< $(ECO_INPUTS),$(OPENROAD_VERSION) $(THREADS))
 $(CLIP_FLOW)/eco_func/malambo_chip.odb: $(CLIP_FLOW)/eco_func/inputs.sha256
-	$(call eco_pass,eco_slew,eco_func,func,$(CLIP_FLOW))
+	$(call eco_pass,insert,eco_func,func,$(CLIP_FLOW))
 
-$(CLIP_FLOW)/eco_shift/inputs.sha256: $(CLIP_FLOW)/eco_func/malambo_chip.odb FORCE
+$(CLIP_FLOW)/eco_slew/inputs.sha256: $(CLIP_FLOW)/eco_func/malambo_chip.odb FORCE
+	$(call stamp,$< $(ECO_INPUTS),$(OPENROAD_VERSION) $(THREADS))
+$(CLIP_FLOW)/eco_slew/malambo_chip.odb: $(CLIP_FLOW)/eco_slew/inputs.sha256
+	$(call eco_pass,eco_func,eco_slew,slew,$(CLIP_FLOW))
+
+$(CLIP_FLOW)/eco_shift/inputs.sha256: $(CLIP_FLOW)/eco_slew/malambo_chip.odb FORCE
 	$(call stamp,$< $(ECO_INPUTS),$(OPENROAD_VERSION) $(THREADS))
 $(CLIP_FLOW)/eco_shift/malambo_chip.odb: $(CLIP_FLOW)/eco_shift/inputs.sha256
-	$(call eco_pass,eco_func,eco_shift,shift,$(CLIP_FLOW))
+	$(call eco_pass,eco_slew,eco_shift,shift,$(CLIP_FLOW))
 
 $(CLIP_FLOW)/final/inputs.sha256: $(CLIP_FLOW)/eco_shift/malambo_chip.odb FORCE
 	$(call stamp,$< $(COMMON) flow/finish.tcl flow/stage_report.tcl flow/stream.py flow/fill.py,$(OPENROAD_VERSION) $(THREADS) $(shell klayout -v))

@@ -412,7 +412,21 @@ foreach inst [$block getInsts] {
   }
 }
 set keep_out [odb::dbBlockage_create $block {*}[lmap um {1380 1380 1530 1620} {ord::microns_to_dbu $um}]]
+# The registers that feed the clips stay at the lanes' centre through global
+# placement: pulled toward their data source in the packet engine, one drove
+# its level buffers over 0.255 pF and missed setup by 0.313 ns at slow after
+# the slew pass in a build of this stage
+set level_registers {}
+foreach register $patch_registers inst $new_registers {
+  if {[dict exists $level_feeds "[lindex $register 0]/Q"]} {
+    $inst setPlacementStatus LOCKED
+    lappend level_registers $inst
+  }
+}
 global_placement -skip_initial_place -density 0.6
+foreach inst $level_registers {
+  $inst setPlacementStatus PLACED
+}
 foreach inst $new_cells {
   dpl::set_padding_inst $inst 2 2
 }
