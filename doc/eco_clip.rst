@@ -280,10 +280,13 @@ Physical stage
        clips, and the cut of each lane input register
    * - insertion
      - ``eco/clip.tcl``
-     - the gates and scan flops in the database, placed beside their loads
-       with every other cell locked, and only the touched nets routed again
+     - the gates and scan flops in the database, spread by global placement
+       along their nets with every other cell locked, kept out of the
+       crossing at the pattern memory's corner, legalized with two free
+       sites on each side, and only the touched nets routed again; the
+       registers that feed the clips stay at the lanes' centre
    * - timing passes
-     - ``flow/eco.tcl``, ``slew`` then ``shift``
+     - ``flow/eco.tcl``, ``func``, ``slew`` then ``shift``
      - slews, setup and hold repaired as in the frozen flow, each pass timed
        in both modes
    * - finish
