@@ -214,11 +214,21 @@ $(CLIP_FLOW)/synth/malambo_chip.v: $(CLIP_FLOW)/synth/inputs.sha256
 	  TMPDIR=/tmp $(CURDIR)/$(CLIP_SYNTH)/1_2_yosys.v 2>&1 | tee $(CLIP_FLOW)/synth/synth.log
 	cp $(CLIP_SYNTH)/1_2_yosys.v $@
 
-$(CLIP_FLOW)/insert/inputs.sha256: $(BUILD)/final/malambo_chip.odb $(BUILD)/synth/malambo_chip.v $(CLIP_FLOW)/synth/malambo_chip.v FORCE
-	$(call stamp,$(BUILD)/final/malambo_chip.odb $(BUILD)/synth/malambo_chip.v $(CLIP_FLOW)/synth/malambo_chip.v $(COMMON) eco/netlist_patch.py eco/clip.tcl,$(OPENROAD_VERSION) $(THREADS))
+# The lane clip mapped on its own by Yosys's default ABC script: 60 cells
+# and 5 levels of logic, where the flat synthesis's script gives 116 cells
+# and 11 levels, whose spread through the lanes missed setup by 0.85 ns
+SLOW_STDCELL := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+$(CLIP_FLOW)/synth/clip_module.v: $(CLIP_FLOW)/synth/inputs.sha256
+	yosys -q -l $(CLIP_FLOW)/synth/clip_module.log -p "read_slang $(CLIP)/src/rtl/search_lane_clip.sv; \
+	  synth -top search_lane_clip -flatten; abc -liberty $(SLOW_STDCELL); opt_clean; \
+	  insbuf -buf sg13g2_buf_1 A X; opt_clean; tee -o $(CLIP_FLOW)/synth/clip_module_stat.txt stat; \
+	  write_verilog -noattr $@"
+
+$(CLIP_FLOW)/insert/inputs.sha256: $(BUILD)/final/malambo_chip.odb $(BUILD)/synth/malambo_chip.v $(CLIP_FLOW)/synth/malambo_chip.v $(CLIP_FLOW)/synth/clip_module.v FORCE
+	$(call stamp,$(BUILD)/final/malambo_chip.odb $(BUILD)/synth/malambo_chip.v $(CLIP_FLOW)/synth/malambo_chip.v $(CLIP_FLOW)/synth/clip_module.v $(COMMON) eco/netlist_patch.py eco/clip.tcl,$(OPENROAD_VERSION) $(THREADS))
 $(CLIP_FLOW)/insert/malambo_chip.odb: $(CLIP_FLOW)/insert/inputs.sha256
 	$(PYTHON) eco/netlist_patch.py $(BUILD)/synth/malambo_chip.v $(CLIP_FLOW)/synth/malambo_chip.v \
-	  $(SLOW_LIBS) $(CLIP_FLOW)/insert/patch.tcl | tee $(CLIP_FLOW)/insert/netlist_patch.log
+	  $(SLOW_LIBS) $(CLIP_FLOW)/insert/patch.tcl $(CLIP_FLOW)/synth/clip_module.v | tee $(CLIP_FLOW)/insert/netlist_patch.log
 	BUILD=$(CLIP_FLOW) ECO_START=$(BUILD)/final/malambo_chip.odb PATCH_TCL=$(CLIP_FLOW)/insert/patch.tcl ECO_TO=insert \
 	  $(OPENROAD) eco/clip.tcl 2>&1 | tee $(CLIP_FLOW)/insert/clip.log
 

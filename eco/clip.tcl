@@ -313,6 +313,7 @@ foreach register $patch_registers inst $new_registers {
 # The clip's level inputs take a sg13g2_buf_4 of their own in each lane, at
 # the lane's clip, so that the register drives four buffers and no more.
 set level_buffers 0
+set lane_level_nets {}
 foreach {key lanes} $level_feeds {
   set level_net [new_net $key]
   foreach lane [lsort -unique $lanes] {
@@ -326,6 +327,7 @@ foreach {key lanes} $level_feeds {
     incr level_buffers
     set buffer [odb::dbInst_create $block [master sg13g2_buf_4] [db_name "$lane.level_buffer$level_buffers"]]
     set lane_net [odb::dbNet_create $block [db_name "$lane.level$level_buffers"]]
+    lappend lane_level_nets $lane_net
     foreach load $loads {
       $load disconnect
       $load connect $lane_net
@@ -339,6 +341,52 @@ foreach {key lanes} $level_feeds {
   }
 }
 puts "clip: $level_buffers level buffers"
+
+# Fanout of 8 at most
+# A net of the clips with more loads keeps the 8 - n nearest on its driver
+# and hands the rest, by place, to n sg13g2_buf_2 of 8 loads at most.
+proc split_fanout {net} {
+  set loads [input_iterms $net]
+  set count [llength $loads]
+  if {$count <= 8} {
+    return 0
+  }
+  set buffers [expr {($count - 8 + 6) / 7}]
+  set driver [driver_iterm $net]
+  if {$driver eq "NULL"} {
+    error "clip: [$net getName] has $count loads and no driver"
+  }
+  set origin [iterm_centre $driver]
+  set by_distance [lsort -real -index 0 [lmap load $loads {list [distance [iterm_centre $load] $origin] $load}]]
+  set far [lmap item [lrange $by_distance [expr {8 - $buffers}] end] {lindex $item 1}]
+  set far [lsort -real -index 0 [lmap load $far {list [lindex [iterm_centre $load] 0] $load}]]
+  set size [expr {([llength $far] + $buffers - 1) / $buffers}]
+  for {set index 0} {$index < $buffers} {incr index} {
+    set group [lmap item [lrange $far [expr {$index * $size}] [expr {($index + 1) * $size - 1}]] {lindex $item 1}]
+    set name "[$net getName]_fanout$index"
+    set buffer [odb::dbInst_create $::block [master sg13g2_buf_2] $name]
+    set group_net [odb::dbNet_create $::block "${name}_net"]
+    set places {}
+    foreach load $group {
+      lappend places [iterm_centre $load]
+      $load disconnect
+      $load connect $group_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $group_net
+    place_at $buffer [list [expr {[tcl::mathop::+ {*}[lmap p $places {lindex $p 0}]] / [llength $places]}] \
+                           [expr {[tcl::mathop::+ {*}[lmap p $places {lindex $p 1}]] / [llength $places]}]]
+    lappend ::new_cells $buffer
+    touch $group_net
+  }
+  touch $net
+  return $buffers
+}
+set fanout_buffers 0
+foreach net [concat [dict values $cut_inputs] [dict values $new_nets] $lane_level_nets] {
+  incr fanout_buffers [split_fanout $net]
+}
+puts "clip: $fanout_buffers fanout buffers"
 
 # Stitch each group of new registers into the nearest chain
 # The group goes in ahead of the nearest flop of its unit whose scan input

@@ -7,7 +7,12 @@ the new registers with their fan-in cones, traced back to registers that the
 database already has, and the bodies of the new kept modules (the lane clips)
 with the cut where each takes over a register's loads.
 
-    netlist_patch.py FROZEN.v PATCHED.v LIBERTY[:LIBERTY...] OUT.tcl
+    netlist_patch.py FROZEN.v PATCHED.v LIBERTY[:LIBERTY...] OUT.tcl [MODULES.v]
+
+MODULES.v, if given, holds bodies mapped on their own for some of the new
+kept modules, under the module's plain name (search_lane_clip for
+search_lane_clip$...): each replaces the patched netlist's body, with the
+same ports.
 """
 
 import re
@@ -153,7 +158,7 @@ class Top:
         return net
 
 
-def main(frozen_path, patched_path, liberty, out_path):
+def main(frozen_path, patched_path, liberty, out_path, modules_path=None):
     outputs = {}
     for path in liberty.split(":"):
         outputs.update(read_directions(path))
@@ -161,6 +166,22 @@ def main(frozen_path, patched_path, liberty, out_path):
     patched = read_netlist(patched_path)
     kept = {name: module for name, module in patched.items() if name != TOP}
     new_modules = [name for name in kept if name not in frozen]
+    if modules_path:
+        bodies = read_netlist(modules_path)
+        replaced = 0
+        for name in new_modules:
+            body = bodies.get(name.split("$")[0])
+            if body is None:
+                continue
+            if body["ports"] != kept[name]["ports"]:
+                raise SystemExit(f"netlist_patch: {modules_path} gives {name} other ports")
+            before = len(kept[name]["cells"])
+            kept[name]["cells"] = body["cells"]
+            kept[name]["assigns"] = body["assigns"]
+            replaced += 1
+            print(f"netlist_patch: {name}: {len(body['cells'])} gates from {modules_path}, for {before}")
+        if not replaced:
+            raise SystemExit(f"netlist_patch: {modules_path} matches no new kept module")
     top = Top(patched[TOP], outputs, kept)
     frozen_registers = {name for name, (kind, _) in frozen[TOP]["cells"].items() if SEQUENTIAL.match(kind)}
     registers = {name for name, (kind, _) in patched[TOP]["cells"].items() if SEQUENTIAL.match(kind)}
@@ -287,4 +308,4 @@ def main(frozen_path, patched_path, liberty, out_path):
 
 
 if __name__ == "__main__":
-    main(*sys.argv[1:5])
+    main(*sys.argv[1:6])
