@@ -222,3 +222,56 @@ The layer adjustments are those of ``flow/grt.tcl``; the clip session had
 none, so its incremental global route counted more room on Metal2 and
 Metal3 than the detailed router finds. ``eco/clip.tcl`` now sets them, and
 places the new cells as the padding 2 probe did.
+
+Builds on the rebuilt layout
+----------------------------
+
+Three builds of ``make clip`` followed on run release-1.0's rebuilt final
+database, each with the commit named; the first two are kept here for their
+timing, which sent the next one in a new direction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Insertion
+     - Detailed route of the insertion
+     - Timing passes
+     - Func setup at slow after the passes
+   * - 2f59efe
+     - 488 cells as in the padding 2 probe; 512 added with the passes'
+       buffers, 6 resized, none moved (``signoff run --only frozen`` on its
+       final database: frozen passes, 1,101 nets rerouted)
+     - 3,509, 1,566, 1,548, 125, 10, 0; then 2 antenna diodes and 120 to 0
+     - slew (from -2.044 ns), then shift
+     - -0.313 ns, ``search_clip_level[0]`` to lane 0 ``pair_q[12]``; a
+       functional pass added after the slew pass stopped in
+       ``repair_timing`` (RSZ-0074, a net with a partial global route)
+   * - fbefe13
+     - as 2f59efe, with the four registers that feed the clips held at the
+       lanes' centre through global placement (in 2f59efe they had moved
+       toward the packet engine, x 1,436 to 1,539 um, and their level
+       buffers south of the lanes)
+     - 3,619, 1,448, 1,372, 33, 0
+     - func (from -2.238 ns; 137 cells added, resized or moved), slew
+       (-1.093 ns), shift
+     - -0.850 ns, ``search_clip_level[2]`` to lane 0 ``pair_q[12]``
+   * - 0382778
+     - the clip mapped on its own (below): 296 cells, 24 of them fanout
+       buffers
+     - see the release build below
+     - func, slew, shift
+     - see below
+
+In both worst paths the level register drives its four level buffers over
+0.22 to 0.26 pF, and the clip's own gates take 3.4 to 3.6 ns at slow in 11
+stages, where the lane's Booth rows and accumulator take the remaining
+6 ns; the same path from the lane input register had +3.052 ns before the
+ECO (review finding E2). The flat synthesis's script maps each clip into
+116 cells and 11 levels of logic (45 two-input NANDs among them). Mapped on
+its own by Yosys's default ABC script, the clip is 62 cells (10
+``sg13g2_mux2_1``) and 5 levels, so ``make clip`` now maps it so
+(``build/clip/flow/synth/clip_module.v``) and ``eco/netlist_patch.py`` takes
+that body in place of the patched netlist's. Its level and sample inputs
+then have 9 to 11 loads in a lane, so the insertion splits every clip net
+over 8 loads behind ``sg13g2_buf_2``.
