@@ -275,3 +275,77 @@ its own by Yosys's default ABC script, the clip is 62 cells (10
 that body in place of the patched netlist's. Its level and sample inputs
 then have 9 to 11 loads in a lane, so the insertion splits every clip net
 over 8 loads behind ``sg13g2_buf_2``.
+
+Release build (0382778)
+-----------------------
+
+``make clip`` with the clip mapped on its own, on run release-1.0's
+rebuilt final database (the base layout rebuilt on a new machine from the
+committed files: 54,378 standard cells and 3,827,066 um of wire, as in
+release-1.0):
+
+- Netlist patch: 8 new registers, 4 clips of 62 gates (248), 40 cuts.
+- Insertion: 296 cells added (248 clip gates, 8 scan flops, 16 level
+  buffers, 24 fanout buffers on the clip nets with 9 to 11 loads), 357 nets
+  routed; legalization moved new cells by 112.7 um at most, to a legalized
+  HPWL of 3,382,232 um. Detailed route: 2,983, 1,216, 1,228, 97, 1, 1, 0
+  violations; no antenna repair was needed.
+- Functional pass: setup -1.039 ns at slow before; 13 cells added, resized
+  or moved, 47 nets routed again (673 to 0 violations); -0.078 ns after.
+- Slew pass: 2 cells, 16 nets (148 to 0 violations); the shift pass
+  changed nothing.
+
+Changed instances against the signed-off database, by ``make clip-count``
+(fillers and fill left out):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Count
+     - Goal in ``signoff/malambo_eco.toml``
+   * - added
+     - 304
+     - 750 at most
+   * - removed
+     - 0
+     - 80 at most
+   * - resized
+     - 2 (``_37847_``, ``place16379``)
+     - 80 at most
+   * - moved
+     - 0
+     - 80 at most
+   * - all
+     - 306, 0.56% of 54,378
+     - under 2% (1,088)
+
+Timing on the flow's own extraction, before (run release-1.0's final
+database) and after (the ECO's last pass):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - func setup at slow
+     - +0.0214 ns (Viterbi ``cycle[0]`` to ``metric_out[384]``)
+     - -0.0991 ns (``search_clip_level[1]`` through lane 0's clip to
+       ``pair_q[12]``)
+   * - func hold at slow, fast
+     - +0.0850, +0.0601 ns
+     - +0.0827, +0.0604 ns
+   * - shift setup at slow
+     - +3.3378 ns
+     - +3.1774 ns
+   * - shift hold at fast
+     - +0.0601 ns
+     - +0.0604 ns
+
+The worst path: the level register drives its four level buffers over
+0.166 pF (0.805 ns), and the clip's five stages take 2.85 ns at slow, two
+``sg13g2_o21ai_1`` among them on 45 to 50 fF of wire (0.70 and 0.75 ns);
+the Booth rows and the accumulator take the rest. The passes' estimates
+gave +0.073 ns after repair; the routes through the lanes came out longer.
+This miss is a row of ``signoff/pending``.
