@@ -23,3 +23,8 @@ clip-first,2026-12-25,a621e48,clip ECO insertion on signoff-closure (475 cells a
 release-1.0,2026-12-25,3e965c2,full sign-off (func and shift at slow typical fast; failed: electrical on its stale pending row only; open: routing tool row),0.021,0.000,0.038,0,0,886656
 clip-release,2026-12-25,77662cc,clip ECO insertion on release-1.0 (488 cells added; detailed route stopped at 1209 violations after 10 iterations; no sign-off),,,,,,
 release-1.0-again,2026-12-25,bf488a5,full sign-off of release-1.0's layout with the shorter pending list (-j 6; func and shift at slow typical fast; open: routing tool row),0.021,0.000,0.038,0,0,886656
+routing-retry,2026-12-25,57c7e72,signoff --only routing on the rebuilt release-1.0 layout (the tool row is still open; wire length 3.8271e6 um),,,,0,0,
+clip-probes,2026-12-25,3444c0d,clip insertion probes cut after 2 to 4 detailed-route iterations (scratch copies of eco/clip.tcl; runs/eco_clip.rst),,,,,125,
+clip-spread,2026-12-25,2f59efe,clip ECO: insertion spread by global placement then slew and shift passes (func pass after them stopped with RSZ-0074),-0.313,,0.061,0,0,
+clip-centre,2026-12-25,fbefe13,clip ECO: level registers held at the lanes' centre; func slew and shift passes to the final GDS,-0.850,,0.060,0,0,
+clip-mapped,2026-12-25,0382778,clip ECO: the clip mapped on its own (296 cells); func slew and shift passes to the final GDS,-0.099,,0.060,0,0,
