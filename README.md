@@ -40,6 +40,26 @@ corners.
 | Power | none set | 13.87 mW on the bench workload | release-1.0 |
 | Full sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, `routing` open on its `tool:` row | release-1.0-again |
 
+The clip ECO level's figures come from run `release-1.0-eco`, on the layout
+that `make clip` built with the files of commit 0382778 from release-1.0's
+layout, rebuilt on this machine from the committed files (54,378 standard
+cells and 3,827,066 um of wire, as in release-1.0). Its full sign-off, with
+the files of commit 85e5404, was stopped by the kernel for want of memory
+(49.0 GB) after 21 checks had given their verdicts; the figures below are
+those verdicts (`runs/eco_clip.rst`, `runs/release_1_0.rst`).
+
+| Target | Limit | Clip ECO level (`malambo_eco`) | Run |
+|---|---|---|---|
+| Core clock at slow, func | 11.111 ns, setup and hold met | setup -0.099 ns (`search_clip_level[1]` through lane 0's clip to `pair_q[12]`, 4 endpoints), hold +0.083 ns; open | release-1.0-eco |
+| Func at typical and fast | met | setup +3.778 and +5.302 ns; hold +0.069 and +0.042 ns | release-1.0-eco |
+| Scan shift at slow, typical, fast | met | setup +3.177 ns at slow; hold +0.083, +0.069 and +0.033 ns | release-1.0-eco |
+| Clock slew | 150 ps at register clock pins at typical | 311.54 ps at `clip_level[1]`, 5 of 6,520 pins over; open | release-1.0-eco |
+| Changed instances | under 2% of the signed-off database's 54,378 | 306 (0.56%): 304 added, 2 resized, none removed or moved | `make clip-count` |
+| Frozen outline, pins, pin order, placement | unchanged but named exceptions | placement failed on `place16379`, a buffer resized and legalized 4.3 um away, now a named exception | release-1.0-eco |
+| Slew, capacitance, fanout | Liberty and SDC limits | 0 pins over (19 of 19 items) | release-1.0-eco |
+| Bench, coverage | every run passes; 90% lines and branches | 17 of 17 items, among them the interferer run `clip`; coverage passes | release-1.0-eco |
+| Equivalence with the patched netlist, crossings, grid, antenna | pass | pass | release-1.0-eco |
+
 ## Status
 
 Closed: the specification, interface and review tables, the reference model,
@@ -72,15 +92,22 @@ Open:
   the demodulator unit test stands in (a note of the `mutants` check, which
   passes).
 - The per-bin clip of the late change (`eco/`, `doc/eco_clip.rst`) is
-  specified, reviewed (E1 to E4 in `doc/design_review.rst`) and in the
-  reference model; its bench passes on the patched copy (17 of 17) and runs
-  in CI. Its layout is not built: on release-1.0's database the scripted
-  insertion adds 488 cells, but detailed routing of the 549 touched nets did
-  not converge (16,827 to 1,209 violations in ten iterations, stopped;
-  `runs/eco_clip.rst`). The ECO level therefore has no sign-off run, change
-  count, views or release figures, and release 1.0 is not complete: only
-  the base level is built, through full sign-off and has views
-  (`make views-base`).
+  built as a layout: `make clip` inserts it into release-1.0's final
+  database (296 cells, 357 nets routed to 0 violations), runs the base
+  flow's three timing passes and finishes the GDS; 306 instances change
+  (0.56%). It is not signed off. Its full run `release-1.0-eco` was stopped
+  by the kernel at 49.0 GB, alone with `-j 6`, after 21 checks: 17 passed,
+  `slack` is open on its pending row (setup -0.099 ns at slow in `func`,
+  the level registers through the clip's long wires in the lanes), and two
+  failed: `clocks` (clock slew 311.54 ps at typical on the packet engine's
+  new level registers, now a pending row) and `frozen` (one resized buffer
+  moved 4.3 um, now a named exception). DRC, LVS, IR drop, power, gate-level
+  simulation, the RTL comparison and mutants of this level have no full-run
+  verdict; `runs/eco_clip.rst` records the builds and probes.
+- Release 1.0 is therefore not complete: the base level's figures come from
+  run `release-1.0-again` (commit bf488a5's files, the same layout), the
+  clip level has no full sign-off verdict, and no single `make signoff`
+  from one commit has run both levels to the end.
 - Two weaknesses of the plan, listed in `doc/design_review.rst` (M1, M2):
   strong telegrams also give bad-CRC reports at nearby anchors, and
   telegrams that start between columns are often lost.
@@ -88,7 +115,8 @@ Open:
 The sign-off run needs 45 GB of memory or more: run it with nothing else on
 the machine. The kernel stopped one run at 44.6 GB with a 4.5 GB layout run
 beside it, and another alone at 49.0 GB with `-j 8`, on a 48 GB machine;
-alone with `-j 6` it ran to the end. The chip is flat, so flat timing across a hierarchy does not apply.
+alone with `-j 6` the base level's ran to the end, and the clip level's was
+stopped at 49.0 GB. The chip is flat, so flat timing across a hierarchy does not apply.
 
 ## Using the repository
 
