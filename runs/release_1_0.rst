@@ -165,6 +165,11 @@ output, passed 8 of 8.
 Clip ECO level: run release-1.0-eco
 -----------------------------------
 
+.. image:: malambo_eco_routed.png
+
+The clip level's final layout (``make clip`` at commit 0382778; the
+picture is the one that its finish stage writes).
+
 The machine was replaced before this run, so ``make final`` first rebuilt
 the base layout from the committed files (3444c0d's flow and sign-off
 files): 54,378 standard cells and 3,827,066 um of wire, as in release-1.0.
