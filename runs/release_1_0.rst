@@ -172,7 +172,9 @@ picture is the one that its finish stage writes).
 
 The machine was replaced before this run, so ``make final`` first rebuilt
 the base layout from the committed files (3444c0d's flow and sign-off
-files): 54,378 standard cells and 3,827,066 um of wire, as in release-1.0.
+files): 54,378 standard cells and 3,827,066 um of wire, as in release-1.0,
+and its final stage's picture equals ``runs/malambo_routed.png`` byte for
+byte.
 ``make clip`` with commit 0382778 then built the clip level on it
 (``runs/eco_clip.rst``), and ``signoff run signoff/malambo_eco.toml -j 6
 --record`` ran alone with the files of commit 85e5404. The kernel stopped it
