@@ -168,8 +168,49 @@ global_route -start_incremental
 
 # Cut each lane input register's output
 # The register keeps its scan link, and its functional loads move to the
-# clip's output.
+# clip's output. The link may pass through buffers and hold delay cells: a
+# load whose cells below drive scan inputs only moves whole to the register;
+# a scan input behind a buffer that also drives functional loads is joined
+# to the register directly. (The first layout of this ECO missed both kinds:
+# 5 scan inputs took a clip's output, and the scan shift simulation found
+# chain 4 broken.)
+proc repeater {inst} {
+  set cell [[$inst getMaster] getName]
+  return [expr {[string match {sg13g2_buf_*} $cell] || [string match {sg13g2_dlygate*} $cell]}]
+}
+proc scan_only {load} {
+  if {[[$load getMTerm] getName] eq "SCD"} {
+    return 1
+  }
+  if {![repeater [$load getInst]]} {
+    return 0
+  }
+  set below [input_iterms [[[$load getInst] getFirstOutput] getNet]]
+  if {![llength $below]} {
+    return 0
+  }
+  foreach next $below {
+    if {![scan_only $next]} {
+      return 0
+    }
+  }
+  return 1
+}
+proc scan_inputs {load} {
+  if {[[$load getMTerm] getName] eq "SCD"} {
+    return [list $load]
+  }
+  if {![repeater [$load getInst]]} {
+    return {}
+  }
+  set found {}
+  foreach next [input_iterms [[[$load getInst] getFirstOutput] getNet]] {
+    lappend found {*}[scan_inputs $next]
+  }
+  return $found
+}
 set cut_inputs [dict create]
+set scan_moves 0
 foreach cut $patch_cuts {
   lassign $cut register pin clipped
   set inst [$block findInst [db_name $register]]
@@ -179,17 +220,17 @@ foreach cut $patch_cuts {
   $iterm disconnect
   $iterm connect $raw_net
   foreach load [input_iterms $loads_net] {
-    set scan 0
-    if {[[$load getMTerm] getName] eq "SCD"} {
-      set scan 1
-    } elseif {[string match sg13g2_buf_* [[[$load getInst] getMaster] getName]]} {
-      set below [[[$load getInst] getFirstOutput] getNet]
-      set scan [expr {[llength [input_iterms $below]] == 1
-                      && [[[lindex [input_iterms $below] 0] getMTerm] getName] eq "SCD"}]
-    }
-    if {$scan} {
+    if {[scan_only $load]} {
       $load disconnect
       $load connect $raw_net
+      incr scan_moves
+      continue
+    }
+    foreach scan_input [scan_inputs $load] {
+      touch [$scan_input getNet]
+      $scan_input disconnect
+      $scan_input connect $raw_net
+      incr scan_moves
     }
   }
   dict set new_nets $clipped $loads_net
@@ -197,6 +238,7 @@ foreach cut $patch_cuts {
   touch $loads_net
   touch $raw_net
 }
+puts "clip: $scan_moves scan links kept on the lane input registers"
 puts "clip: [llength $patch_cuts] lane input registers cut"
 
 # Place a new cell
