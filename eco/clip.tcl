@@ -502,19 +502,18 @@ foreach inst [$block getInsts] {
   }
 }
 set keep_out [odb::dbBlockage_create $block {*}[lmap um {1380 1380 1530 1620} {ord::microns_to_dbu $um}]]
-# The registers that feed the clips stay at the lanes' centre through global
-# placement: pulled toward their data source in the packet engine, one drove
-# its level buffers over 0.255 pF and missed setup by 0.313 ns at slow after
-# the slew pass in a build of this stage
-set level_registers {}
-foreach register $patch_registers inst $new_registers {
-  if {[dict exists $level_feeds "[lindex $register 0]/Q"]} {
-    $inst setPlacementStatus LOCKED
-    lappend level_registers $inst
-  }
+# The new registers stay at their first places through global placement:
+# those that feed the clips at the lanes' centre (pulled toward their data
+# source in the packet engine, one drove its level buffers over 0.255 pF and
+# missed setup by 0.313 ns at slow after the slew pass in a build of this
+# stage), the others beside their data source, next to the clock net that
+# each joined there (moved away, one had a clock slew of 311.54 ps at
+# typical in run release-1.0-eco)
+foreach inst $new_registers {
+  $inst setPlacementStatus LOCKED
 }
 global_placement -skip_initial_place -density 0.6
-foreach inst $level_registers {
+foreach inst $new_registers {
   $inst setPlacementStatus PLACED
 }
 foreach inst $new_cells {
