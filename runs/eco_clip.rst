@@ -349,3 +349,33 @@ The worst path: the level register drives its four level buffers over
 the Booth rows and the accumulator take the rest. The passes' estimates
 gave +0.073 ns after repair; the routes through the lanes came out longer.
 This miss is a row of ``signoff/pending``.
+
+Own checks on the release build
+-------------------------------
+
+``scripts/own/run_all.sh`` on the release build's final database, with the
+extraction of run release-1.0-eco and the IR results of its second part
+(``runs/release_1_0.rst``): 6 of 8 passed (reset states, current density,
+clock slew, SRAM clock latency, signal layers, pad table), and 2 failed:
+
+- scan shift: chain 4, from ``hst_in_data[4]`` to ``hst_out_data[4]``, is
+  broken (the other seven shift through all their flops, chain 3 through
+  822 with the 8 new registers);
+- floorplan: 5 scan inputs do not come from a flop or a scan-in pad
+  (``g_lane[0].burst_sum_q[6]`` among them), and 13 chains end at the
+  ``hst_out_data`` registers; utilization 61.5% final, 50.3% placed,
+  channel 1 72.9%, channel 2 66.3%, centre slot 64.0%, all under 75%.
+
+Both have one cause. A trace of every scan input's driver through buffers
+and delay cells found 5 on clip outputs: 4 behind hold delay cells
+(``sg13g2_dlygate4sd3_1``, such as ``hold22051``, which also drives lane
+3's ``previous[7]``) and 1 behind a fanout buffer shared with functional
+loads. The insertion kept a scan link on the lane input register only
+where the scan input hung on the register's net or behind one buffer that
+drove it alone, so these 5 took the clipped value, which differs from the
+register's whenever shifted data sets a level. Commit 20bf409 keeps every
+link (40 of 40 in a trial of the insertion, no scan input on a clip
+output), and commit 8033e0d holds every new register at its first place
+through global placement (the clock slew finding of run release-1.0-eco).
+The release build's layout therefore has a broken chain and is not the
+one to sign off.
