@@ -92,18 +92,25 @@ Open:
   the demodulator unit test stands in (a note of the `mutants` check, which
   passes).
 - The per-bin clip of the late change (`eco/`, `doc/eco_clip.rst`) is
-  built as a layout: `make clip` inserts it into release-1.0's final
-  database (296 cells, 357 nets routed to 0 violations), runs the base
-  flow's three timing passes and finishes the GDS; 306 instances change
-  (0.56%). It is not signed off. Its full run `release-1.0-eco` was stopped
-  by the kernel at 49.0 GB, alone with `-j 6`, after 21 checks: 17 passed,
-  `slack` is open on its pending row (setup -0.099 ns at slow in `func`,
-  the level registers through the clip's long wires in the lanes), and two
-  failed: `clocks` (clock slew 311.54 ps at typical on the packet engine's
-  new level registers, now a pending row) and `frozen` (one resized buffer
-  moved 4.3 um, now a named exception). DRC, LVS, IR drop, power, gate-level
-  simulation, the RTL comparison and mutants of this level have no full-run
-  verdict; `runs/eco_clip.rst` records the builds and probes.
+  built as a layout but not signed off. `make clip` inserts it into
+  release-1.0's final database (commit 0382778: 296 cells, 357 nets routed
+  to 0 violations), runs the base flow's three timing passes and finishes
+  the GDS; 306 instances change (0.56%). That layout's full run
+  `release-1.0-eco` was stopped by the kernel at 49.0 GB, alone with
+  `-j 6`, after 21 checks: 17 passed, `slack` is open on its pending row
+  (setup -0.099 ns at slow in `func`, the level registers through the
+  clip's long wires in the lanes), and two failed: `clocks` (clock slew
+  311.54 ps at typical on the packet engine's new level registers, a
+  pending row) and `frozen` (one resized buffer moved 4.3 um, now a named
+  exception). A second run of the remaining checks with `-j 4`
+  (`release-1.0-eco-rest`) passed `frozen` with the exception, `power`,
+  `ir`, `lvs` and `macros`, with `routing` open on its `tool:` row; its
+  other checks had not ended when this was written. The own checks on that
+  layout then found scan chain 4 broken: 5 scan inputs hung on clip
+  outputs behind hold delay cells and a shared buffer. The insertion now
+  keeps all 40 scan links (commit 20bf409) and holds every new register at
+  its first place (commit 8033e0d), so that layout is not the one to sign
+  off; `runs/eco_clip.rst` records the builds, probes and checks.
 - Release 1.0 is therefore not complete: the base level's figures come from
   run `release-1.0-again` (commit bf488a5's files, the same layout), the
   clip level has no full sign-off verdict, and no single `make signoff`
