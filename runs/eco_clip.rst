@@ -379,3 +379,18 @@ output), and commit 8033e0d holds every new register at its first place
 through global placement (the clock slew finding of run release-1.0-eco).
 The release build's layout therefore has a broken chain and is not the
 one to sign off.
+
+Build with both fixes (8033e0d)
+-------------------------------
+
+``make clip`` with commit 8033e0d, in a build folder of its own beside the
+second part of run release-1.0-eco: the insertion kept all 40 scan links,
+added 296 cells and routed 360 nets (2,983 became 3,116 at the first
+iteration; 0 after the eleventh), and one antenna round routed again from
+182 to 0. The functional pass then began at setup -0.666 ns at slow (the
+release build's began at -1.039 ns) and stopped in ``repair_timing`` with
+RSZ-0074: the global route that it read for net ``_04576_`` (driver
+``_37801_/Y``, in lane 0) reached 1 of its 6 pins. The same error stopped
+the functional pass that followed the slew pass in build 2f59efe. So this
+build has no final database; which step leaves that net's global route
+partial is not found yet.

@@ -110,7 +110,11 @@ Open:
   outputs behind hold delay cells and a shared buffer. The insertion now
   keeps all 40 scan links (commit 20bf409) and holds every new register at
   its first place (commit 8033e0d), so that layout is not the one to sign
-  off; `runs/eco_clip.rst` records the builds, probes and checks.
+  off. A build with both fixes routed its insertion to 0 violations but
+  its functional timing pass stopped in `repair_timing` (RSZ-0074, a net
+  whose stored global route reaches 1 of its 6 pins), so the fixed clip
+  level has no final database yet; `runs/eco_clip.rst` records the builds,
+  probes and checks.
 - Release 1.0 is therefore not complete: the base level's figures come from
   run `release-1.0-again` (commit bf488a5's files, the same layout), the
   clip level has no full sign-off verdict, and no single `make signoff`
