@@ -387,8 +387,7 @@ Build with both fixes (8033e0d)
 second part of run release-1.0-eco: the insertion kept all 40 scan links,
 added 296 cells and routed 360 nets (3,116 violations after the first
 iteration, against 2,983 in the release build; 0 after the eleventh), and
-one antenna round routed again from
-182 to 0. The functional pass then began at setup -0.666 ns at slow (the
+one antenna round routed again from 182 to 0. The functional pass then began at setup -0.666 ns at slow (the
 release build's began at -1.039 ns) and stopped in ``repair_timing`` with
 RSZ-0074: the global route that it read for net ``_04576_`` (driver
 ``_37801_/Y``, in lane 0) reached 1 of its 6 pins. The same error stopped
