@@ -391,6 +391,11 @@ one antenna round routed again from 182 to 0. The functional pass then began at 
 release build's began at -1.039 ns) and stopped in ``repair_timing`` with
 RSZ-0074: the global route that it read for net ``_04576_`` (driver
 ``_37801_/Y``, in lane 0) reached 1 of its 6 pins. The same error stopped
-the functional pass that followed the slew pass in build 2f59efe. So this
-build has no final database; which step leaves that net's global route
-partial is not found yet.
+the functional pass that followed the slew pass in build 2f59efe. The net
+is one of the base layout's, untouched by the insertion: its pins and its
+21 stored guides are the same in the base's route and final databases and
+in the insertion's, and the guides span all 7 pins (x 1,188.0 to
+1,238.4 um, y 1,504.8 to 1,576.8 um), so why the resizer's reading of them
+reaches one pin is not found. One of its loads, ``place16379``, is the
+buffer that the release build's passes resized. So this build has no final
+database.
