@@ -225,6 +225,31 @@ Worst slack by mode and corner, from the run's timing tables:
      - +8.346 ns
      - +0.033 ns
 
+The checks that the kernel's stop left unjudged then ran as a second part,
+``signoff run signoff/malambo_eco.toml -j 4 --only gatesim,rtl,mutants,
+macros,routing,power,ir,drc,lvs,levels,goals,faults,frozen`` with its own
+output folder (row ``release-1.0-eco-rest``; the files of commit 1ca8773,
+the same layout), alone but for own checks, a picture and a clip build run
+beside it at a low priority for the kernel; its main process held at about
+33 to 42 GB:
+
+- passed: frozen (5 of 5, with the exception named below), power (5 of 5),
+  ir (2 of 2), lvs (28 of 28), macros (23 of 23), gatesim (24 of 24),
+  mutants (3 of 3);
+- open on its ``tool:`` row: routing (5 of 6; ``top_layer`` as in the base
+  level);
+- failed: rtl, 1,388 of 6,528 registers' next states reported different
+  from the RTL (the host link's output FIFO entries first), with
+  ``tst_scan_en`` held at 0. Equivalence with the patched netlist (run
+  release-1.0-eco) and gate-level simulation of the same netlist (24 of
+  24) pass. The base level's run signoff-closure failed the same way
+  (1,385 of 6,520 registers), and the base's next full runs passed 7 of 7
+  items on the same kind of inputs; the cause is not found;
+- mutants: 5 survivors are listed, one in the clip itself
+  (``search_clip_level[0]`` stuck at 1 in the saturated value's select of
+  lane 1's clip), which asks for a better bench case;
+- drc had not given its verdict when this record was written.
+
 Since then ``place16379`` is a named exception of ``[frozen]`` with its
 reason, and the clock slew is a row of ``signoff/pending``: the insertion
 joins each new register's clock to the nearest clock net with room at the
