@@ -104,8 +104,11 @@ Open:
   pending row) and `frozen` (one resized buffer moved 4.3 um, now a named
   exception). A second run of the remaining checks with `-j 4`
   (`release-1.0-eco-rest`) passed `frozen` with the exception, `power`,
-  `ir`, `lvs` and `macros`, with `routing` open on its `tool:` row; its
-  other checks had not ended when this was written. The own checks on that
+  `ir`, `lvs`, `macros`, `gatesim` (24 of 24) and `mutants`, with `routing`
+  open on its `tool:` row; `rtl` failed (1,388 registers reported
+  different, as the base level's did once, cause not found; a pending row),
+  one mutant survives inside the clip (a bench case is missing), and `drc`
+  had given no verdict when this was written. The own checks on that
   layout then found scan chain 4 broken: 5 scan inputs hung on clip
   outputs behind hold delay cells and a shared buffer. The insertion now
   keeps all 40 scan links (commit 20bf409) and holds every new register at
