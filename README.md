@@ -130,7 +130,8 @@ The sign-off run needs 45 GB of memory or more: run it with nothing else on
 the machine. The kernel stopped one run at 44.6 GB with a 4.5 GB layout run
 beside it, and another alone at 49.0 GB with `-j 8`, on a 48 GB machine;
 alone with `-j 6` the base level's ran to the end, and the clip level's was
-stopped at 49.0 GB. The chip is flat, so flat timing across a hierarchy does not apply.
+stopped at 49.0 GB; its remaining checks, run with `-j 4` and `--only`,
+held at 33 to 42 GB. The chip is flat, so flat timing across a hierarchy does not apply.
 
 ## Using the repository
 
