@@ -248,7 +248,16 @@ beside it at a low priority for the kernel; its main process held at about
 - mutants: 5 survivors are listed, one in the clip itself
   (``search_clip_level[0]`` stuck at 1 in the saturated value's select of
   lane 1's clip), which asks for a better bench case;
-- drc had not given its verdict when this record was written.
+- drc passed (3 of 3, 0 violations); levels and faults are N/A, and goals
+  stopped with an error because a partial run measures neither
+  ``bench_search_cycles`` nor ``die_area_um2`` (its change goals passed:
+  304 added, 0 removed, 2 resized, 1 moved). The second part ends SIGNOFF
+  FAIL on rtl and goals, with routing open. Its figures: power 13.89 mW,
+  IR drop 0.163% (1.95 mV on VSS), 3,863,802 um of wire, 715 nets rerouted
+  against the signed-off database, mutants 90.0% and 90.0%.
+
+Report excerpts of both parts, with the own checks' current density and
+utilization, are in ``runs/release-1.0-eco_eco_reports.rst``.
 
 Since then ``place16379`` is a named exception of ``[frozen]`` with its
 reason, and the clock slew is a row of ``signoff/pending``: the insertion

@@ -30,4 +30,4 @@ clip-centre,2026-12-25,fbefe13,clip ECO: level registers held at the lanes' cent
 clip-mapped,2026-12-25,0382778,clip ECO: the clip mapped on its own (296 cells); func slew and shift passes to the final GDS,-0.099,,0.060,0,0,
 release-1.0-eco,2026-12-25,85e5404,full sign-off of the clip level built by 0382778 (stopped by the kernel at 49.0 GB after 21 checks; slack open; clocks and frozen failed),-0.099,,0.033,0,0,
 clip-fixed,2026-12-25,8033e0d,clip ECO with all 40 scan links kept and new registers held in place (insertion routed to 0; func pass stopped with RSZ-0074),-0.666,,0.040,0,0,
-release-1.0-eco-rest,2026-12-25,1ca8773,sign-off of the clip level's remaining checks (-j 4; gatesim mutants power ir lvs macros frozen pass; rtl failed; routing tool row; drc without verdict at writing),,,,0,,
+release-1.0-eco-rest,2026-12-25,1ca8773,sign-off of the clip level's remaining checks (-j 4; drc lvs gatesim mutants power ir macros frozen pass; rtl failed; goals error in a partial run; routing tool row),,,,0,0,

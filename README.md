@@ -108,7 +108,7 @@ Open:
   open on its `tool:` row; `rtl` failed (1,388 registers reported
   different, as the base level's did once, cause not found; a pending row),
   one mutant survives inside the clip (a bench case is missing), and `drc`
-  had given no verdict when this was written. The own checks on that
+  passed (0 violations); power 13.89 mW, IR drop 0.163%. The own checks on that
   layout then found scan chain 4 broken: 5 scan inputs hung on clip
   outputs behind hold delay cells and a shared buffer. The insertion now
   keeps all 40 scan links (commit 20bf409) and holds every new register at
