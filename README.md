@@ -45,8 +45,12 @@ that `make clip` built with the files of commit 0382778 from release-1.0's
 layout, rebuilt on this machine from the committed files (54,378 standard
 cells and 3,827,066 um of wire, as in release-1.0). Its full sign-off, with
 the files of commit 85e5404, was stopped by the kernel for want of memory
-(49.0 GB) after 21 checks had given their verdicts; the figures below are
-those verdicts (`runs/eco_clip.rst`, `runs/release_1_0.rst`).
+(49.0 GB) after 21 checks had given their verdicts, and the others ran as a
+second part, `release-1.0-eco-rest` (`--only`, `-j 4`, commit 1ca8773's
+files, the same layout); the figures below are those verdicts
+(`runs/eco_clip.rst`, `runs/release_1_0.rst`, excerpts in
+`runs/release-1.0-eco_eco_reports.rst`). The own checks later found a scan
+chain broken on this layout (see Status).
 
 | Target | Limit | Clip ECO level (`malambo_eco`) | Run |
 |---|---|---|---|
@@ -59,6 +63,11 @@ those verdicts (`runs/eco_clip.rst`, `runs/release_1_0.rst`).
 | Slew, capacitance, fanout | Liberty and SDC limits | 0 pins over (19 of 19 items) | release-1.0-eco |
 | Bench, coverage | every run passes; 90% lines and branches | 17 of 17 items, among them the interferer run `clip`; coverage passes | release-1.0-eco |
 | Equivalence with the patched netlist, crossings, grid, antenna | pass | pass | release-1.0-eco |
+| DRC, LVS | SIGNOFF PASS | both pass, 0 DRC violations | release-1.0-eco-rest |
+| Static IR drop | 3% per rail | 0.163% (1.95 mV) on VSS | release-1.0-eco-rest |
+| Gate-level simulation, mutants | every run passes | 24 of 24; mutants 90.0% and 90.0%, one survivor in the clip | release-1.0-eco-rest |
+| RTL against the final netlist | proved | 1,388 of 6,528 registers reported different, cause not found; open | release-1.0-eco-rest |
+| Power | none set | 13.89 mW on the bench workload | release-1.0-eco-rest |
 
 ## Status
 
