@@ -131,7 +131,7 @@ $(BUILD)/eco/malambo_chip.odb: $(BUILD)/eco/inputs.sha256
 define eco_pass
 	@mkdir -p $(@D)
 	ECO_FROM=$(1) ECO_TO=$(2) $(STAGE_ENV) BUILD=$(or $(4),$(BUILD)) $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(@D)/eco_extract.log
-	ECO_FROM=$(1) ECO_TO=$(2) ECO_MODE=$(3) $(STAGE_ENV) BUILD=$(or $(4),$(BUILD)) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(@D)/eco.log
+	ECO_FROM=$(1) ECO_TO=$(2) ECO_MODE=$(3) $(STAGE_ENV) BUILD=$(or $(4),$(BUILD)) $(OPENROAD) $(or $(5),flow/eco.tcl) 2>&1 | tee $(@D)/eco.log
 	@! grep -E 'WARNING STA-[0-9]+\].*(not found|matches nothing|no match)' $(@D)/eco.log
 	$(call eco_report,$(2),$(4))
 endef
@@ -233,21 +233,23 @@ $(CLIP_FLOW)/insert/malambo_chip.odb: $(CLIP_FLOW)/insert/inputs.sha256
 	  $(OPENROAD) eco/clip.tcl 2>&1 | tee $(CLIP_FLOW)/insert/clip.log
 
 # As in the base flow: a functional pass, a pass on the slews and setup that
-# its routes changed, then scan shift
+# its routes changed, then scan shift. eco/pass.tcl runs flow/eco.tcl and
+# lets repair go on past a net whose global route it can't follow.
+CLIP_ECO_INPUTS := $(ECO_INPUTS) eco/pass.tcl
 $(CLIP_FLOW)/eco_func/inputs.sha256: $(CLIP_FLOW)/insert/malambo_chip.odb FORCE
-	$(call stamp,$< $(ECO_INPUTS),$(OPENROAD_VERSION) $(THREADS))
+	$(call stamp,$< $(CLIP_ECO_INPUTS),$(OPENROAD_VERSION) $(THREADS))
 $(CLIP_FLOW)/eco_func/malambo_chip.odb: $(CLIP_FLOW)/eco_func/inputs.sha256
-	$(call eco_pass,insert,eco_func,func,$(CLIP_FLOW))
+	$(call eco_pass,insert,eco_func,func,$(CLIP_FLOW),eco/pass.tcl)
 
 $(CLIP_FLOW)/eco_slew/inputs.sha256: $(CLIP_FLOW)/eco_func/malambo_chip.odb FORCE
-	$(call stamp,$< $(ECO_INPUTS),$(OPENROAD_VERSION) $(THREADS))
+	$(call stamp,$< $(CLIP_ECO_INPUTS),$(OPENROAD_VERSION) $(THREADS))
 $(CLIP_FLOW)/eco_slew/malambo_chip.odb: $(CLIP_FLOW)/eco_slew/inputs.sha256
-	$(call eco_pass,eco_func,eco_slew,slew,$(CLIP_FLOW))
+	$(call eco_pass,eco_func,eco_slew,slew,$(CLIP_FLOW),eco/pass.tcl)
 
 $(CLIP_FLOW)/eco_shift/inputs.sha256: $(CLIP_FLOW)/eco_slew/malambo_chip.odb FORCE
-	$(call stamp,$< $(ECO_INPUTS),$(OPENROAD_VERSION) $(THREADS))
+	$(call stamp,$< $(CLIP_ECO_INPUTS),$(OPENROAD_VERSION) $(THREADS))
 $(CLIP_FLOW)/eco_shift/malambo_chip.odb: $(CLIP_FLOW)/eco_shift/inputs.sha256
-	$(call eco_pass,eco_slew,eco_shift,shift,$(CLIP_FLOW))
+	$(call eco_pass,eco_slew,eco_shift,shift,$(CLIP_FLOW),eco/pass.tcl)
 
 $(CLIP_FLOW)/final/inputs.sha256: $(CLIP_FLOW)/eco_shift/malambo_chip.odb FORCE
 	$(call stamp,$< $(COMMON) flow/finish.tcl flow/stage_report.tcl flow/stream.py flow/fill.py,$(OPENROAD_VERSION) $(THREADS) $(shell klayout -v))
