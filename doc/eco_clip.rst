@@ -231,8 +231,12 @@ Tests in the patch
 Every existing bench run writes byte 9 as zero, which keeps the clip off, and
 the generated cases do not change. The patch adds the interferer scene of the
 specification to the chip testbench as a new test, expecting the telegram
-alone at level 4 and no report of its pattern with the clip off. It also
-changes three unit benches, which run on the copy with
+alone at level 4 and no report of its pattern with the clip off. A further
+case in the same run searches four telegrams at level 6, one at an offset of
+each lane, so that a wrong positive saturation at an even level in any lane
+changes a reported score. It catches ``search_clip_level[0]`` stuck at 1 in
+the positive saturated value of lane 1's clip, which the interferer scene
+misses. The patch also changes three unit benches, which run on the copy with
 ``make -C OUT/src/tests/unit/search`` and ``make -C OUT/src/tests/unit/packet``:
 
 .. list-table::

@@ -245,12 +245,12 @@ Per-bin clip run
 
 The per-bin clip ECO adds the run ``clip`` to the bench of the patched copy
 only. ``eco/tb.patch`` adds it to the ``bench`` key of the copy's
-``design.json``, with two cases that you regenerate with
-``python3 model/make_cases.py --clip DIR``. Both play the clip scene of the
-specification (Search engine, Per-bin clip): a telegram at anchor 1500,
-pattern 3 and offset 3, preloaded through 1,639 bank writes under a tone of
-1,500 LSB at bin 44.3, then one-shot searches at anchor 1500. The frozen cases
-and their README stay as they are.
+``design.json``, with three cases that you regenerate with
+``python3 model/make_cases.py --clip DIR``. ``clip_off`` and ``clip_levels``
+play the clip scene of the specification (Search engine, Per-bin clip): a
+telegram at anchor 1500, pattern 3 and offset 3, preloaded through 1,639 bank
+writes under a tone of 1,500 LSB at bin 44.3, then one-shot searches at anchor
+1500. The frozen cases and their README stay as they are.
 
 .. list-table::
    :header-rows: 1
@@ -272,6 +272,11 @@ and their README stay as they are.
      - the first report is the telegram with a good CRC and the payload
        "clip telegram" filled with "." to 27 bytes, and no other report has
        a good CRC
+   * - ``clip_lanes``
+     - one at level 6 over four telegrams at anchor 600 (patterns 20 to 23,
+       offsets 4, 9, 14 and 19)
+     - the four telegrams, each with a good CRC
+     - four reports with a good CRC whose offsets fall in the four lanes
 
 Level 4 is the level that the rule of the specification gives for this scene.
 The decoder's choice between equal path metrics is left free, and it changes
@@ -279,15 +284,27 @@ the payload of some interferer reports, which fail their CRC in every case.
 The generator therefore writes ``expect.mask`` beside ``expect.hex``, with 00
 for each byte on which the model's variants disagree, and it stops when they
 disagree anywhere but in the payload of a report with a bad CRC. The testbench
-does not compare those bytes. Neither case requests a status, because the
+does not compare those bytes. Neither scene case requests a status, because the
 count of detections dropped from a full list depends on the order in which
 lanes that end together offer their detections.
 
+In ``clip_levels`` only lane 3 reports at an even level (the telegram at
+offset 3, level 4), because the other lanes' candidates stay below the
+threshold there. With four lanes, lane l takes the offsets l, l + 4 and so
+on, so ``clip_lanes`` places one telegram in each lane and searches at level
+6, where every telegram's pilots exceed the level on the positive side. The
+generator checks that saturating positive values at 7 instead of 6 would
+change each of the four scores. This catches the mutant that the ECO's
+sign-off left alive, ``search_clip_level[0]`` stuck at 1 in the positive
+saturated value of lane 1's clip.
+
 To run it, build the bench from the copy that ``eco/apply.sh OUT`` writes and
 start it from ``OUT/src`` with ``+test=clip``. On the patched copy all twelve
-runs pass, ``clip`` in 5.9 ms of simulated time and about 5 s of processor
-time, and the twelve take about 32 s together. Played without ``expect.mask``,
-``clip`` passes as well, so the RTL breaks ties as the model does by default.
+runs pass, ``clip`` in 8.8 ms of simulated time and about 8 s of processor
+time, of which ``clip_lanes`` takes 2.9 ms and about 3 s. Without
+``clip_lanes`` the twelve took about 32 s together. Played without
+``expect.mask``, ``clip`` passes as well, so the RTL breaks ties as the model
+does by default.
 
 The run was seen to fail on these inputs:
 
@@ -311,6 +328,14 @@ The run was seen to fail on these inputs:
      - the own check fails on the telegram's report
    * - ``expect.mask`` one line short
      - the case stops before its first step
+   * - patched RTL with bit 0 of the positive saturated value stuck at 1 in
+       lane 1's clip alone
+     - ``clip_off`` and ``clip_levels`` pass, and ``clip_lanes`` fails on the
+       report of pattern 21 at offset 9 (score 4,355 where the model expects
+       4,081)
+   * - the same fault in lane 0, 2 or 3 alone
+     - ``clip_lanes`` fails on that lane's telegram. Lane 3 fails
+       ``clip_levels`` first, on the telegram's score
 
 Results
 -------

@@ -13,8 +13,9 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import packets as pk  # noqa: E402
 from channelizer import BINS_PER_BANK, channelize, pack_column  # noqa: E402
 from malambo_model import Chip  # noqa: E402
-from patterns import BURSTS, PILOTS, SYMBOLS, memory_image, pattern_set  # noqa: E402
+from patterns import BURSTS, PILOTS, SYMBOLS, memory_image, pattern_set, pattern_table  # noqa: E402
 from ring import COLUMNS  # noqa: E402
+from search import magnitude, pair_sums  # noqa: E402
 from studies import (CLIP_ANCHOR, CLIP_OFFSET, CLIP_PATTERN, CLIP_SEED, INTERFERER_BIN,  # noqa: E402
                      INTERFERER_LEVEL, clip_scene, clip_settings)
 from telegram import Telegram, spectrogram, synthesize  # noqa: E402
@@ -535,7 +536,57 @@ def case_clip_levels():
     return case
 
 
-CLIP = [case_clip_off, case_clip_levels]
+# Telegrams of clip_lanes as pattern, offset, sub-bin offset and phase. Offsets 4, 9, 14 and 19 fall in
+# lanes 0, 1, 2 and 3 of the chip's four, and the even level makes a positive saturation at level + 1 visible.
+CLIP_LANES_ANCHOR = 600
+CLIP_LANES_LEVEL = 6
+CLIP_LANES_SEED = 1202
+CLIP_LANES = [(20, 4, 0.0, 0.5), (21, 9, 0.1, 1.5), (22, 14, -0.1, 2.5), (23, 19, 0.05, 3.5)]
+
+
+def clipped_score(chip, pattern, offset, anchor, low, high):
+    """Score of one candidate with its pilot bins saturated to the range low to high."""
+    distance, base_bin = pattern_table([word or 0 for word in chip.pattern_memory])
+    columns = (anchor - distance[pattern][:, None] + SETTINGS["pilot_position"] + np.arange(PILOTS)) % COLUMNS
+    bins = base_bin[pattern][:, None] + offset
+    values = np.clip(chip.ring.padded()[columns, bins], low, high)
+    return int(magnitude(pair_sums(values, SETTINGS["pilot_bits"])).sum())
+
+
+def case_clip_lanes():
+    case = Case("clip_lanes", f"A one-shot search at clip level {CLIP_LANES_LEVEL} over four preloaded telegrams, "
+                              f"one at an offset of each lane, reports all four with their clipped scores.")
+    telegrams = [new_telegram(case, f"telegram {n}", pattern, CLIP_LANES_ANCHOR, offset, fraction, phase=phase)
+                 for n, (pattern, offset, fraction, phase) in enumerate(CLIP_LANES)]
+    case.host().preamble(config(clip_level=CLIP_LANES_LEVEL))
+    case.preload(telegram_words(telegrams, CLIP_LANES_SEED), "four telegrams")
+    case.add(f"one-shot search at anchor {CLIP_LANES_ANCHOR}", pk.one_shot(CLIP_LANES_ANCHOR))
+    case.send()
+    case.wait_search_end(1)
+    case.wait_packets()
+    search = case.chip.searches[-1]
+    reports = {r["offset"]: r for r in (pk.parse_report(data) for data in case.chip.output if data[0] == pk.REPORT)}
+    case.notes.append(f"search at clip_level {CLIP_LANES_LEVEL}: best score {search['best']}, "
+                      f"{sum(r['crc_ok'] for r in reports.values())} telegram reports with a good CRC.")
+    print(f"  {case.name}: search at clip_level {CLIP_LANES_LEVEL}, best score {search['best']}, "
+          f"{len(reports)} reports", flush=True)
+
+    # Check that a positive saturation at level + 1 would change every report's score
+    level = CLIP_LANES_LEVEL
+    changed = []
+    for pattern, offset, _, _ in CLIP_LANES:
+        score = reports[offset]["score"]
+        assert clipped_score(case.chip, pattern, offset, CLIP_LANES_ANCHOR, -level, level) == score
+        raised = clipped_score(case.chip, pattern, offset, CLIP_LANES_ANCHOR, -level, level + 1)
+        assert raised != score, f"clip_lanes: offset {offset} keeps its score with positive values at {level + 1}"
+        changed.append(f"{score} to {raised} at offset {offset}")
+    case.notes.append(f"Lane l takes the offsets l, l + 4, l + 8 and so on at LANES 4, so the offsets 4, 9, 14 "
+                      f"and 19 are scored in lanes 0, 1, 2 and 3. A lane that saturated positive values at "
+                      f"{level + 1} instead of {level} would move its telegram's score: {', '.join(changed)}.")
+    return case
+
+
+CLIP = [case_clip_off, case_clip_levels, case_clip_lanes]
 
 
 ALL = [case_workload, case_offsets, case_half_symbol, case_back_to_back, case_neighbour, case_noise_only,
@@ -555,6 +606,7 @@ REQUIRED = {
     "packet_errors": ([], True),
     "clip_off": ([], False),
     "clip_levels": ([(CLIP_ANCHOR, CLIP_PATTERN, CLIP_OFFSET, 1)], False),
+    "clip_lanes": ([(CLIP_LANES_ANCHOR, pattern, offset, 1) for pattern, offset, _, _ in CLIP_LANES], True),
 }
 
 
