@@ -279,11 +279,13 @@ views-clip: $(CLIP_FLOW)/final/malambo_chip.gds
 	$(call views,$(CLIP_FLOW),build/views_clip)
 
 # Full sign-off of the final layout, then the own checks
+# The clip level runs with 4 jobs, since with 6 the kernel stopped its
+# sign-off at 49 GB.
 signoff: $(BUILD)/final/malambo_chip.gds $(CLIP_FLOW)/final/malambo_chip.gds
 	status=0; \
 	signoff run signoff/malambo.toml -j 6 --record --out build/signoff/malambo || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	signoff run signoff/malambo_eco.toml -j 6 --record --out build/signoff/malambo_eco || status=1; \
+	signoff run signoff/malambo_eco.toml -j 4 --record --out build/signoff/malambo_eco || status=1; \
 	$(MAKE) --no-print-directory own-checks-clip clip-count || status=1; \
 	exit $$status
 
