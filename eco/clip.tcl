@@ -327,10 +327,11 @@ foreach register $patch_registers {
   lappend new_cells $inst
 }
 
-# Place each register, then connect it
+# Place each register
 # A register that feeds the clips sits at the centre of the lanes, since it
 # drives about 30 clip inputs: beside the packet engine it gave setup -3.6 ns
 # in the first build. Others sit beside their data source.
+set register_places {}
 foreach register $patch_registers inst $new_registers {
   lassign $register name cell pins
   set source [dict get $pins D]
@@ -344,8 +345,124 @@ foreach register $patch_registers inst $new_registers {
     set place [inst_centre [$block findInst [db_name [regsub {/Q$} [lindex $source 1] ""]]]]
   }
   place_at $inst $place
+  lappend register_places $place
+}
+
+# Clock of the new registers
+# The tree's leaves hold 6 to 8 loads, and tapped into the nearest net with
+# room, the packet engine's level registers hung on the clock gate's own
+# output with 465 ps of clock slew at typical, and the sequencer's on a leaf
+# 800 um away with 163 ps. Each unit's new registers therefore share a new
+# leaf buffer at their centre, a copy of the tree's own, driven by the
+# nearest net one level above the leaves that has room. Where no such net
+# has room, each register joins the leaf with room whose loads lie nearest.
+proc buffer_load {iterm} {
+  return [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]
+}
+proc above_leaves {net} {
+  set loads [input_iterms $net]
+  if {![llength $loads]} {
+    return 0
+  }
+  foreach load $loads {
+    if {![buffer_load $load]} {
+      return 0
+    }
+    foreach below [input_iterms [[[$load getInst] getFirstOutput] getNet]] {
+      if {[buffer_load $below]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+proc clock_leaf {clock_net group_name places} {
+  set centre [list [expr {[tcl::mathop::+ {*}[lmap p $places {lindex $p 0}]] / [llength $places]}] \
+                   [expr {[tcl::mathop::+ {*}[lmap p $places {lindex $p 1}]] / [llength $places]}]]
+  set best ""
+  foreach candidate [signal_tree [signal_root $clock_net]] {
+    set driver [driver_iterm $candidate]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]
+        || ![above_leaves $candidate] || [llength [input_iterms $candidate]] >= 8} {
+      continue
+    }
+    set cost [distance [iterm_centre $driver] $centre]
+    if {$best eq "" || $cost < [lindex $best 0]} {
+      set best [list $cost $candidate]
+    }
+  }
+  if {$best eq ""} {
+    return ""
+  }
+  set parent [lindex $best 1]
+  set leaf_master [[[lindex [input_iterms $parent] 0] getInst] getMaster]
+  set buffer [odb::dbInst_create $::block $leaf_master [db_name "${group_name}clip_clock_buffer"]]
+  set leaf [odb::dbNet_create $::block [db_name "${group_name}clip_clock"]]
+  $leaf setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm X] connect $leaf
+  place_at $buffer $centre
+  lappend ::new_cells $buffer
+  lappend ::clock_buffers $buffer
+  touch $parent
+  touch $leaf
+  puts [format "clip: clock leaf %s (%s) at (%.0f, %.0f) from %s" [$buffer getName] [$leaf_master getName] {*}$centre [$parent getName]]
+  return $leaf
+}
+proc clock_tap {clock_net place} {
+  set best ""
+  foreach candidate [signal_tree [signal_root $clock_net]] {
+    set driver [driver_iterm $candidate]
+    set loads [input_iterms $candidate]
+    set count [expr {[llength $loads] + ([dict exists $::added_loads [$candidate getName]] ? [dict get $::added_loads [$candidate getName]] : 0)}]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]
+        || ![llength $loads] || [above_leaves $candidate] || [buffer_load [lindex $loads 0]] || $count >= 8} {
+      continue
+    }
+    set places [lmap load $loads {iterm_centre $load}]
+    set centre [list [expr {[tcl::mathop::+ {*}[lmap p $places {lindex $p 0}]] / [llength $places]}] \
+                     [expr {[tcl::mathop::+ {*}[lmap p $places {lindex $p 1}]] / [llength $places]}]]
+    set cost [distance $centre $place]
+    if {$best eq "" || $cost < [lindex $best 0]} {
+      set best [list $cost $candidate]
+    }
+  }
+  if {$best eq ""} {
+    error "clip: the clock tree of [$clock_net getName] has no leaf with room"
+  }
+  set leaf [lindex $best 1]
+  dict incr ::added_loads [$leaf getName]
+  puts [format "clip: clock leaf %s, %.0f um from its loads' centre" [$leaf getName] [lindex $best 0]]
+  return $leaf
+}
+set clock_buffers {}
+set clock_groups [dict create]
+foreach register $patch_registers place $register_places {
+  lassign $register name cell pins
+  set group_name [expr {[string match u_core.u_packet.* $name] ? "u_core.u_packet." : "u_core.u_search.u_sequencer."}]
+  dict lappend clock_groups $group_name [list $pins $place]
+}
+set clock_leaves [dict create]
+dict for {group_name members} $clock_groups {
+  lassign [lindex $members 0] pins place
+  set reference [dict get $pins CLK]
+  set clock_net [[[$block findInst [db_name [lindex $reference 1]]] findITerm [lindex $reference 2]] getNet]
+  dict set clock_leaves $group_name [clock_leaf $clock_net $group_name [lmap member $members {lindex $member 1}]]
+}
+
+# Connect each register
+foreach register $patch_registers inst $new_registers place $register_places {
+  lassign $register name cell pins
   foreach {pin reference} $pins {
-    set net [reference_net $reference $place]
+    set group_name [expr {[string match u_core.u_packet.* $name] ? "u_core.u_packet." : "u_core.u_search.u_sequencer."}]
+    if {$pin eq "CLK" && [dict get $clock_leaves $group_name] ne ""} {
+      set net [dict get $clock_leaves $group_name]
+    } elseif {$pin eq "CLK"} {
+      set clock_net [[[$block findInst [db_name [lindex $reference 1]]] findITerm [lindex $reference 2]] getNet]
+      set net [clock_tap $clock_net $place]
+    } else {
+      set net [reference_net $reference $place]
+    }
     [$inst findITerm $pin] connect $net
     touch $net
   }
@@ -509,11 +626,11 @@ set keep_out [odb::dbBlockage_create $block {*}[lmap um {1380 1380 1530 1620} {o
 # stage), the others beside their data source, next to the clock net that
 # each joined there (moved away, one had a clock slew of 311.54 ps at
 # typical in run release-1.0-eco)
-foreach inst $new_registers {
+foreach inst [concat $new_registers $clock_buffers] {
   $inst setPlacementStatus LOCKED
 }
 global_placement -skip_initial_place -density 0.6
-foreach inst $new_registers {
+foreach inst [concat $new_registers $clock_buffers] {
   $inst setPlacementStatus PLACED
 }
 foreach inst $new_cells {
