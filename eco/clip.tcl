@@ -672,6 +672,12 @@ while {[check_antennas -report_file $eco_dir/reports/antenna.rpt] > 0 && $antenn
 }
 
 # Fill and supplies
+# The free sites beside the new cells served pin access while routing.
+# Legalization left one clip gate short of them (DPL-0011 in check_placement
+# once the clock leaves were added), so the padding is cleared first.
+foreach inst $new_cells {
+  dpl::set_padding_inst $inst 0 0
+}
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
 global_connect
