@@ -399,3 +399,49 @@ in the insertion's, and the guides span all 7 pins (x 1,188.0 to
 reaches one pin is not found. One of its loads, ``place16379``, is the
 buffer that the release build's passes resized. So this build has no final
 database.
+
+Timing passes past RSZ-0074
+---------------------------
+
+``repair_timing`` builds a net's buffer tree from the global route that the
+session holds. A timing pass loads the routed database and starts an
+incremental global route, which routes only the nets that the pass changes,
+so a net that repair reaches without having changed it has no route to
+follow. Repair then stops with RSZ-0074 on a net with one load in its
+driver's grid cell (``_04576_``: 1 of 6 pins found), or gives up on the net
+with RSZ-0075, as it did on every clip gate it tried to buffer.
+``eco/pass.tcl`` runs ``flow/eco.tcl`` for the clip level's three passes
+with one change: a net that stops repair with RSZ-0074 is marked dont_touch
+for that repair, and repair runs again; a repair that then stops on a pin
+swap on such a net (ODB-0372) runs again without pin swaps. The base level's
+passes are unchanged. Two other ways were tried and dropped: running repair
+on Steiner trees from the start (by the placement source in place of the
+detailed-routing source that ``repair_timing`` picks) reached +0.104 ns in
+the functional pass's estimate and -0.486 ns once routed, and switching to
+it only after RSZ-0074 (commit 06550fc) stopped on the same net again.
+
+Clock of the new registers
+--------------------------
+
+The clock slew that run release-1.0-eco found (311.54 ps at typical at the
+packet engine's ``clip_level`` registers) is reproduced to the picosecond by
+an STA of that layout with the typical Liberty. Holding the registers at
+their first place (commit 8033e0d) did not cure it: in that build the same
+registers had 465 ps, since the insertion had joined each new clock pin to
+the nearest net of the clock's tree with room, and for these four that was
+the clock gate's own output (``u_core.u_packet.config_clk``, an
+``sg13g2_slgcp_1`` driving the root buffer). The sequencer's
+``search_clip_level[0]`` hung on a leaf 800 um away (163 ps). Commit 17a039e
+gives the sequencer's four registers a leaf buffer of their own at their
+centre (``sg13g2_buf_16``, as the tree's own leaves, driven from the net one
+level above the leaves), and joins each of the packet engine's to the leaf
+with room whose loads lie nearest (91 to 121 um from their centre), since
+the level above those leaves is full at 8 loads. The same STA of the new
+build's functional pass then gives a worst register clock slew of 146 ps at
+a register of the base layout (``u_core.u_channelizer.column[237]``, with
+the slow corner's wires), and none of the new registers among the first
+eight.
+
+Build 6a13b70
+-------------
+

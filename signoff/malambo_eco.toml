@@ -17,8 +17,7 @@ gds = "build/clip/flow/final/malambo_chip.gds"
 [frozen]
 start = "build/flow/final/malambo_chip.odb"
 keep = ["outline", "pins", "pin_order", "placement"]
-except = ["place16379"]
-reason = "The ECO adds cells and moves no signed-off cell, pad or SRAM; the die, core and pins stay as they are. The one exception, place16379, is a buffer of the signed-off database that one of the ECO's timing passes resized, and that legalization then placed 4.3 um from its old place (run release-1.0-eco)."
+reason = "The ECO adds cells and resizes one in place, and moves no signed-off cell, pad or SRAM; the die, core and pins stay as they are."
 
 # Changed instances, together under 2% of the 49,588 standard cells (991)
 [[goal]]
