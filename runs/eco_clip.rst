@@ -445,3 +445,69 @@ eight.
 Build 6a13b70
 -------------
 
+``make clip`` with commit 6a13b70 (the clock leaves, the passes of
+``eco/pass.tcl``, and the new cells' padding cleared before fill, since one
+clip gate had been legalized short of it and ``check_placement`` stopped an
+otherwise routed insertion of commit 17a039e), on the rebuilt base layout:
+
+- Insertion: 297 cells added (248 clip gates, 8 scan flops, 16 level
+  buffers, 24 fanout buffers and the sequencer's leaf clock buffer), 361
+  nets routed: 3,492 violations after the first iteration, 0 after the
+  fourteenth; one antenna round (23 diodes) routed again to 0.
+- Functional pass: setup -0.308 ns at slow and hold -0.039 ns at fast
+  before (-0.666 ns and +0.040 ns in the 8033e0d insertion); repair
+  estimated +0.039 ns; 19 cells added, resized or moved (10 hold buffers
+  among them), 50 nets routed again, then -0.100 ns.
+- Slew pass: repair estimated +0.048 ns; 3 cells, 14 nets, then
+  -0.074 ns.
+- Shift pass: 1 buffer, 2 nets; func setup -0.069 ns at the end.
+- No pass stopped with RSZ-0074 in this build. The same passes on the
+  8033e0d insertion (commit facc5d8) kept ``_04576_`` and ``_04566_`` as
+  routed and ended at -0.248 ns.
+
+Changed instances against the signed-off database (``make clip-count``):
+344 added (the insertion's 297, the passes' buffers and antenna diodes), 0
+removed, 1 resized (``_37847_``), 0 moved: 345, 0.63% of 54,378, under
+the 2% bound of 1,088. No signed-off cell moves, so the ``[frozen]``
+exception of the release build is gone.
+
+Timing on the flow's own extraction, after each stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Functional pass
+     - Slew pass
+     - Shift pass (final)
+   * - func setup at slow
+     - -0.100 ns
+     - -0.074 ns
+     - -0.069 ns (``search_clip_level`` through lane 0's clip to
+       ``pair_q[12]``)
+   * - func hold at slow, fast
+     - +0.084, +0.061 ns
+     - +0.085, +0.061 ns
+     - +0.085, +0.061 ns
+   * - shift setup at slow
+     - +3.214 ns
+     - +3.214 ns
+     - +3.214 ns
+   * - shift hold at fast
+     - +0.061 ns
+     - +0.061 ns
+     - +0.061 ns
+
+Both timing passes estimated a positive slack after repair and lost 0.12
+to 0.14 ns once their changes were routed. Lane 0's clip is where: its 62
+gates are spread over about 80 x 100 um between the lane's locked cells,
+and its nets run at 2 to 4 times their half-perimeter (``_021_``, 65 um
+across its 5 pins, is routed over 275 um). In the facc5d8 build a 66 um
+two-pin net of the same clip ran 283 um, by way of x 1,146 um on Metal4 and
+Metal5, so the vertical tracks over the lane are taken. The miss is a row
+of ``signoff/pending``. Placing each clip as one compact cluster would
+shorten these nets. It is not tried here.
+
+.. image:: malambo_eco_routed.png
+
+The final layout of build 6a13b70, as its finish stage draws it.

@@ -266,3 +266,72 @@ register's first place, and global placement then moves the packet engine's
 level registers away from that net's driver. Holding them at their first
 place through global placement, as the lanes' level registers are held, is
 the next change; it needs a new build and run.
+
+That explanation of the clock slew was wrong in part: held at their first
+place, the registers had more clock slew, because the nearest net with room
+was the clock gate's own output (``runs/eco_clip.rst``). The frozen
+exception and the clock slew row are gone since the layout below.
+
+Clip ECO level: runs clip-signoff-a and clip-signoff-b
+------------------------------------------------------
+
+``make clip`` with commit 6a13b70 built the clip level again on the rebuilt
+base layout (``runs/eco_clip.rst``, build 6a13b70): every scan link kept,
+the new registers clocked from leaves beside them, and the timing passes
+run past RSZ-0074. ``signoff run signoff/malambo_eco.toml -j 4 --record``
+then ran alone with the files of commit 3e6ea62 (row
+``clip-signoff-whole``), and the kernel stopped it once more, its main
+process at over 41 GB within a minute of the timing checks' end, after 20
+checks: 18 passed, ``slack`` open on its row, ``rebuilt`` N/A. A base-level
+run started beside the clip build earlier (row ``base-beside``) was stopped
+the same way at 44.5 GB at the same point. The 48 GiB machine cannot hold a
+whole run of either level with anything beside it, nor of the clip level at
+all, so the clip level ran in two parts with ``--only``, one after the
+other, alone, each with its own output folder and the same files.
+
+The first part, ``clip-signoff-a`` (lock, design, bench, coverage, size,
+equiv, structure, crossings, frozen, placement, grid, antenna, corners,
+parasitics, slack, clocks, electrical, sdc, constrained, exceptions,
+rebuilt and goals), ends SIGNOFF PARTIAL with 20 checks passed, ``slack``
+open on its pending row and ``rebuilt`` N/A:
+
+- slack: setup -0.06859 ns in ``func`` at slow, from
+  ``search_clip_level[1]`` through lane 0's clip to ``pair_q[12]``, 2 of
+  14,023 endpoints, 0.073 ns in all; every other item of the 39 passes;
+- clocks (16 of 16): clock slew 134.29 ps at typical at
+  ``u_core.u_channelizer.column[237]``, none of the 6,520 register clock
+  pins over 150 ps; port registers within 0.465 ns of their clock's mean
+  (``sts_irq``);
+- frozen (4 of 4, no exception): outline, pins, pin order and placement
+  unchanged;
+- goals (6 of 6): 316 cells added, 0 removed, 1 resized, 0 moved, 27,662
+  search cycles, die 9,585,216 um2;
+- bench 17 of 17 (the run ``clip`` with its three cases), coverage 100% of
+  lines and branches, electrical 19 of 19 (no pin over its slew,
+  capacitance or fanout limit).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Worst setup
+     - Worst hold
+   * - ``func``, slow
+     - -0.069 ns
+     - +0.085 ns
+   * - ``func``, typical
+     - +3.778 ns
+     - +0.068 ns
+   * - ``func``, fast
+     - +5.301 ns
+     - +0.042 ns
+   * - ``shift``, slow
+     - +3.214 ns
+     - +0.085 ns
+   * - ``shift``, typical
+     - +6.507 ns
+     - +0.068 ns
+   * - ``shift``, fast
+     - +8.358 ns
+     - +0.033 ns
+

@@ -31,3 +31,7 @@ clip-mapped,2026-12-25,0382778,clip ECO: the clip mapped on its own (296 cells);
 release-1.0-eco,2026-12-25,85e5404,full sign-off of the clip level built by 0382778 (stopped by the kernel at 49.0 GB after 21 checks; slack open; clocks and frozen failed),-0.099,,0.033,0,0,
 clip-fixed,2026-12-25,8033e0d,clip ECO with all 40 scan links kept and new registers held in place (insertion routed to 0; func pass stopped with RSZ-0074),-0.666,,0.040,0,0,
 release-1.0-eco-rest,2026-12-25,1ca8773,sign-off of the clip level's remaining checks (-j 4; drc lvs gatesim mutants power ir macros frozen pass; rtl failed; goals error in a partial run; routing tool row),,,,0,0,
+clip-passes,2026-12-25,facc5d8,clip ECO on the 8033e0d insertion with the passes of eco/pass.tcl (two nets kept as routed after RSZ-0074); func slew and shift passes to the final GDS,-0.248,,0.060,0,0,
+base-beside,2026-12-25,17a039e,base sign-off with -j 4 beside a clip build (stopped by the kernel at 44.5 GB after 20 checks passed; no verdict),,,,,,
+clip-leaves,2026-12-26,6a13b70,clip ECO with leaf clock buffers for the new registers; func slew and shift passes to the final GDS (345 instances changed),-0.069,,0.061,0,0,
+clip-signoff-whole,2026-12-26,3e6ea62,full sign-off of the clip-leaves layout alone with -j 4 (stopped by the kernel at over 41 GB after 20 checks: 18 passed, slack open, rebuilt N/A; no report),,,,,,
