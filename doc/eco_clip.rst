@@ -290,9 +290,11 @@ Physical stage
        sites on each side, and only the touched nets routed again; the
        registers that feed the clips stay at the lanes' centre
    * - timing passes
-     - ``flow/eco.tcl``, ``func``, ``slew`` then ``shift``
+     - ``eco/pass.tcl`` over ``flow/eco.tcl``, ``func``, ``slew`` then
+       ``shift``
      - slews, setup and hold repaired as in the frozen flow, each pass timed
-       in both modes
+       in both modes; a net whose global route the session does not hold
+       is kept as routed where repair stops on it (RSZ-0074)
    * - finish
      - ``flow/finish.tcl`` and the stream, seal ring and fill
      - the ECO's GDS
@@ -301,8 +303,13 @@ Physical stage
      - added, removed, resized and moved standard cells against the
        signed-off database, which must stay under 2%
 
-Each new register's clock, reset, data and scan enable join the net of the
-same signal that lies nearest and has fewer than 8 loads, following the
-signal through its buffers, so that no net goes over the fanout limit. The
+Each new register's reset, data and scan enable join the net of the same
+signal that lies nearest and has fewer than 8 loads, following the signal
+through its buffers, so that no net goes over the fanout limit. The clock
+trees' leaves hold 6 to 8 loads, so the sequencer's four level registers
+get a leaf buffer of their own (a copy of the tree's ``sg13g2_buf_16``
+leaves) at their centre, driven from the nearest net one level above the
+leaves. The packet engine's four join the leaves with room whose loads lie
+nearest, since the level above those leaves is full. The
 lane input registers keep their nets' scan links (a scan input, or a buffer
 that feeds only one), and every other load moves to the clip's output.

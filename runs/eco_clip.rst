@@ -511,3 +511,21 @@ shorten these nets. It is not tried here.
 .. image:: malambo_eco_routed.png
 
 The final layout of build 6a13b70, as its finish stage draws it.
+
+Own checks on build 6a13b70
+---------------------------
+
+``scripts/own/run_all.sh`` on the final database and netlist, with the IR
+tables of run clip-signoff-b, passed 7 of 8: scan shift (all 8 chains,
+chain 3 through 822 flops with the 8 new registers, the others through
+814), reset states (0 unknown control outputs), current density (worst VDD
+Metal1 19% of its limit), SRAM clock latency, floorplan (every scan input
+from a flop or a scan-in pad, final utilization 61.5%, channel 1 72.9%,
+channel 2 66.3%, centre slot 64.0%), signal layers and the pad table. The
+clock slew check failed on 6 pins at slow (0.672 ns against 0.6): that
+part writes only the typical extraction, so the check estimated the slow
+and fast wires from placement, and said so in a note. Run again on the
+first part's extraction of the same layout (``clock_slew.sh`` and
+``clock_latency.sh`` with the folder of clip-signoff-a), both pass: worst
+clock-path slew 0.545 ns at slow, 0.491 ns at typical and 0.454 ns at fast
+(``clkbuf_leaf_15_clock_slot_registers_net/A``), in both modes.

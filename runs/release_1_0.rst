@@ -335,3 +335,29 @@ open on its pending row and ``rebuilt`` N/A:
      - +8.358 ns
      - +0.033 ns
 
+The second part, ``clip-signoff-b`` (mutants, gatesim, rtl, macros,
+routing, power, ir, drc, lvs, levels, faults and record), ran next, alone,
+in 126 minutes; its main process reached 46 GiB early in the run and held
+at about 32 GB later. It ends SIGNOFF FAIL:
+
+- passed: drc (3 of 3, 0 violations, 863 KLayout rules and density), lvs
+  (28 of 28), ir (0.111% on VDD, 0.168% or 2.02 mV on VSS), power (13.89
+  mW on the bench workload), macros (23 of 23), gatesim (24 of 24) and
+  mutants (28 of 30 and 18 of 20 caught, 93.3% and 90.0%);
+- open on pending rows: routing (``top_layer``, the ``tool:`` row) and rtl
+  (1,389 of 6,528 registers' next states reported different, the host
+  link's output FIFO entries first; the cause is still not found);
+- error: record, since ``runs/signoff.csv`` holds no row of this level,
+  which only a whole run with ``--record`` writes;
+- N/A: levels and faults.
+
+The clip's own mutant (``search_clip_level[0]`` stuck at 1 in lane 1's
+positive saturated value) is caught now, by ``test=clip``. Four mutants of
+the base design survive in this level's draw: the packet counter's bit 9,
+a Viterbi bank clock gate's test enable and the ring's bank access (the
+three that ``doc/verification.rst`` explains), and control mutant 105, the
+channelizer sample FIFO's write pointer left without a reset, which no
+bench case catches yet.
+
+Figures of the second part: 3,856,588 um of wire, 368,681 vias, 0 router
+violations, power 13.89 mW (clock 8.14 mW), IR drop 0.168%.

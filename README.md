@@ -40,34 +40,36 @@ corners.
 | Power | none set | 13.87 mW on the bench workload | release-1.0 |
 | Full sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, `routing` open on its `tool:` row | release-1.0-again |
 
-The clip ECO level's figures come from run `release-1.0-eco`, on the layout
-that `make clip` built with the files of commit 0382778 from release-1.0's
-layout, rebuilt on this machine from the committed files (54,378 standard
-cells and 3,827,066 um of wire, as in release-1.0). Its full sign-off, with
-the files of commit 85e5404, was stopped by the kernel for want of memory
-(49.0 GB) after 21 checks had given their verdicts, and the others ran as a
-second part, `release-1.0-eco-rest` (`--only`, `-j 4`, commit 1ca8773's
-files, the same layout); the figures below are those verdicts
-(`runs/eco_clip.rst`, `runs/release_1_0.rst`, excerpts in
-`runs/release-1.0-eco_eco_reports.rst`). The own checks later found a scan
-chain broken on this layout (see Status).
+The clip ECO level's figures come from the layout that `make clip` built
+with the files of commit 6a13b70 from release-1.0's layout, rebuilt on this
+machine from the committed files (54,378 standard cells and 3,827,066 um of
+wire, as in release-1.0). A whole sign-off run of that layout, alone with
+`-j 4`, was stopped by the kernel for want of memory after 20 checks, so it
+ran in two parts with `--only`, one after the other, alone, with the files
+of commit 3e6ea62: `clip-signoff-a` (function, logic and timing checks)
+and `clip-signoff-b` (gate-level simulation, mutants, RTL, power, IR,
+routing, DRC, LVS and the rest) (`runs/eco_clip.rst`,
+`runs/release_1_0.rst`).
 
 | Target | Limit | Clip ECO level (`malambo_eco`) | Run |
 |---|---|---|---|
-| Core clock at slow, func | 11.111 ns, setup and hold met | setup -0.099 ns (`search_clip_level[1]` through lane 0's clip to `pair_q[12]`, 4 endpoints), hold +0.083 ns; open | release-1.0-eco |
-| Func at typical and fast | met | setup +3.778 and +5.302 ns; hold +0.069 and +0.042 ns | release-1.0-eco |
-| Scan shift at slow, typical, fast | met | setup +3.177 ns at slow; hold +0.083, +0.069 and +0.033 ns | release-1.0-eco |
-| Clock slew | 150 ps at register clock pins at typical | 311.54 ps at `clip_level[1]`, 5 of 6,520 pins over; open | release-1.0-eco |
-| Changed instances | under 2% of the signed-off database's 54,378 | 306 (0.56%): 304 added, 2 resized, none removed or moved | `make clip-count` |
-| Frozen outline, pins, pin order, placement | unchanged but named exceptions | placement failed on `place16379`, a buffer resized and legalized 4.3 um away, now a named exception | release-1.0-eco |
-| Slew, capacitance, fanout | Liberty and SDC limits | 0 pins over (19 of 19 items) | release-1.0-eco |
-| Bench, coverage | every run passes; 90% lines and branches | 17 of 17 items, among them the interferer run `clip`; coverage passes | release-1.0-eco |
-| Equivalence with the patched netlist, crossings, grid, antenna | pass | pass | release-1.0-eco |
-| DRC, LVS | SIGNOFF PASS | both pass, 0 DRC violations | release-1.0-eco-rest |
-| Static IR drop | 3% per rail | 0.163% (1.95 mV) on VSS | release-1.0-eco-rest |
-| Gate-level simulation, mutants | every run passes | 24 of 24; mutants 90.0% and 90.0%, one survivor in the clip | release-1.0-eco-rest |
-| RTL against the final netlist | proved | 1,388 of 6,528 registers reported different, cause not found; open | release-1.0-eco-rest |
-| Power | none set | 13.89 mW on the bench workload | release-1.0-eco-rest |
+| Core clock at slow, func | 11.111 ns, setup and hold met | setup -0.069 ns (`search_clip_level[1]` through lane 0's clip to `pair_q[12]`, 2 of 14,023 endpoints), hold +0.085 ns; open | clip-signoff-a |
+| Func at typical and fast | met | setup +3.778 and +5.301 ns; hold +0.068 and +0.042 ns | clip-signoff-a |
+| Scan shift at slow, typical, fast | met | setup +3.214 ns at slow; hold +0.085, +0.068 and +0.033 ns | clip-signoff-a |
+| Port registers | within 0.5 ns of their clock's mean | `core_clk` 0.465 ns (`sts_irq`), `hst_clk` 0.308 ns, `smp_clk` 0.471 ns, at slow | clip-signoff-a |
+| Clock slew | 150 ps at register clock pins at typical | 134 ps (a base register, `column[237]`), 0 of 6,520 pins over | clip-signoff-a |
+| Changed instances | under 2% of the signed-off database's 54,378 | 316 added, 1 resized, none removed or moved; 345 (0.63%) by `make clip-count`, which also counts 28 antenna diodes | clip-signoff-a |
+| Frozen outline, pins, pin order, placement | unchanged but named exceptions | unchanged, no exception | clip-signoff-a |
+| Slew, capacitance, fanout | Liberty and SDC limits | 0 pins over (19 of 19 items) | clip-signoff-a |
+| Bench, coverage | every run passes; 90% lines and branches | 17 of 17 items, among them the clip run with its three cases; 100% and 100% | clip-signoff-a |
+| Equivalence with the patched netlist, crossings, grid, antenna | pass | pass | clip-signoff-a |
+| DRC, LVS | SIGNOFF PASS | both pass, 0 DRC violations (863 KLayout rules and density) | clip-signoff-b |
+| Static IR drop | 3% per rail | 0.111% (1.33 mV) on VDD, 0.168% (2.02 mV) on VSS | clip-signoff-b |
+| Routing | signals on Metal1 to Metal5, no violations, no shorts | 0 violations; 3,856,588 um; `top_layer` open on its `tool:` row | clip-signoff-b |
+| Gate-level simulation, mutants | every run passes; 85% and 70% | 24 of 24; mutants 93.3% and 90.0%, the clip's mutant caught by the new case `clip_lanes` | clip-signoff-b |
+| RTL against the final netlist | proved | 1,389 of 6,528 registers reported different, cause not found; open | clip-signoff-b |
+| Power | none set | 13.89 mW on the bench workload | clip-signoff-b |
+| Full sign-off | SIGNOFF PASS | not reached: the two parts end SIGNOFF PARTIAL (20 passed, `slack` open) and SIGNOFF FAIL (7 passed, `rtl` and `routing` open, `record` an error because no whole run has recorded this level's figures in `runs/signoff.csv`) | clip-signoff-a, -b |
 
 ## Status
 
@@ -101,46 +103,50 @@ Open:
   the demodulator unit test stands in (a note of the `mutants` check, which
   passes).
 - The per-bin clip of the late change (`eco/`, `doc/eco_clip.rst`) is
-  built as a layout but not signed off. `make clip` inserts it into
-  release-1.0's final database (commit 0382778: 296 cells, 357 nets routed
-  to 0 violations), runs the base flow's three timing passes and finishes
-  the GDS; 306 instances change (0.56%). That layout's full run
-  `release-1.0-eco` was stopped by the kernel at 49.0 GB, alone with
-  `-j 6`, after 21 checks: 17 passed, `slack` is open on its pending row
-  (setup -0.099 ns at slow in `func`, the level registers through the
-  clip's long wires in the lanes), and two failed: `clocks` (clock slew
-  311.54 ps at typical on the packet engine's new level registers, a
-  pending row) and `frozen` (one resized buffer moved 4.3 um, now a named
-  exception). A second run of the remaining checks with `-j 4`
-  (`release-1.0-eco-rest`) passed `frozen` with the exception, `power`,
-  `ir`, `lvs`, `macros`, `gatesim` (24 of 24) and `mutants`, with `routing`
-  open on its `tool:` row; `rtl` failed (1,388 registers reported
-  different, as the base level's did once, cause not found; a pending row),
-  one mutant survives inside the clip (a bench case is missing), and `drc`
-  passed (0 violations); power 13.89 mW, IR drop 0.163%. The own checks on that
-  layout then found scan chain 4 broken: 5 scan inputs hung on clip
-  outputs behind hold delay cells and a shared buffer. The insertion now
-  keeps all 40 scan links (commit 20bf409) and holds every new register at
-  its first place (commit 8033e0d), so that layout is not the one to sign
-  off. A build with both fixes routed its insertion to 0 violations but
-  its functional timing pass stopped in `repair_timing` (RSZ-0074, a net
-  whose stored global route reaches 1 of its 6 pins), so the fixed clip
-  level has no final database yet; `runs/eco_clip.rst` records the builds,
-  probes and checks.
+  built and has run through sign-off in two parts, but it is not signed
+  off. `make clip` inserts it into release-1.0's final database (commit
+  6a13b70: 297 cells, 361 nets routed to 0 violations), with every scan
+  link kept and the new registers clocked from leaves beside them, then
+  runs the base flow's three timing passes (through `eco/pass.tcl`, which
+  lets repair go past nets whose session global route is partial) and
+  finishes the GDS; 345 instances change (0.63%). `slack` stays open on
+  its pending row: setup -0.069 ns at slow in `func` on 2 endpoints, from
+  the level registers through lane 0's clip, whose nets are routed at 2 to
+  4 times their extent round a region whose vertical tracks are taken.
+- The clip level's second part, `clip-signoff-b`, passed DRC (0
+  violations), LVS, IR drop (0.168%), power (13.89 mW), macros, gate-level
+  simulation (24 of 24) and mutants (93.3% and 90.0%). The mutant that
+  survived in lane 1's clip is caught now by the case `clip_lanes`, which
+  searches four telegrams at level 6, one in each lane. Four mutants of the
+  base design survive in this level's draw: the three that
+  `doc/verification.rst` lists, and one more (control mutant 105,
+  `channelizer_sample_fifo.sv:29`, the write pointer never reset), which
+  has no bench case yet. `rtl` stays open on its pending row: 1,389 of
+  6,528 registers reported different, the host link's output FIFO entries
+  first, as in the earlier clip layout's run and once on the base level,
+  while equivalence with the patched netlist and gate-level simulation
+  pass; the cause is not found. `record` is an error, because the level's
+  figures can enter `runs/signoff.csv` only from a whole run. The own
+  checks pass on this layout: scan shift through all 8 chains with the 8
+  new registers, reset states, current density, floorplan (61.5% final
+  utilization), signal layers, pads, and clock slew and SRAM clock latency
+  on the first part's extraction (`runs/eco_clip.rst`).
 - Release 1.0 is therefore not complete: the base level's figures come from
   run `release-1.0-again` (commit bf488a5's files, the same layout), the
-  clip level has no full sign-off verdict, and no single `make signoff`
-  from one commit has run both levels to the end.
+  clip level's from two partial runs, and no single `make signoff` from one
+  commit has run both levels to the end. `make signoff` runs the clip
+  level whole with `-j 4`, which this machine's 48 GiB did not hold.
 - Two weaknesses of the plan, listed in `doc/design_review.rst` (M1, M2):
   strong telegrams also give bad-CRC reports at nearby anchors, and
   telegrams that start between columns are often lost.
 
 The sign-off run needs 45 GB of memory or more: run it with nothing else on
-the machine. The kernel stopped one run at 44.6 GB with a 4.5 GB layout run
-beside it, and another alone at 49.0 GB with `-j 8`, on a 48 GB machine;
-alone with `-j 6` the base level's ran to the end, and the clip level's was
-stopped at 49.0 GB; its remaining checks, run with `-j 4` and `--only`,
-held at 33 to 42 GB. The chip is flat, so flat timing across a hierarchy does not apply.
+the machine. The kernel stopped base-level runs at 44.6 and 44.5 GB with a
+4.5 GB layout run beside them, and alone at 49.0 GB with `-j 8`; alone with
+`-j 6` the base level's ran to the end. It stopped the clip level's whole
+runs alone at 49.0 GB with `-j 6` and at over 41 GB with `-j 4`, each just
+after the timing checks; run in two parts, the second part's main process
+reached 46 GiB and ended. The chip is flat, so flat timing across a hierarchy does not apply.
 
 ## Using the repository
 
