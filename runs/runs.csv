@@ -35,3 +35,5 @@ clip-passes,2026-12-25,facc5d8,clip ECO on the 8033e0d insertion with the passes
 base-beside,2026-12-25,17a039e,base sign-off with -j 4 beside a clip build (stopped by the kernel at 44.5 GB after 20 checks passed; no verdict),,,,,,
 clip-leaves,2026-12-26,6a13b70,clip ECO with leaf clock buffers for the new registers; func slew and shift passes to the final GDS (345 instances changed),-0.069,,0.061,0,0,
 clip-signoff-whole,2026-12-26,3e6ea62,full sign-off of the clip-leaves layout alone with -j 4 (stopped by the kernel at over 41 GB after 20 checks: 18 passed, slack open, rebuilt N/A; no report),,,,,,
+clip-signoff-a,2026-12-26,3e6ea62,first part of the clip level's sign-off on the clip-leaves layout (-j 4 --only; 20 checks pass; slack open; SIGNOFF PARTIAL),-0.069,,0.033,,,
+clip-signoff-b,2026-12-26,3e6ea62,second part of the clip level's sign-off on the clip-leaves layout (-j 4 --only; drc lvs ir power macros gatesim mutants pass; rtl and routing open; record an error; SIGNOFF FAIL),,,,0,0,

@@ -49,7 +49,7 @@ ran in two parts with `--only`, one after the other, alone, with the files
 of commit 3e6ea62: `clip-signoff-a` (function, logic and timing checks)
 and `clip-signoff-b` (gate-level simulation, mutants, RTL, power, IR,
 routing, DRC, LVS and the rest) (`runs/eco_clip.rst`,
-`runs/release_1_0.rst`).
+`runs/release_1_0.rst`, excerpts in `runs/clip-signoff_eco_reports.rst`).
 
 | Target | Limit | Clip ECO level (`malambo_eco`) | Run |
 |---|---|---|---|
