@@ -361,3 +361,13 @@ bench case catches yet.
 
 Figures of the second part: 3,856,588 um of wire, 368,681 vias, 0 router
 violations, power 13.89 mW (clock 8.14 mW), IR drop 0.168%.
+
+Hand-off views of the clip level
+--------------------------------
+
+``make views-clip`` at commit 0ab12fb wrote the clip level's views from
+build 6a13b70's final database into ``build/views_clip/``: the GDS, the
+LEF, Liberty and SPEF at the slow, typical and fast corners, the netlist,
+and the SDC of ``func`` and ``shift``, one OpenROAD session for each
+corner (``doc/integration.rst``). The views are build outputs and are not
+committed.

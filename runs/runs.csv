@@ -37,3 +37,4 @@ clip-leaves,2026-12-26,6a13b70,clip ECO with leaf clock buffers for the new regi
 clip-signoff-whole,2026-12-26,3e6ea62,full sign-off of the clip-leaves layout alone with -j 4 (stopped by the kernel at over 41 GB after 20 checks: 18 passed, slack open, rebuilt N/A; no report),,,,,,
 clip-signoff-a,2026-12-26,3e6ea62,first part of the clip level's sign-off on the clip-leaves layout (-j 4 --only; 20 checks pass; slack open; SIGNOFF PARTIAL),-0.069,,0.033,,,
 clip-signoff-b,2026-12-26,3e6ea62,second part of the clip level's sign-off on the clip-leaves layout (-j 4 --only; drc lvs ir power macros gatesim mutants pass; rtl and routing open; record an error; SIGNOFF FAIL),,,,0,0,
+views-clip,2026-12-26,0ab12fb,make views-clip on the clip-leaves layout (GDS LEF netlist Liberty and SPEF at three corners SDC for two modes),,,,,,
