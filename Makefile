@@ -265,7 +265,7 @@ clip-count: $(CLIP_FLOW)/final/malambo_chip.gds
 define views
 	@mkdir -p $(2)
 	for corner in typ slow fast; do \
-	  BUILD=$(1) VIEW_DIR=$(2) VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl \
+	  BUILD=$(1) VIEW_DIR=$(2) VIEW_CORNER=$$corner $(3) $(OPENROAD) flow/views.tcl \
 	    2>&1 | tee $(2)/views_$$corner.log || exit 1; \
 	done
 	BUILD=$(1) VIEW_DIR=$(2) VIEW_CORNER=typ VIEW_MODE=shift $(OPENROAD) flow/views.tcl 2>&1 | tee $(2)/views_shift.log
@@ -276,7 +276,7 @@ views: views-base views-clip
 views-base: $(BUILD)/final/malambo_chip.gds
 	$(call views,$(BUILD),build/views)
 views-clip: $(CLIP_FLOW)/final/malambo_chip.gds
-	$(call views,$(CLIP_FLOW),build/views_clip)
+	$(call views,$(CLIP_FLOW),build/views_clip,VIEW_FUNC_SDC=constraints/clip.sdc)
 
 # Full sign-off of the final layout, then the own checks
 # The clip level runs with 4 jobs, since with 6 the kernel stopped its

@@ -92,8 +92,9 @@ New registers
      - ``rst_n``, core domain, to 0
      - from ``u_packet.clip_level`` at every search start, column or one-shot
 
-Both are written and read on ``core_clk``, so there is no crossing and no new
-constraint. A receiver reset clears neither, since the configuration is kept
+Both are written and read on ``core_clk``, so there is no crossing. The one
+new constraint, two cycles from the copy to the lane registers, is under
+Timing. A receiver reset clears neither, since the configuration is kept
 and the sequencer's copy is loaded again at the next start. Both registers are
 ``sg13g2_sdfrbpq_1`` with the scan enable on ``tst_scan_en``, on clock gates
 whose test enable already opens them in ``shift``. The physical ECO stitches
@@ -224,6 +225,49 @@ paths (``slot[9]`` to ``clip_level``, and ``clip_level`` to
 ``threshold`` and ``pilot_bits``, loaded the same way, hold +0.056 and
 +0.050 ns at the fast corner, below the ECO's hold margin of 0.06 ns, so each
 new bit may need a hold buffer.
+
+Two-cycle level path
+~~~~~~~~~~~~~~~~~~~~
+
+On the final layout the level path missed: -0.069 ns at the slow corner in
+``func`` (run clip-signoff-a), from ``search_clip_level`` through lane 0's clip
+to ``pair_q[12]``, because the clip's nets in lane 0 are routed at 2 to 4 times
+their extent. The sample path through the same clip keeps +0.87 ns on that
+extraction.
+
+The level path needs one cycle only in a design that loads a lane register on
+the edge after a level load, and this one never does:
+
+- ``search_clip_level`` is loaded only on the edge that ends a cycle with
+  ``search_start`` (its clock gate's enable).
+- A search starts only while the sequencer is idle: a column trigger needs
+  ``busy`` low, and the packet engine refuses a one-shot search while the
+  receiver is on or ``search_busy`` is high.
+- ``busy`` falls at ``search_end``, which needs the window select empty
+  (``select_valid`` and ``sample_valid`` low), or on a receiver reset, which
+  clears the window select's valid bits on the same edge.
+- After a start, the first bin waits for the first pattern word (``pat_req``,
+  ``read_wait``, ``read_capture``, ``word_ready``, then the run state, the
+  grant, the tag and the read), so ``sample_valid`` and ``sample_last``, the
+  enables of every lane register's clock gate (``previous``, ``pair_i``,
+  ``pair_q``, ``burst_sum_i``, ``burst_sum_q``), stay low for at least eight
+  cycles.
+
+The clip level's functional constraints (``constraints/clip.sdc``, read after
+``malambo.sdc`` in ``func``) therefore give the paths from the 4 level
+registers to the 248 lane registers two ``core_clk`` cycles for setup, with
+hold on the launching edge. The file counts both groups of registers by name
+and stops if either count differs. The patched search engine carries the
+assertion ``level_two_cycles`` (``search_start |=> !(sample_valid |
+sample_last)``), so every run of the clip level's bench checks the rule; a
+failed assertion fails the bench run. The assertion was seen to fail on a copy
+whose sequencer starts a column search while busy (runs/eco_clip.rst). Its
+reads are dropped by synthesis (``--ignore-assertions``), and the synthesized
+netlist is the same byte for byte with and without it.
+
+The ECO's timing passes read ``malambo.sdc`` alone, so the layout was repaired
+against single-cycle level paths; the two-cycle rule is applied by sign-off
+and by the clip level's hand-off SDC.
 
 Tests in the patch
 ------------------

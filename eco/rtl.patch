@@ -99,6 +99,20 @@ diff -ruN a/rtl/search_engine.sv b/rtl/search_engine.sv
        .sample_valid(sample_valid),
        .sample_first(sample_first),
        .sample_last(sample_last),
+@@ -276,4 +281,13 @@
+     .cand_dropped(cand_dropped)
+   );
+ 
++  // Two-cycle path from the search level to the lanes. The sequencer loads
++  // search_clip_level only on the edge that ends a cycle with search_start,
++  // and no lane register (previous, pair or burst sum) loads on the edge
++  // after it, since sample_valid and sample_last are low in the cycle after
++  // a start. The clip level's timing constraints give these paths two
++  // core_clk cycles on that ground.
++  level_two_cycles: assert property (@(posedge clk) disable iff (!rst_n)
++    search_start |=> !(sample_valid | sample_last));
++
+ endmodule
 diff -ruN a/rtl/search_lane.sv b/rtl/search_lane.sv
 --- a/rtl/search_lane.sv	2026-12-25 02:02:03.037985072 +0000
 +++ b/rtl/search_lane.sv	2026-12-25 02:02:08.661502310 +0000

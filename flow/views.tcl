@@ -29,6 +29,10 @@ set mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "func"}]
 set ::env(MALAMBO_MODE) $mode
 set ::clock_tree_built 1
 read_sdc $project_dir/constraints/malambo.sdc
+# A level's own functional constraints (the clip level's two-cycle paths)
+if {$mode eq "func" && [info exists ::env(VIEW_FUNC_SDC)]} {
+  read_sdc $project_dir/$::env(VIEW_FUNC_SDC)
+}
 if {$mode ne "func"} {
   write_sdc $view_dir/malambo_chip_$mode.sdc
   puts "views: wrote the $mode SDC"

@@ -51,10 +51,10 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
 
-# Modes, one SDC for both
+# Modes: one SDC for both, and in functional mode the clip's two-cycle paths
 [[mode]]
 name = "func"
-sdc = ["constraints/malambo.sdc"]
+sdc = ["constraints/malambo.sdc", "constraints/clip.sdc"]
 
 [[mode]]
 name = "shift"
