@@ -190,7 +190,7 @@ CLIP := build/clip
 CLIP_FLOW := $(CLIP)/flow
 CLIP_SYNTH := $(CLIP_FLOW)/synth/orfs/results/ihp-sg13g2/malambo/base
 SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib:$(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
-.PHONY: clip clip-copy clip-unit clip-count clip-function
+.PHONY: clip clip-copy clip-unit clip-count clip-function clip-signoff-links
 
 clip: $(CLIP_FLOW)/final/malambo_chip.gds
 
@@ -279,15 +279,35 @@ views-clip: $(CLIP_FLOW)/final/malambo_chip.gds
 	$(call views,$(CLIP_FLOW),build/views_clip,VIEW_FUNC_SDC=constraints/clip.sdc)
 
 # Full sign-off of the final layout, then the own checks
-# The clip level runs with 4 jobs, since with 6 the kernel stopped its
-# sign-off at 49 GB.
+# The clip level runs in three parts with --only, one after the other, each
+# with 4 jobs and its own folder: the kernel stopped whole runs of this level
+# at 49 GB with 6 jobs and at over 41 GB with 4, just after the timing checks.
+# Together the parts run every check once. rtl runs alone: beside the other
+# checks it reported 1,389 registers different after two hours (run
+# clip-signoff-b), and alone it proved them in three minutes (run
+# clip-release-rtl). It gives no figure, so its part does not record.
+# build/signoff/malambo_eco then links the folders that the own checks and
+# the excerpts read.
+CLIP_PART_timing := lock,design,bench,coverage,size,equiv,structure,crossings,frozen,placement,grid,antenna,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,rebuilt,goals
+CLIP_PART_rest := mutants,gatesim,macros,routing,power,ir,drc,lvs,levels,faults,record
+
 signoff: $(BUILD)/final/malambo_chip.gds $(CLIP_FLOW)/final/malambo_chip.gds
 	status=0; \
 	signoff run signoff/malambo.toml -j 6 --record --out build/signoff/malambo || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	signoff run signoff/malambo_eco.toml -j 4 --record --out build/signoff/malambo_eco || status=1; \
-	$(MAKE) --no-print-directory own-checks-clip clip-count || status=1; \
+	$(foreach part,timing rest,signoff run signoff/malambo_eco.toml -j 4 --record --only $(CLIP_PART_$(part)) \
+	  --out build/signoff/malambo_eco_$(part) || status=1;) \
+	signoff run signoff/malambo_eco.toml -j 4 --only rtl --out build/signoff/malambo_eco_rtl || status=1; \
+	$(MAKE) --no-print-directory clip-signoff-links own-checks-clip clip-count || status=1; \
 	exit $$status
+
+# One folder with the clip level's timing part (report, extraction, timing)
+# and its rest part (IR tables)
+clip-signoff-links:
+	rm -rf build/signoff/malambo_eco
+	mkdir -p build/signoff/malambo_eco
+	for item in report.json parasitics timing; do ln -s ../malambo_eco_timing/$$item build/signoff/malambo_eco/$$item; done
+	ln -s ../malambo_eco_rest/ir build/signoff/malambo_eco/ir
 
 # Checks on the placed design
 early: $(BUILD)/place/malambo_chip.odb

@@ -529,3 +529,50 @@ first part's extraction of the same layout (``clock_slew.sh`` and
 ``clock_latency.sh`` with the folder of clip-signoff-a), both pass: worst
 clock-path slew 0.545 ns at slow, 0.491 ns at typical and 0.454 ns at fast
 (``clkbuf_leaf_15_clock_slot_registers_net/A``), in both modes.
+
+Two-cycle level path (commits 408091f and 79dc247)
+--------------------------------------------------
+
+The setup miss of build 6a13b70 (-0.069 ns at slow in ``func``) lies on the
+paths from the sequencer's level copy ``search_clip_level`` through a lane's
+clip. Those paths need one cycle only if a lane register loads on the edge
+after the copy does, and none does: the copy is loaded only at a search
+start, a search starts only while the sequencer is idle, and the first bin of
+a search reaches the lanes at least eight cycles after its start
+(``doc/eco_clip.rst``, Two-cycle level path). The clip level's functional
+constraints gain ``constraints/clip.sdc``, read after ``malambo.sdc`` in
+``func``: two cycles for setup from the 4 level registers to the 248 lane
+registers (``previous``, ``pair_i``, ``pair_q``, ``burst_sum_i`` and
+``burst_sum_q`` of each lane), hold on the launching edge. The file counts
+both groups by name and stops on any other count. An own timing session on
+the extraction of run clip-signoff-a (slow corner, ``func``) found 244
+endpoints reached from the level registers: 240 of the 248 lane registers
+(``previous`` bits 4 and 9 of each lane take the sign bits, which the clip
+passes unchanged) and 4 scan links of the sequencer's own registers. With the file read, the worst setup at slow
+was +0.03 ns (``metric_out[384]`` of Viterbi bank 0, a base path), the worst
+path from a level register had +9.41 ns (a scan link), and the worst path
+through a clip from a lane input register kept +0.87 ns. The fast corner's
+hold was unchanged (+0.04 ns on a base path).
+
+The rule has an assertion in the patched search engine,
+``level_two_cycles``: ``search_start |=> !(sample_valid | sample_last)``
+under ``rst_n``. It runs in every run of the clip level's bench (the
+sign-off's bench check fails a run on a failed assertion). It was seen to
+fail once on a bad input: on a scratch copy of the patched design whose
+packet engine takes a one-shot search while the search engine is busy
+(``refused`` without ``search_busy``), run ``test=idle``, which sends a
+one-shot search during a running one, stopped with ``Assertion failed in
+malambo_tb.dut.u_core.u_search.level_two_cycles`` at 176.238 us; the same
+run on the copy as patched passed. A first try, a copy whose sequencer
+starts column searches while busy, passed ``workload`` and ``oneshot``,
+since no column trigger in those runs meets a running search; it showed
+nothing.
+
+Synthesis drops assertions (``--ignore-assertions``), and the clip's
+synthesized netlist and its separately mapped clip module came out the same
+byte for byte. ``make clip`` therefore redid the copy and synthesis only,
+and every later stage kept its content stamp: the layout signed off below
+is build 6a13b70's. The ECO's timing passes read ``malambo.sdc`` alone, so
+that layout was repaired against single-cycle level paths. ``make
+views-clip`` reads the file too, so the clip level's hand-off SDC for
+``func`` carries the two exceptions.

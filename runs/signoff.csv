@@ -13,3 +13,18 @@ malambo,setup_slack_ns,0.021448
 malambo,synth_cells,40292
 malambo,timed_endpoints,36505
 malambo,wire_length_um,3.82707e+06
+malambo_eco,bench_search_cycles,27662
+malambo_eco,cell_area_um2,913467
+malambo_eco,core_area_um2,5.68665e+06
+malambo_eco,die_area_um2,9.58522e+06
+malambo_eco,excepted_endpoints,2982
+malambo_eco,exceptions,13
+malambo_eco,hold_slack_ns,0.032819
+malambo_eco,max_delays_ns,51.111
+malambo_eco,multicycles,3
+malambo_eco,period_ns,11.111
+malambo_eco,power_mw,13.8898
+malambo_eco,setup_slack_ns,0.025574
+malambo_eco,synth_cells,40638
+malambo_eco,timed_endpoints,36561
+malambo_eco,wire_length_um,3.85659e+06
