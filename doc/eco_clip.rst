@@ -261,13 +261,16 @@ and stops if either count differs. The patched search engine carries the
 assertion ``level_two_cycles`` (``search_start |=> !(sample_valid |
 sample_last)``), so every run of the clip level's bench checks the rule; a
 failed assertion fails the bench run. The assertion was seen to fail on a copy
-whose sequencer starts a column search while busy (runs/eco_clip.rst). Its
-reads are dropped by synthesis (``--ignore-assertions``), and the synthesized
-netlist is the same byte for byte with and without it.
+whose packet engine takes a one-shot search while the search engine is busy
+(``runs/eco_clip.rst``). Synthesis drops the assertion
+(``--ignore-assertions``), and the synthesized netlist is the same byte for
+byte with and without it.
 
 The ECO's timing passes read ``malambo.sdc`` alone, so the layout was repaired
 against single-cycle level paths; the two-cycle rule is applied by sign-off
-and by the clip level's hand-off SDC.
+and by the clip level's hand-off SDC. With it, the clip level's setup at the
+slow corner in ``func`` is +0.026 ns, on a base path of the Viterbi decoder
+(run clip-release-timing).
 
 Tests in the patch
 ------------------

@@ -94,7 +94,10 @@ for gate-level simulation, and with the SPEF of the same corner for timing.
 Each SDC is written with propagated clocks, one for ``func`` and one for
 ``shift``. The committed ``constraints/malambo.sdc`` remains the source: it
 selects the functional, shift or flow mode from ``SIGNOFF_MODE`` or
-``MALAMBO_MODE``.
+``MALAMBO_MODE``. The clip level's ``func`` SDC also carries
+``constraints/clip.sdc``: two cycles for setup from the search level
+registers to the lane registers, with hold on the launching edge (Per-bin
+clip ECO, Two-cycle level path).
 
 The abstract and the timing models describe the chip as a block. They serve
 for board-level or package-level tools that read LEF and Liberty. Note that

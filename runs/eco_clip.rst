@@ -576,3 +576,21 @@ is build 6a13b70's. The ECO's timing passes read ``malambo.sdc`` alone, so
 that layout was repaired against single-cycle level paths. ``make
 views-clip`` reads the file too, so the clip level's hand-off SDC for
 ``func`` carries the two exceptions.
+
+Own checks on the release parts
+-------------------------------
+
+``make clip-signoff-links own-checks-clip clip-count`` at commit b414e42,
+with ``build/signoff/malambo_eco_timing`` and ``_rest`` standing for the
+folders of runs clip-release-timing and clip-release-rest (run
+own-checks-clip-release): 8 of 8 pass. Scan shift through all 8 chains
+(chain 3 through 822 flops with the 8 new registers, the others through
+814), 0 unknown control outputs after reset, current density (worst VDD
+Metal1 19% and VSS Metal1 22% of their limits), clock-path slew on the
+release part's extraction (worst 0.545 ns at slow, 0.491 ns at typical,
+0.454 ns at fast, ``clkbuf_leaf_15_clock_slot_registers_net/A``, against
+0.6 ns, in both modes), SRAM clock latency, floorplan, signal layers and
+the pad table. ``make clip-count`` counts 344 added, 0 removed, 1 resized
+and 0 moved: 345 changed instances, 0.63% of 54,378, under the bound of
+1,088. The report excerpts of the two release parts are in
+``runs/clip-release_eco_reports.rst``.

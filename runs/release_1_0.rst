@@ -371,3 +371,101 @@ LEF, Liberty and SPEF at the slow, typical and fast corners, the netlist,
 and the SDC of ``func`` and ``shift``, one OpenROAD session for each
 corner (``doc/integration.rst``). The views are build outputs and are not
 committed.
+
+Clip ECO level: runs clip-release-timing, clip-release-rest and clip-release-rtl
+-------------------------------------------------------------------------------
+
+The setup miss of clip-signoff-a lies on paths that have two cycles
+(``runs/eco_clip.rst``, Two-cycle level path). Commit 408091f adds
+``constraints/clip.sdc`` to the clip level's functional mode and the
+assertion ``level_two_cycles`` to the patched search engine; the clip's
+synthesized netlist came out the same byte for byte, so ``make clip`` redid
+only the copy and synthesis and the layout is still build 6a13b70's. The
+level then ran in three parts with ``--only``, one after the other, alone,
+each with its own output folder, as ``make signoff`` now runs it:
+
+- ``clip-two-cycle`` (commit 408091f, no ``--record``): the first part's
+  checks; slack passed every item and failed only because nothing failed
+  under the row ``malambo_eco:slack``, which commit 79dc247 removes.
+- ``clip-release-timing`` (commit 79dc247, ``--record``; lock, design,
+  bench, coverage, size, equiv, structure, crossings, frozen, placement,
+  grid, antenna, corners, parasitics, slack, clocks, electrical, sdc,
+  constrained, exceptions, rebuilt and goals): SIGNOFF PARTIAL, 21 checks
+  passed, ``rebuilt`` N/A, and ``record`` wrote 13 figures of this level to
+  ``runs/signoff.csv``. (``--record`` with ``--only`` writes the figures of
+  the checks that ran; the earlier note that only a whole run writes them
+  was wrong.)
+- ``clip-release-rest`` (commit 79dc247, ``--record``; mutants, gatesim,
+  macros, routing, power, ir, drc, lvs, levels, faults and record): SIGNOFF
+  PARTIAL in 146 minutes, 7 checks passed, ``routing`` open on its
+  ``tool:`` row, levels and faults N/A, and ``record`` wrote the wire
+  length and power. The machine's memory in use peaked at 47,296 of
+  48,327 MiB half an hour in, and fell to
+  about 32 GB after.
+- ``clip-release-rtl-row`` (commit 79dc247): ``rtl`` alone, 7 of 8 items
+  passed in 189 s, and it failed only because nothing failed under the row
+  ``malambo_eco:rtl``; with ``--record`` the record check was an error,
+  since ``rtl`` gives no figure.
+- ``clip-release-rtl`` (the same files with the row removed, as commit
+  b414e42 has it, no ``--record``): SIGNOFF PARTIAL, ``rtl`` 7 of 7 items in
+  176 s.
+
+Figures of the three release parts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Worst setup
+     - Worst hold
+   * - ``func``, slow
+     - +0.026 ns (``u_viterbi.cycle[0]`` to bank 0's ``metric_out[384]``)
+     - +0.085 ns
+   * - ``func``, typical
+     - +3.778 ns
+     - +0.068 ns
+   * - ``func``, fast
+     - +5.301 ns
+     - +0.042 ns
+   * - ``shift``, slow
+     - +3.214 ns
+     - +0.085 ns
+   * - ``shift``, typical
+     - +6.507 ns
+     - +0.068 ns
+   * - ``shift``, fast
+     - +8.358 ns
+     - +0.033 ns
+
+- clocks 16 of 16 (clock slew 134.29 ps at typical; port registers within
+  0.465 ns of their clock's mean at slow), frozen 4 of 4 with no exception,
+  goals 6 of 6 (316 cells added, 0 removed, 1 resized, 0 moved), bench 17 of
+  17, coverage 100% of lines and branches, electrical 19 of 19, equiv 6 of
+  6, exceptions 3 of 3 (13 exceptions, 3 multicycles counted; the check notes
+  that the two in ``constraints/clip.sdc`` need the project's proof, which
+  ``doc/eco_clip.rst`` gives, with the assertion);
+- DRC 0 violations (863 KLayout rules and density), LVS 28 of 28, IR drop
+  0.111% (1.33 mV) on VDD and 0.168% (2.02 mV) on VSS, power 13.89 mW on
+  the bench workload (clock 8.14 mW), 3,856,588 um of wire, 368,681 vias,
+  0 router violations, opens or shorts, macros 23 of 23, gate-level
+  simulation 24 of 24, mutants 28 of 30 and 18 of 20 (93.3% and 90.0%);
+- rtl 7 of 7, with the note that 74 of 22,760 compare points (lane 0's
+  ``burst_sum_i`` and ``burst_sum_q``) rest on 20,000 random cycles and not
+  on a proof.
+
+``rtl`` had failed in both earlier runs of this level (1,388 and 1,389
+registers reported different, after about two hours beside the other
+checks), and once on the base level (run signoff-closure), where ``--only
+rtl`` on the same files then passed. Alone it passes here in three minutes
+on the same files. The difference lies in the run around the check, not in
+the design, so ``make signoff`` runs ``rtl`` alone and the row is gone.
+
+The same four base-design mutants survive in this level's draw as in
+clip-signoff-b. Control mutant 105 (``channelizer_sample_fifo.sv:29``,
+``write_pointer`` without its reset) changes no output, by this argument:
+the FIFO's ``flush`` is ``~rx_enable | rx_reset``, ``rx_enable`` resets to
+0, so the first edge after reset clears the pointer, and with ``count`` at
+0 no entry is read before then. The mutant check did not prove it
+equivalent in this draw, and no bench case can catch it.
+
+Own checks on the release parts' outputs are in ``runs/eco_clip.rst``.

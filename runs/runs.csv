@@ -38,3 +38,10 @@ clip-signoff-whole,2026-12-26,3e6ea62,full sign-off of the clip-leaves layout al
 clip-signoff-a,2026-12-26,3e6ea62,first part of the clip level's sign-off on the clip-leaves layout (-j 4 --only; 20 checks pass; slack open; SIGNOFF PARTIAL),-0.069,,0.033,,,
 clip-signoff-b,2026-12-26,3e6ea62,second part of the clip level's sign-off on the clip-leaves layout (-j 4 --only; drc lvs ir power macros gatesim mutants pass; rtl and routing open; record an error; SIGNOFF FAIL),,,,0,0,
 views-clip,2026-12-26,0ab12fb,make views-clip on the clip-leaves layout (GDS LEF netlist Liberty and SPEF at three corners SDC for two modes),,,,,,
+clip-two-cycle,2026-12-26,408091f,first part of the clip level's sign-off with constraints/clip.sdc on the clip-leaves layout (-j 4 --only; 20 passed; slack passed every item and failed on its stale pending row),0.026,,0.033,,,
+clip-release-timing,2026-12-26,79dc247,first part of the clip level's release sign-off (-j 4 --record --only; 21 passed; 13 figures recorded; SIGNOFF PARTIAL),0.026,,0.033,,,
+views-clip-two-cycle,2026-12-26,79dc247,make views-clip with constraints/clip.sdc (the func SDC carries the two multicycle paths),,,,,,
+clip-release-rest,2026-12-26,79dc247,second part of the clip level's release sign-off (-j 4 --record --only; drc lvs ir power macros gatesim mutants pass; routing open on its tool row; SIGNOFF PARTIAL),,,,0,0,
+clip-release-rtl-row,2026-12-26,79dc247,rtl of the clip level alone (-j 4 --record --only rtl; 7 of 8 items; failed on its stale pending row; record an error since rtl gives no figure),,,,,,
+clip-release-rtl,2026-12-26,b414e42,rtl of the clip level alone (-j 4 --only rtl; 7 of 7 items in 176 s; SIGNOFF PARTIAL),,,,,,
+own-checks-clip-release,2026-12-26,b414e42,make clip-signoff-links own-checks-clip clip-count on the release parts' folders (8 of 8 own checks pass; 345 changed instances 0.63%),,,,,,

@@ -43,33 +43,35 @@ corners.
 The clip ECO level's figures come from the layout that `make clip` built
 with the files of commit 6a13b70 from release-1.0's layout, rebuilt on this
 machine from the committed files (54,378 standard cells and 3,827,066 um of
-wire, as in release-1.0). A whole sign-off run of that layout, alone with
-`-j 4`, was stopped by the kernel for want of memory after 20 checks, so it
-ran in two parts with `--only`, one after the other, alone, with the files
-of commit 3e6ea62: `clip-signoff-a` (function, logic and timing checks)
-and `clip-signoff-b` (gate-level simulation, mutants, RTL, power, IR,
-routing, DRC, LVS and the rest) (`runs/eco_clip.rst`,
-`runs/release_1_0.rst`, excerpts in `runs/clip-signoff_eco_reports.rst`).
+wire, as in release-1.0). Later commits changed the clip's RTL only by an
+assertion, which synthesis drops: the synthesized netlist stayed the same
+byte for byte, so every layout stage kept its content stamp. This level's
+sign-off runs in three parts with `--only`, one after the other, alone, as
+`make signoff` runs it, because whole runs were stopped by the kernel for
+memory: `clip-release-timing` and `clip-release-rest` with the files of
+commit 79dc247, and `clip-release-rtl` with the same files and the `rtl`
+row taken out of the pending list, as commit b414e42 has it
+(`runs/eco_clip.rst`, `runs/release_1_0.rst`). Together they run every check once.
 
 | Target | Limit | Clip ECO level (`malambo_eco`) | Run |
 |---|---|---|---|
-| Core clock at slow, func | 11.111 ns, setup and hold met | setup -0.069 ns (`search_clip_level[1]` through lane 0's clip to `pair_q[12]`, 2 of 14,023 endpoints), hold +0.085 ns; open | clip-signoff-a |
-| Func at typical and fast | met | setup +3.778 and +5.301 ns; hold +0.068 and +0.042 ns | clip-signoff-a |
-| Scan shift at slow, typical, fast | met | setup +3.214 ns at slow; hold +0.085, +0.068 and +0.033 ns | clip-signoff-a |
-| Port registers | within 0.5 ns of their clock's mean | `core_clk` 0.465 ns (`sts_irq`), `hst_clk` 0.308 ns, `smp_clk` 0.471 ns, at slow | clip-signoff-a |
-| Clock slew | 150 ps at register clock pins at typical | 134 ps (a base register, `column[237]`), 0 of 6,520 pins over | clip-signoff-a |
-| Changed instances | under 2% of the signed-off database's 54,378 | 316 added, 1 resized, none removed or moved; 345 (0.63%) by `make clip-count`, which also counts 28 antenna diodes | clip-signoff-a |
-| Frozen outline, pins, pin order, placement | unchanged but named exceptions | unchanged, no exception | clip-signoff-a |
-| Slew, capacitance, fanout | Liberty and SDC limits | 0 pins over (19 of 19 items) | clip-signoff-a |
-| Bench, coverage | every run passes; 90% lines and branches | 17 of 17 items, among them the clip run with its three cases; 100% and 100% | clip-signoff-a |
-| Equivalence with the patched netlist, crossings, grid, antenna | pass | pass | clip-signoff-a |
-| DRC, LVS | SIGNOFF PASS | both pass, 0 DRC violations (863 KLayout rules and density) | clip-signoff-b |
-| Static IR drop | 3% per rail | 0.111% (1.33 mV) on VDD, 0.168% (2.02 mV) on VSS | clip-signoff-b |
-| Routing | signals on Metal1 to Metal5, no violations, no shorts | 0 violations; 3,856,588 um; `top_layer` open on its `tool:` row | clip-signoff-b |
-| Gate-level simulation, mutants | every run passes; 85% and 70% | 24 of 24; mutants 93.3% and 90.0%, the clip's mutant caught by the new case `clip_lanes` | clip-signoff-b |
-| RTL against the final netlist | proved | 1,389 of 6,528 registers reported different, cause not found; open | clip-signoff-b |
-| Power | none set | 13.89 mW on the bench workload | clip-signoff-b |
-| Full sign-off | SIGNOFF PASS | not reached: the two parts end SIGNOFF PARTIAL (20 passed, `slack` open) and SIGNOFF FAIL (7 passed, `rtl` and `routing` open, `record` an error because no whole run has recorded this level's figures in `runs/signoff.csv`) | clip-signoff-a, -b |
+| Core clock at slow, func | 11.111 ns, setup and hold met | setup +0.026 ns (`u_viterbi.cycle[0]` to bank 0's `metric_out[384]`), hold +0.085 ns; the paths from the search level to the lanes have two cycles (`constraints/clip.sdc`, with its proof and an assertion) | clip-release-timing |
+| Func at typical and fast | met | setup +3.778 and +5.301 ns (the `sts_busy` register to its pad); hold +0.068 and +0.042 ns | clip-release-timing |
+| Scan shift at slow, typical, fast | met | setup +3.214 ns at slow (`rst_n` to `g_slot[5]`); hold +0.085, +0.068 and +0.033 ns | clip-release-timing |
+| Port registers | within 0.5 ns of their clock's mean | `core_clk` 0.465 ns (`sts_irq`), `hst_clk` 0.308 ns, `smp_clk` 0.471 ns, at slow | clip-release-timing |
+| Clock slew | 150 ps at register clock pins at typical | 134 ps (a base register, `column[237]`), 0 of 6,520 pins over | clip-release-timing |
+| Changed instances | under 2% of the signed-off database's 54,378 | 316 added, 1 resized, none removed or moved; 345 (0.63%) by `make clip-count`, which also counts 28 antenna diodes | clip-release-timing |
+| Frozen outline, pins, pin order, placement | unchanged but named exceptions | unchanged, no exception | clip-release-timing |
+| Slew, capacitance, fanout | Liberty and SDC limits | 0 pins over (19 of 19 items) | clip-release-timing |
+| Bench, coverage | every run passes; 90% lines and branches | 17 of 17 items, among them the clip run with its three cases; 100% and 100% | clip-release-timing |
+| Equivalence with the patched netlist, crossings, grid, antenna, exceptions | pass | pass | clip-release-timing |
+| DRC, LVS | SIGNOFF PASS | both pass, 0 DRC violations (863 KLayout rules and density) | clip-release-rest |
+| Static IR drop | 3% per rail | 0.111% (1.33 mV) on VDD, 0.168% (2.02 mV) on VSS | clip-release-rest |
+| Routing | signals on Metal1 to Metal5, no violations, no shorts | 0 violations, 0 opens, 0 shorts; 3,856,588 um; `top_layer` open on its `tool:` row | clip-release-rest |
+| Gate-level simulation, mutants | every run passes; 85% and 70% | 24 of 24; mutants 93.3% and 90.0% | clip-release-rest |
+| RTL against the final netlist | proved | 7 of 7 items; 74 of 22,760 compare points (lane 0's burst sums) rest on 20,000 random cycles, not on a proof | clip-release-rtl |
+| Power | none set | 13.89 mW on the bench workload | clip-release-rest |
+| Full sign-off | SIGNOFF PASS | not reached: each part ends SIGNOFF PARTIAL, as any `--only` run does; every check passed in its part but `routing`, open on its `tool:` row | clip-release-timing, -rest, -rtl |
 
 ## Status
 
@@ -103,39 +105,47 @@ Open:
   the demodulator unit test stands in (a note of the `mutants` check, which
   passes).
 - The per-bin clip of the late change (`eco/`, `doc/eco_clip.rst`) is
-  built and has run through sign-off in two parts, but it is not signed
-  off. `make clip` inserts it into release-1.0's final database (commit
+  built and has run through every check of sign-off, in three parts.
+  `make clip` inserts it into release-1.0's final database (commit
   6a13b70: 297 cells, 361 nets routed to 0 violations), with every scan
   link kept and the new registers clocked from leaves beside them, then
   runs the base flow's three timing passes (through `eco/pass.tcl`, which
   lets repair go past nets whose session global route is partial) and
-  finishes the GDS; 345 instances change (0.63%). `slack` stays open on
-  its pending row: setup -0.069 ns at slow in `func` on 2 endpoints, from
-  the level registers through lane 0's clip, whose nets are routed at 2 to
-  4 times their extent round a region whose vertical tracks are taken.
-- The clip level's second part, `clip-signoff-b`, passed DRC (0
-  violations), LVS, IR drop (0.168%), power (13.89 mW), macros, gate-level
-  simulation (24 of 24) and mutants (93.3% and 90.0%). The mutant that
-  survived in lane 1's clip is caught now by the case `clip_lanes`, which
-  searches four telegrams at level 6, one in each lane. Four mutants of the
-  base design survive in this level's draw: the three that
-  `doc/verification.rst` lists, and one more (control mutant 105,
-  `channelizer_sample_fifo.sv:29`, the write pointer never reset), which
-  has no bench case yet. `rtl` stays open on its pending row: 1,389 of
-  6,528 registers reported different, the host link's output FIFO entries
-  first, as in the earlier clip layout's run and once on the base level,
-  while equivalence with the patched netlist and gate-level simulation
-  pass; the cause is not found. `record` is an error, because the level's
-  figures can enter `runs/signoff.csv` only from a whole run. The own
-  checks pass on this layout: scan shift through all 8 chains with the 8
-  new registers, reset states, current density, floorplan (61.5% final
-  utilization), signal layers, pads, and clock slew and SRAM clock latency
-  on the first part's extraction (`runs/eco_clip.rst`).
-- Release 1.0 is therefore not complete: the base level's figures come from
-  run `release-1.0-again` (commit bf488a5's files, the same layout), the
-  clip level's from two partial runs, and no single `make signoff` from one
-  commit has run both levels to the end. `make signoff` runs the clip
-  level whole with `-j 4`, which this machine's 48 GiB did not hold.
+  finishes the GDS; 345 instances change (0.63%). The passes left setup
+  at -0.069 ns on the paths from the sequencer's level copy through lane
+  0's clip, whose nets are routed at 2 to 4 times their extent. Those
+  paths have two cycles: the copy is loaded only at a search start, and
+  no lane register loads until the first bin arrives, at least eight
+  cycles later. `constraints/clip.sdc` says so for the clip level's
+  functional mode, `doc/eco_clip.rst` gives the proof, and the assertion
+  `level_two_cycles` in the patched search engine checks it in every bench
+  run (seen to fail on a copy that takes a one-shot search while busy).
+  The layout's passes were run without that file, against single-cycle
+  paths.
+- The clip level's parts pass every check but `routing` (its `tool:` row):
+  timing in both modes at three corners, clocks, frozen, goals, bench,
+  coverage, DRC, LVS, IR drop, power, gate-level simulation, mutants and
+  the RTL comparison. `rtl` failed twice beside the other checks (1,389
+  registers reported different after two hours) and passed alone in three
+  minutes on the same files, so `make signoff` runs it alone; 74 of its
+  22,760 compare points rest on random simulation rather than a proof (a
+  note of the check). Four mutants of the base design survive in this
+  level's draw: the three that `doc/verification.rst` lists, and control
+  mutant 105 (`channelizer_sample_fifo.sv:29`, the write pointer without
+  its reset), which changes no output: the FIFO's flush, `~rx_enable |
+  rx_reset`, clears the pointer on the first edge after reset, since
+  `rx_enable` resets to 0, and no entry is read before it. The mutant
+  check did not prove it in this draw. The clip level is not signed off
+  in one run: a partial run ends SIGNOFF PARTIAL by design, and a whole
+  run of this level does not fit in this machine's memory.
+- Release 1.0 is not complete. The base level's figures come from run
+  `release-1.0-again` (commit bf488a5's files; the base level's design,
+  constraints, flow and sign-off configuration are unchanged since), and
+  the clip level's from its three parts at commits 79dc247 and b414e42. No
+  single `make signoff` from a clean checkout has run both levels: it
+  rebuilds every stage (about 90 minutes for the base flow and more for
+  the clip), then signs off the base level whole and the clip level in
+  its three parts, one after the other.
 - Two weaknesses of the plan, listed in `doc/design_review.rst` (M1, M2):
   strong telegrams also give bad-CRC reports at nearby anchors, and
   telegrams that start between columns are often lost.
@@ -145,8 +155,9 @@ the machine. The kernel stopped base-level runs at 44.6 and 44.5 GB with a
 4.5 GB layout run beside them, and alone at 49.0 GB with `-j 8`; alone with
 `-j 6` the base level's ran to the end. It stopped the clip level's whole
 runs alone at 49.0 GB with `-j 6` and at over 41 GB with `-j 4`, each just
-after the timing checks; run in two parts, the second part's main process
-reached 46 GiB and ended. The chip is flat, so flat timing across a hierarchy does not apply.
+after the timing checks. Run in parts, the clip level's second part took
+47,296 of the machine's 48,327 MiB at its peak (run clip-release-rest),
+and ended. The chip is flat, so flat timing across a hierarchy does not apply.
 
 ## Using the repository
 
