@@ -285,7 +285,9 @@ views-clip: $(CLIP_FLOW)/final/malambo_chip.gds
 # Together the parts run every check once. rtl runs alone: beside the other
 # checks it reported 1,389 registers different after two hours (run
 # clip-signoff-b), and alone it proved them in three minutes (run
-# clip-release-rtl). It gives no figure, so its part does not record.
+# clip-release-rtl). It gives no figure, so its part does not record. For
+# the same reason the base level's rtl runs alone again after its whole run
+# (run release-1.0-base and its row in signoff/pending).
 # build/signoff/malambo_eco then links the folders that the own checks and
 # the excerpts read.
 CLIP_PART_timing := lock,design,bench,coverage,size,equiv,structure,crossings,frozen,placement,grid,antenna,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,rebuilt,goals
@@ -294,6 +296,7 @@ CLIP_PART_rest := mutants,gatesim,macros,routing,power,ir,drc,lvs,levels,faults,
 signoff: $(BUILD)/final/malambo_chip.gds $(CLIP_FLOW)/final/malambo_chip.gds
 	status=0; \
 	signoff run signoff/malambo.toml -j 6 --record --out build/signoff/malambo || status=1; \
+	signoff run signoff/malambo.toml -j 4 --only rtl --out build/signoff/malambo_rtl || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(foreach part,timing rest,signoff run signoff/malambo_eco.toml -j 4 --record --only $(CLIP_PART_$(part)) \
 	  --out build/signoff/malambo_eco_$(part) || status=1;) \

@@ -469,3 +469,34 @@ the FIFO's ``flush`` is ``~rx_enable | rx_reset``, ``rx_enable`` resets to
 equivalent in this draw, and no bench case can catch it.
 
 Own checks on the release parts' outputs are in ``runs/eco_clip.rst``.
+
+Base level: runs release-1.0-base and release-1.0-base-rtl
+----------------------------------------------------------
+
+``signoff run signoff/malambo.toml -j 6 --record`` ran alone with the files
+of commit b414e42 on release-1.0's layout (the base level's design,
+constraints, flow and sign-off configuration are unchanged since commit
+77662cc; the stages kept their content stamps). It ends SIGNOFF FAIL after
+96 minutes: 27 checks passed, ``routing`` open on its ``tool:`` row (tried
+again, the same 40 bond-pad nets), and ``rtl`` failed with 1,387 of 6,520
+registers reported different, the host link's output FIFO entries first.
+Every figure equals release-1.0's: setup +0.021 ns and hold +0.085 ns at
+slow in ``func``, worst hold +0.038 ns (``shift``, fast), clock slew 134.22
+ps, IR drop 0.111% and 0.167%, power 13.87 mW, 3,827,066 um of wire,
+gate-level simulation 22 of 22, mutants 93.3% and 95.0%, DRC 0 and LVS
+pass; ``record`` wrote the same 14 figures to ``runs/signoff.csv``. The
+machine's memory in use peaked at 48,019 of 48,327 MiB a minute after the
+timing checks.
+
+The ``rtl`` check read the RTL at once, then ran its first proof for 70
+minutes beside the other checks, then read the RTL a second time with
+optimisation and reported the differences. ``signoff run --only rtl`` alone
+on the same files (run release-1.0-base-rtl) proved all 7 items in 145 s
+with the first reading; 73 of 22,736 compare points rest on 20,000 random
+cycles (a note). The clip level showed the same in runs clip-signoff-b and
+clip-release-rtl. The fault lies in the run around the check, so the item
+is a ``tool:`` row in ``signoff/pending`` and ``make signoff`` runs ``rtl``
+alone after the whole run, which stands in. ``make own-checks`` on the
+run's outputs passed 8 of 8 (run own-checks-base-release; clock-path slew
+0.531 ns at the ``core_clk`` pad at slow, final utilization 61.2%).
+Excerpts: ``runs/release-1.0-base_reports.rst``.

@@ -45,3 +45,6 @@ clip-release-rest,2026-12-26,79dc247,second part of the clip level's release sig
 clip-release-rtl-row,2026-12-26,79dc247,rtl of the clip level alone (-j 4 --record --only rtl; 7 of 8 items; failed on its stale pending row; record an error since rtl gives no figure),,,,,,
 clip-release-rtl,2026-12-26,b414e42,rtl of the clip level alone (-j 4 --only rtl; 7 of 7 items in 176 s; SIGNOFF PARTIAL),,,,,,
 own-checks-clip-release,2026-12-26,b414e42,make clip-signoff-links own-checks-clip clip-count on the release parts' folders (8 of 8 own checks pass; 345 changed instances 0.63%),,,,,,
+release-1.0-base,2026-12-26,b414e42,full sign-off of the base level on release-1.0's layout alone with -j 6 --record (27 passed; routing open on its tool row; rtl failed with 1387 registers after its first proof ran 70 minutes; SIGNOFF FAIL),0.021,,0.038,0,0,
+release-1.0-base-rtl,2026-12-26,b414e42,rtl of the base level alone on the same files (-j 4 --only rtl; 7 of 7 items in 145 s; SIGNOFF PARTIAL),,,,,,
+own-checks-base-release,2026-12-26,b414e42,make own-checks on release-1.0-base's outputs (8 of 8 pass),,,,,,

@@ -14,31 +14,32 @@ host over an 8-bit valid/ready link. It is one flat chip in IHP SG13G2 at
 
 Each figure names the run that made it; runs are listed in `runs/runs.csv`,
 and the full sign-off runs' figures in `runs/signoff.csv`. The base level's
-figures come from run `release-1.0`, built and signed off from the files of
-commit 77662cc (`runs/release_1_0.rst`, excerpts in
-`runs/release-1.0_reports.rst`), in both modes at the slow, typical and fast
-corners.
+layout is run `release-1.0`'s, built from the files of commit 77662cc; its
+figures come from run `release-1.0-base`, a whole sign-off run alone with
+the files of commit b414e42, and they equal release-1.0's
+(`runs/release_1_0.rst`, excerpts in `runs/release-1.0-base_reports.rst`),
+in both modes at the slow, typical and fast corners.
 
 | Target | Limit | Base level (`malambo`) | Run |
 |---|---|---|---|
-| Core clock at slow, 1.08 V, 125 C, func | 11.111 ns, setup and hold met | setup +0.021 ns (`u_viterbi.cycle[0]` to bank 0's `metric_out[384]`), hold +0.085 ns | release-1.0 |
-| Func at typical and fast | met | setup +3.779 and +5.302 ns (the `sts_busy` register to its pad); hold +0.068 and +0.045 ns | release-1.0 |
-| Scan shift, 20 MHz | met | setup +3.338 ns at slow (`rst_n` to `g_slot[5]`); hold +0.085, +0.068 and +0.038 ns at slow, typical and fast | release-1.0 |
-| Port registers | within 0.5 ns of their clock's mean | `core_clk` 0.459 ns (`sts_irq` at 2.436 ns, mean 2.895), `hst_clk` 0.308 ns, `smp_clk` 0.471 ns, at slow | release-1.0 |
-| Insertion delay at slow | none set | `core_clk` registers 2.895 ns mean; SRAM clock pins 2.08 to 2.38 ns | release-1.0 |
-| Clock slew | 150 ps at register clock pins at typical; 0.6 ns at every clock pin (SDC) | 134 ps at typical; 0.531 ns worst at slow (the `core_clk` pad) | release-1.0 |
+| Core clock at slow, 1.08 V, 125 C, func | 11.111 ns, setup and hold met | setup +0.021 ns (`u_viterbi.cycle[0]` to bank 0's `metric_out[384]`), hold +0.085 ns | release-1.0-base |
+| Func at typical and fast | met | setup +3.779 and +5.302 ns (the `sts_busy` register to its pad); hold +0.068 and +0.045 ns | release-1.0-base |
+| Scan shift, 20 MHz | met | setup +3.338 ns at slow (`rst_n` to `g_slot[5]`); hold +0.085, +0.068 and +0.038 ns at slow, typical and fast | release-1.0-base |
+| Port registers | within 0.5 ns of their clock's mean | `core_clk` 0.459 ns (`sts_irq` at 2.436 ns, mean 2.895), `hst_clk` 0.308 ns, `smp_clk` 0.471 ns, at slow | release-1.0-base |
+| Insertion delay at slow | none set | `core_clk` registers 2.895 ns mean; SRAM clock pins 2.08 to 2.38 ns | release-1.0-base |
+| Clock slew | 150 ps at register clock pins at typical; 0.6 ns at every clock pin (SDC) | 134 ps at typical; 0.531 ns worst at slow (the `core_clk` pad) | release-1.0-base |
 | Search cycles per column | 37,800 | 27,662 | bench `workload` |
-| Core utilization | at least 56% of the final layout | 61.2% final, 50.3% placed | release-1.0 |
-| Die | at most 9,684,000 um2 | 3,096 x 3,096 um, 9,585,216 um2 | release-1.0 |
-| Static IR drop | 3% per rail | 0.111% (1.33 mV) on VDD, 0.167% (2.00 mV) on VSS | release-1.0 |
-| Routing | signals on Metal1 to Metal5, no overflow, no violations, no shorts | 0 overflow, 0 violations, 0 antenna nets, no short; 3,827,066 um | release-1.0 |
-| Slew, capacitance, fanout | Liberty and SDC limits | 0 pins over in both modes at all corners | release-1.0 |
-| Bench, coverage, mutants | every run passes; 90% lines and branches | 16 of 16 items; 100% and 100%; mutants 93.3% and 95.0% | release-1.0 |
-| Gate-level simulation of the final netlist | every run passes | 22 of 22 | release-1.0 |
-| RTL against the final netlist | proved | 7 of 7 items | release-1.0 |
-| DRC, LVS | SIGNOFF PASS | both pass (SRAMs, pads and fillers as black boxes) | release-1.0 |
-| Power | none set | 13.87 mW on the bench workload | release-1.0 |
-| Full sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, `routing` open on its `tool:` row | release-1.0-again |
+| Core utilization | at least 56% of the final layout | 61.2% final, 50.3% placed | release-1.0-base |
+| Die | at most 9,684,000 um2 | 3,096 x 3,096 um, 9,585,216 um2 | release-1.0-base |
+| Static IR drop | 3% per rail | 0.111% (1.33 mV) on VDD, 0.167% (2.00 mV) on VSS | release-1.0-base |
+| Routing | signals on Metal1 to Metal5, no overflow, no violations, no shorts | 0 overflow, 0 violations, 0 antenna nets, no short; 3,827,066 um | release-1.0-base |
+| Slew, capacitance, fanout | Liberty and SDC limits | 0 pins over in both modes at all corners | release-1.0-base |
+| Bench, coverage, mutants | every run passes; 90% lines and branches | 16 of 16 items; 100% and 100%; mutants 93.3% and 95.0% | release-1.0-base |
+| Gate-level simulation of the final netlist | every run passes | 22 of 22 | release-1.0-base |
+| RTL against the final netlist | proved | failed in the whole run (1,387 registers reported different after its first proof ran 70 minutes); 7 of 7 items alone on the same files in 145 s, 73 of 22,736 compare points resting on random cycles; a `tool:` row | release-1.0-base, release-1.0-base-rtl |
+| DRC, LVS | SIGNOFF PASS | both pass (SRAMs, pads and fillers as black boxes) | release-1.0-base |
+| Power | none set | 13.87 mW on the bench workload | release-1.0-base |
+| Full sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass, `routing` open on its `tool:` row, `rtl` failed (passes alone, now a `tool:` row); `release-1.0-again` ended SIGNOFF OPEN on the same layout | release-1.0-base |
 
 The clip ECO level's figures come from the layout that `make clip` built
 with the files of commit 6a13b70 from release-1.0's layout, rebuilt on this
@@ -82,8 +83,8 @@ filled GDS with seal ring: pad ring, macro grid with an open corridor through
 the centre slot, power grid, scan chains, a designed clock tree, global and
 detailed routing, a scripted three-pass ECO (functional, slow edges, then
 scan shift, each timed in both modes), fill and seal ring. In run
-release-1.0 every check of the base level passes but `routing`, whose
-`top_layer` item is a `tool:` row: setup and hold in both modes at all three
+release-1.0-base every check of the base level passes but `routing`, whose
+`top_layer` item is a `tool:` row, and `rtl` (below): setup and hold in both modes at all three
 corners, slew and capacitance, DRC, LVS, IR drop, clocks, crossings,
 gate-level simulation, equivalence and the RTL comparison. The own checks
 pass 8 of 8. The RTL is frozen (`runs/rtl_freeze.rst`), with the die at
@@ -91,11 +92,17 @@ pass 8 of 8. The RTL is frozen (`runs/rtl_freeze.rst`), with the die at
 
 Open:
 
-- The base level is not signed off: its full run `release-1.0-again`
-  (same layout, shorter pending list, `-j 6`) ends SIGNOFF OPEN, with every
-  check passed but `routing`, which stays open on its `tool:` row. The
-  first run, `release-1.0`, failed only on the two pending rows whose checks
-  now pass (removed since).
+- The base level is not signed off. Its whole run `release-1.0-base`
+  (commit b414e42's files, alone, `-j 6`) ends SIGNOFF FAIL: `routing` is
+  open on its `tool:` row, and `rtl` failed. That check's first proof ran
+  for 70 minutes while the sign-off's own main process held up to 48.0 of
+  the machine's 48.3 GB, and its second, optimised reading of the RTL then
+  reported 1,387 registers different; alone on the same files it proved
+  all 7 items in 145 s (run `release-1.0-base-rtl`), as in the whole runs
+  `release-1.0` and `release-1.0-again` (SIGNOFF OPEN). It is now a `tool:`
+  row, and `make signoff` runs `rtl` alone after the whole run, which
+  stands in. A whole run in which `rtl` passes will fail that row ("nothing
+  fails under it") until the row is removed.
 - `routing` (a `tool:` row in `signoff/pending`): the check counts the kit's
   bond pad cells as signal wiring above Metal5, so
   `scripts/own/signal_layers.py` stands in and finds no routed wire above
@@ -138,14 +145,16 @@ Open:
   check did not prove it in this draw. The clip level is not signed off
   in one run: a partial run ends SIGNOFF PARTIAL by design, and a whole
   run of this level does not fit in this machine's memory.
-- Release 1.0 is not complete. The base level's figures come from run
-  `release-1.0-again` (commit bf488a5's files; the base level's design,
-  constraints, flow and sign-off configuration are unchanged since), and
-  the clip level's from its three parts at commits 79dc247 and b414e42. No
-  single `make signoff` from a clean checkout has run both levels: it
-  rebuilds every stage (about 90 minutes for the base flow and more for
-  the clip), then signs off the base level whole and the clip level in
-  its three parts, one after the other.
+- Release 1.0 is not complete. Both levels' sign-off ran on the files of
+  commit b414e42 (the clip level's timing and rest parts on 79dc247, whose
+  sign-off inputs differ only by the pending row of `rtl`, a check those
+  parts do not run), from layouts that content-stamped stages of earlier
+  commits built. No single `make signoff` from a clean checkout has run:
+  it rebuilds every stage (about 90 minutes for the base flow and more for
+  the clip), then signs off the base level whole with `rtl` again alone,
+  and the clip level in its three parts, one after the other. The own
+  checks pass 8 of 8 on both levels (runs own-checks-base-release and
+  own-checks-clip-release).
 - Two weaknesses of the plan, listed in `doc/design_review.rst` (M1, M2):
   strong telegrams also give bad-CRC reports at nearby anchors, and
   telegrams that start between columns are often lost.
