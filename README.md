@@ -84,10 +84,10 @@ the centre slot, power grid, scan chains, a designed clock tree, global and
 detailed routing, a scripted three-pass ECO (functional, slow edges, then
 scan shift, each timed in both modes), fill and seal ring. In run
 release-1.0-base every check of the base level passes but `routing`, whose
-`top_layer` item is a `tool:` row, and `rtl` (below): setup and hold in both modes at all three
-corners, slew and capacitance, DRC, LVS, IR drop, clocks, crossings,
-gate-level simulation, equivalence and the RTL comparison. The own checks
-pass 8 of 8. The RTL is frozen (`runs/rtl_freeze.rst`), with the die at
+`top_layer` item is a `tool:` row, and `rtl`, which passes alone (below):
+setup and hold in both modes at all three corners, slew and capacitance,
+DRC, LVS, IR drop, clocks, crossings, gate-level simulation and
+equivalence. The own checks pass 8 of 8. The RTL is frozen (`runs/rtl_freeze.rst`), with the die at
 3,096 um and the core at 2,384.16 x 2,385.18 um.
 
 Open:
@@ -166,7 +166,8 @@ the machine. The kernel stopped base-level runs at 44.6 and 44.5 GB with a
 runs alone at 49.0 GB with `-j 6` and at over 41 GB with `-j 4`, each just
 after the timing checks. Run in parts, the clip level's second part took
 47,296 of the machine's 48,327 MiB at its peak (run clip-release-rest),
-and ended. The chip is flat, so flat timing across a hierarchy does not apply.
+and the base level's whole run 48,019 MiB (run release-1.0-base); both
+ended. The chip is flat, so flat timing across a hierarchy does not apply.
 
 ## Using the repository
 
@@ -184,7 +185,7 @@ kit in `$PDK_ROOT`.
 | `make cts`, `make grt` | clock tree and global route (stops on overflow) |
 | `make route`, `make eco`, `make final` | detailed route, the three ECO passes, fill, seal ring and GDS |
 | `make clip` | the per-bin clip ECO on the signed-off database, in `build/clip` |
-| `make signoff` | every stage to GDS for both levels, the full sign-off run of each (recorded in `runs/signoff.csv`), the own checks and the ECO's change count |
+| `make signoff` | every stage to GDS for both levels; the base level's whole sign-off run and its `rtl` check again alone, the clip level's sign-off in three parts (timing, rest, `rtl`), their figures recorded in `runs/signoff.csv`; the own checks and the ECO's change count |
 | `make views` | hand-off views of both levels: GDS, LEF, Liberty and SPEF at each corner, netlist, SDC for each mode (`make views-base`, `make views-clip` for one level) |
 | `make excerpts RUN=name COMMIT=hash` | report excerpts of a full run of both levels for `runs/` |
 | `make own-checks` | the project's own checks on the final layout (`scripts/own`) |
