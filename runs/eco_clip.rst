@@ -594,3 +594,64 @@ the pad table. ``make clip-count`` counts 344 added, 0 removed, 1 resized
 and 0 moved: 345 changed instances, 0.63% of 54,378, under the bound of
 1,088. The report excerpts of the two release parts are in
 ``runs/clip-release_eco_reports.rst``.
+
+Clock slew at a slot-register leaf
+----------------------------------
+
+The clip level's slowest clock edge is at the input of
+``clkbuf_leaf_15_clock_slot_registers_net``: 0.545 ns at slow, 0.491 ns at
+typical and 0.454 ns at fast (runs own-checks-clip-release and
+release-1.0-clean). That is inside the 0.6 ns limit, but well over the base
+level's worst pins at typical and fast (0.354 ns and 0.275 ns at
+``clock_delay19619/A``; 0.531 ns at slow at the ``core_clk`` pad).
+
+The insertion did not connect anything to that part of the tree. The pin
+is a load of ``clknet_3_6_0_clock_slot_registers_net``, which
+``clkbuf_3_6_0_clock_slot_registers_net`` at (1,625, 1,459) drives to the
+slot registers' leaf buffers 10, 11, 14, 15 and 16. Leaf 15, at (1,676,
+1,841), is the farthest, 380 um north of the driver. The net has the same
+driver and loads in both databases, and the timing passes left its wiring
+as the insertion stage wrote it. The insertion's route step did change it.
+``eco/clip.tcl`` removes the wiring of the nets that it touched and routes
+them again (incremental global route, then detailed route), and the
+detailed route started at 3,492 violations in the crowded lanes' region
+and repaired them over 14 iterations. In that step the routers rerouted
+existing nets around the new cells, so 561 of the 50,730 nets that the two
+databases share have new wiring. 28 of them are clock nets, and only 5 of
+those reach the new registers and their leaf buffer. This net is one of
+the other 23. The route is about as long as before but climbs and drops between the
+layers far more often:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clknet_3_6_0_clock_slot_registers_net``
+     - Base level
+     - Clip level
+   * - wire (Metal2, Metal3, Metal4, Metal5)
+     - 1,138 um (367, 488, 57, 224)
+     - 1,128 um (259, 395, 153, 318)
+   * - vias
+     - 26
+     - 65
+   * - resistors in the typical extraction, and their sum
+     - 26, 1.02 kOhm
+     - 47, 1.80 kOhm
+   * - total capacitance in the typical extraction
+     - 0.236 pF
+     - 0.224 pF
+
+These figures were read from the final databases of the base build and
+clip build 6a13b70 (the insertion stage's database has the same wiring as
+the clip's final one) and from the typical extractions of runs
+release-1.0-base and clip-release-timing (row clock-slew-reading in
+``runs/runs.csv``); nothing was run again. The extra resistance lies
+between the driver and the far leaf, so that leaf's input sees the slowest
+edge. The base level's slew at this pin was not read, only that its worst
+pins lie elsewhere.
+
+This is a known point for a later ECO. The insertion should leave the
+clock tree's wiring as signed off, for example by keeping the wiring of
+clock nets it does not touch fixed while it routes, or else route this net
+again along the tree's own layers after the insertion and check the clock
+slew at every corner before the timing passes.

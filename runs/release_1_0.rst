@@ -1,9 +1,11 @@
 Release 1.0 runs
 ================
 
-This record covers the sign-off runs of release 1.0: the base level
-(``signoff/malambo.toml``, run ``release-1.0``) and the clip ECO level
-(``signoff/malambo_eco.toml``, run ``release-1.0-eco``). Both layouts and
+Release 1.0 is the design of commit eec8f32. Run ``release-1.0-clean``
+built both levels from a clean checkout of it and ran their sign-off (last
+section). The sections before it record the runs that led there, starting
+with the base level (``signoff/malambo.toml``, run ``release-1.0``) and the
+clip ECO level (``signoff/malambo_eco.toml``, run ``release-1.0-eco``). Both layouts and
 both runs come from the files of commit 77662cc, in a checkout whose build
 folder kept the content-stamped stages of earlier runs, so that a stage was
 redone only where its inputs' content had changed. Each row in
@@ -373,7 +375,7 @@ corner (``doc/integration.rst``). The views are build outputs and are not
 committed.
 
 Clip ECO level: runs clip-release-timing, clip-release-rest and clip-release-rtl
--------------------------------------------------------------------------------
+--------------------------------------------------------------------------------
 
 The setup miss of clip-signoff-a lies on paths that have two cycles
 (``runs/eco_clip.rst``, Two-cycle level path). Commit 408091f adds
@@ -500,3 +502,141 @@ alone after the whole run, which stands in. ``make own-checks`` on the
 run's outputs passed 8 of 8 (run own-checks-base-release; clock-path slew
 0.531 ns at the ``core_clk`` pad at slow, final utilization 61.2%).
 Excerpts: ``runs/release-1.0-base_reports.rst``.
+
+Release 1.0: run release-1.0-clean
+----------------------------------
+
+``make signoff`` ran in a fresh clone of commit eec8f32, whose design,
+flow, constraints and sign-off inputs are those of b414e42. ``build`` was a
+link to an empty folder on a new machine of the same kind (15 cores, 48 GB),
+and nothing else ran. The run started at 09:57:40 UTC, ended at 15:38:26
+(5 h 40 min 45 s) and exited with status 0. The run's folders and logs were
+not kept in this repository; the lines below are those that it printed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - From
+     - To
+   * - base flow, synthesis to the final GDS
+     - 09:57:40
+     - 10:58:22
+   * - clip copy, synthesis, insertion, three passes, GDS
+     - 10:58:22
+     - 11:57:01
+   * - base whole sign-off (``-j 6``)
+     - 11:57:03
+     - 13:32:00
+   * - base ``rtl`` alone
+     - 13:32:08
+     - 13:34:28
+   * - base own checks
+     - 13:34:28
+     - 13:36:49
+   * - clip timing part
+     - 13:36:49
+     - 13:40:12
+   * - clip rest part
+     - 13:40:13
+     - 15:32:46
+   * - clip ``rtl`` alone
+     - 15:32:50
+     - 15:35:38
+   * - clip own checks and change count
+     - 15:35:38
+     - 15:38:26
+
+Both final layout pictures came out the same byte for byte as
+``runs/malambo_routed.png`` and ``runs/malambo_eco_routed.png``, and
+``--record`` wrote the same values to ``runs/signoff.csv``, so that file did
+not change.
+
+Base level, whole run::
+
+    OPEN  routing      5 of 6 items passed, 2817 s
+            fail top_layer: 40 nets above Metal5: core_clk on TopMetal2 at 1446.000 105.000 um, hst_clk on TopMetal2 at 2991.000 1639.000 um, ...
+    PASS  rtl          7 of 7 items passed, 4019 s
+            note: not a full proof: 73 of 22736 compare points rest on 20000 random cycles
+            note: nothing fails under the pending row malambo:rtl:registers in signoff 1.6d: remove the row if its fault is mended
+    PASS  drc          3 of 3 items passed, 5696 s
+    figures: bench_search_cycles=27662 synth_cells=40292 die_area_um2=9.5852e+06 core_area_um2=5.6867e+06 cell_area_um2=9.0944e+05 wire_length_um=3.8271e+06 power_mw=13.87 period_ns=11.111 setup_slack_ns=0.021448 hold_slack_ns=0.037538 timed_endpoints=36505 exceptions=11 excepted_endpoints=2486 max_delays_ns=51.111
+    SIGNOFF OPEN malambo (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record
+
+Every other check of the whole run passed: lock, design, size, structure,
+bench (16 of 16), crossings, placement, equiv, antenna, parasitics,
+electrical (19 of 19), corners, slack (39 of 39), grid, coverage,
+constrained, exceptions, clocks, sdc, power (1,152 s), ir (2,738 s),
+gatesim (22 of 22), lvs (28 of 28), macros, mutants and goals (2 of 2).
+``rtl`` alone passed 7 of 7 items in 140 s. The own checks passed 8 of 8
+(final utilization 61.2%, placed 50.3%, clock-path slew worst 0.531 ns at
+slow at ``u_pad_core_clk/pad``).
+
+Clip level, timing part, rest part and ``rtl`` alone::
+
+    SIGNOFF PARTIAL malambo_eco (not signed off): 21 passed; not applicable: rebuilt, record; not run: mutants, gatesim, rtl, macros, routing, power, ir, drc, lvs, levels, faults
+    figures: ... setup_slack_ns=0.025574 hold_slack_ns=0.032819 ... multicycles=3
+    PASS  power        5 of 5 items passed, 2324 s
+    OPEN  routing      5 of 6 items passed, 2372 s
+    PASS  macros       23 of 23 items passed, 2553 s
+    PASS  ir           2 of 2 items passed, 3058 s
+    PASS  lvs          28 of 28 items passed, 3129 s
+    PASS  drc          3 of 3 items passed, 5811 s
+    PASS  gatesim      24 of 24 items passed, 6520 s
+    PASS  mutants      3 of 3 items passed, 6752 s
+    figures: wire_length_um=3.8566e+06 power_mw=13.89
+    SIGNOFF PARTIAL malambo_eco (not signed off): 7 passed; open: routing; not applicable: levels, faults, record; not run: ...
+    PASS  rtl          7 of 7 items passed, 168 s
+
+In the timing part, frozen passed 4 of 4 and goals 6 of 6. The clip level's
+own checks passed 8 of 8 (final utilization 61.5%), and ``make clip-count``
+printed ``count: pass, 345 changed instances (0.63%) under 1088 (2% of
+54378)``, with 1 resized and none removed or moved. The clip level's
+clock-path slew was worst at ``clkbuf_leaf_15_clock_slot_registers_net/A``
+(0.545 ns at slow, 0.491 ns at typical, 0.454 ns at fast), against the
+base level's worst pins at 0.531, 0.354 and 0.275 ns; its cause is in
+``runs/eco_clip.rst`` (Clock slew at a slot-register leaf).
+
+These figures equal those of release-1.0-base and the clip-release parts
+on the same files, so their report excerpts
+(``runs/release-1.0-base_reports.rst``, ``runs/clip-release_eco_reports.rst``)
+stand for this run. The own checks' clock slew, utilization and change
+count also equal those of own-checks-base-release and
+own-checks-clip-release.
+
+Verdicts
+~~~~~~~~
+
+Neither level is SIGNOFF PASS. The base level ends SIGNOFF OPEN, with
+``routing`` open on its ``tool:`` row alone: the check counts the kit's
+bond pad cells as signal wiring above Metal5, and
+``scripts/own/signal_layers.py`` stands in. The clip level passes every
+check in its three parts but the same ``routing`` row. It runs in parts,
+each ending SIGNOFF PARTIAL, because a whole run of this level does not fit
+in the machine's memory.
+
+Under the ``tool:`` row ``malambo:rtl:registers``, a whole run in which
+``rtl`` passes gets a note and keeps the verdict OPEN. Release-1.0 showed
+the same under the earlier row ``malambo:rtl``, while the ordinary row
+``malambo:electrical`` failed its run. The row stays, since the fault comes
+and goes: ``rtl`` failed in the whole runs signoff-closure and
+release-1.0-base and passed in release-1.0, release-1.0-again and
+release-1.0-clean.
+
+Memory
+~~~~~~
+
+In 20-second samples, the machine's memory in use peaked at 45,310 MiB at
+12:23:47, in the base whole run, and GNU time gave 46.4 GiB as the largest
+resident set of any process of the run. The sign-off's main process held
+6.6 to 9.4 GiB through the timing checks and ``power`` (until 12:19), grew
+to 43.6 GiB by 12:23:47 and stayed at 31 to 38 GiB until the base run
+ended. The growth began as ``lvs`` started (its folder was made at
+12:19:53) while ``routing`` traced the layout. ``lvs`` wrote its prepared
+layout (``extracted.gds``, 189 MB) at 12:43:53, and ``routing`` passed at
+12:44. The memory is the sign-off's own reading of the layout for those
+two checks, and none of the project's inputs was found to cause it. The
+memory log of release-1.0-base agrees: the machine's peak use, 10,400 MiB
+until then, rose to 48,019 MiB between 08:11:45 and 08:15:05, 26 to 30
+minutes into the run and right after ``power``, and that run's ``lvs``
+wrote ``extracted.gds`` (189 MB) at 08:33:44.

@@ -34,7 +34,7 @@ release-1.0-eco-rest,2026-12-25,1ca8773,sign-off of the clip level's remaining c
 clip-passes,2026-12-25,facc5d8,clip ECO on the 8033e0d insertion with the passes of eco/pass.tcl (two nets kept as routed after RSZ-0074); func slew and shift passes to the final GDS,-0.248,,0.060,0,0,
 base-beside,2026-12-25,17a039e,base sign-off with -j 4 beside a clip build (stopped by the kernel at 44.5 GB after 20 checks passed; no verdict),,,,,,
 clip-leaves,2026-12-26,6a13b70,clip ECO with leaf clock buffers for the new registers; func slew and shift passes to the final GDS (345 instances changed),-0.069,,0.061,0,0,
-clip-signoff-whole,2026-12-26,3e6ea62,full sign-off of the clip-leaves layout alone with -j 4 (stopped by the kernel at over 41 GB after 20 checks: 18 passed, slack open, rebuilt N/A; no report),,,,,,
+clip-signoff-whole,2026-12-26,3e6ea62,full sign-off of the clip-leaves layout alone with -j 4 (stopped by the kernel at over 41 GB after 20 checks: 18 passed; slack open; rebuilt N/A; no report),,,,,,
 clip-signoff-a,2026-12-26,3e6ea62,first part of the clip level's sign-off on the clip-leaves layout (-j 4 --only; 20 checks pass; slack open; SIGNOFF PARTIAL),-0.069,,0.033,,,
 clip-signoff-b,2026-12-26,3e6ea62,second part of the clip level's sign-off on the clip-leaves layout (-j 4 --only; drc lvs ir power macros gatesim mutants pass; rtl and routing open; record an error; SIGNOFF FAIL),,,,0,0,
 views-clip,2026-12-26,0ab12fb,make views-clip on the clip-leaves layout (GDS LEF netlist Liberty and SPEF at three corners SDC for two modes),,,,,,
@@ -48,3 +48,6 @@ own-checks-clip-release,2026-12-26,b414e42,make clip-signoff-links own-checks-cl
 release-1.0-base,2026-12-26,b414e42,full sign-off of the base level on release-1.0's layout alone with -j 6 --record (27 passed; routing open on its tool row; rtl failed with 1387 registers after its first proof ran 70 minutes; SIGNOFF FAIL),0.021,,0.038,0,0,
 release-1.0-base-rtl,2026-12-26,b414e42,rtl of the base level alone on the same files (-j 4 --only rtl; 7 of 7 items in 145 s; SIGNOFF PARTIAL),,,,,,
 own-checks-base-release,2026-12-26,b414e42,make own-checks on release-1.0-base's outputs (8 of 8 pass),,,,,,
+release-1.0-clean,2026-12-26,eec8f32,make signoff in a fresh clone with an empty build folder on a new machine alone (5 h 41 min; exit 0): base whole run SIGNOFF OPEN with 28 passed and routing open on its tool row; base rtl alone 7 of 7; clip timing part 21 passed; clip rest part 7 passed with routing open on its tool row; clip rtl alone 7 of 7; own checks 8 of 8 on both levels; 345 changed instances (0.63%),0.021,,0.038,0,0,
+clock-slew-reading,2026-12-26,eec8f32,reading of the base and clip 6a13b70 final databases and the typical extractions of release-1.0-base and clip-release-timing: clknet_3_6_0_clock_slot_registers_net rerouted by the clip insertion (65 vias against 26; 1.80 kOhm against 1.02),,,,,,
+cell-count-reading,2026-12-26,eec8f32,reading of the synthesized netlist and the floorplan scan placed tree routed and final databases of the build that release-1.0-base signed off and of the clip 6a13b70 final database: standard cells by class (logic; tie; antenna; filler),,,,,,
