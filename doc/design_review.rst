@@ -374,3 +374,8 @@ in its west part, far more than the clip needs. The level path could not be
 timed, because its register does not exist in the database. The typical
 corner, the reset and scan enable connections of the new registers, and the
 planned testbench additions were not checked.
+
+The change count later took its basis from ``eco/count_changes.py``: every
+core-class cell of the signed-off database but fillers and decap cells,
+antenna diodes and tie cells included. Release 1.0's final database has 54,378 such cells,
+so the limit is 1,087 changed instances.

@@ -149,10 +149,15 @@ bits.
 Size
 ----
 
-The limit is 2% of the standard-cell instances of the final layout, which has
-49,588 cells with fill and antenna diodes left out, so 991 instances. The basis
-is the synthesis of the patched copy with the chip's settings (ABC area
-script), which keeps each clip as one ``u_clip`` instance of about 116 cells.
+The limit is 2% of the standard-cell instances that ``eco/count_changes.py``
+counts in the signed-off database: every cell of a core class but fillers
+and decap cells. Release 1.0's final database has 54,378 of them (42,343 logic cells,
+7,850 tie cells and 4,185 antenna diodes; the layout has no tap or decap
+cells), so the ECO may change at most 1,087 instances. The plan first took
+the 49,588 cells of an earlier layout with the antenna diodes left out (991).
+The estimate below comes from the synthesis of the patched copy with the
+chip's settings (ABC area script), which keeps each clip as one ``u_clip``
+instance of about 116 cells.
 
 .. list-table::
    :header-rows: 1
@@ -169,7 +174,7 @@ script), which keeps each clip as one ``u_clip`` instance of about 116 cells.
    * - hold buffers on the two new load paths
      - up to 8 new
    * - total added before timing repair
-     - about 497 (1.0%)
+     - about 497 (0.9%)
    * - loads moved from the lane input registers' nets to the clip outputs
      - 226 reconnected
    * - scan links broken
@@ -180,7 +185,7 @@ frozen check reports them. A reconnected cell keeps its master and its place,
 so it is listed apart. Timing and slew repair may add 100 to 200 cells. The
 frozen database also has 133 hold endpoints in ``func`` and 145 in ``shift``
 below the ECO's hold margin of 0.06 ns. If each of them took a buffer, about
-975 cells would be added (1.97%), just under the limit, so the count after hold
+975 cells would be added (1.79%), under the limit, so the count after hold
 repair decides and the ECO's own record gives it. Counting the 228 reconnected
 cells as changed as well, that worst case would be over the limit. The new
 cells take about 4,800 um2, 0.6% of the cell area, placed in the centre slot

@@ -19,7 +19,8 @@ start = "build/flow/final/malambo_chip.odb"
 keep = ["outline", "pins", "pin_order", "placement"]
 reason = "The ECO adds cells and resizes one in place, and moves no signed-off cell, pad or SRAM; the die, core and pins stay as they are."
 
-# Changed instances, together under 2% of the 49,588 standard cells (991)
+# Changed instances, together under 2% of the 54,378 standard cells that
+# eco/count_changes.py counts in the signed-off database (at most 1,087)
 [[goal]]
 figure = "cells_added"
 max = 750
