@@ -86,6 +86,7 @@ module candidate_list (
   // Compare the detection with the list and the history
   logic [ENTRIES-1:0] in_use;
   logic [ENTRIES-1:0] locked;
+  logic [ENTRIES-1:0] taken;
   logic [ENTRIES-1:0] list_near;
   logic [ENTRIES-1:0] list_higher;
   logic [HISTORY-1:0] history_near;
@@ -108,7 +109,10 @@ module candidate_list (
   assign suppressed = (|(list_near & list_higher)) | (|(history_near & history_higher));
   assign accepted = det_valid & ~suppressed;
 
-  // Find a place: a free entry, else the lowest score if below the detection
+  // Find a place: a free entry, else the lowest score if below the detection.
+  // The presented entry is removed or replaced like any other; only an entry
+  // taken in this cycle has left the list, so its place is free. It still
+  // suppresses a lower neighbour, as the history does from the next cycle.
   logic [ENTRIES-1:0] remove;
   logic [ENTRIES-1:0] open;
   logic [ENTRIES-1:0] first_open;
@@ -127,9 +131,10 @@ module candidate_list (
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      remove[i] = accepted & list_near[i] & ~list_higher[i] & ~locked[i];
-      open[i] = ~in_use[i] | remove[i];
-      replaceable[i] = in_use[i] & ~locked[i];
+      taken[i] = take & locked[i];
+      remove[i] = accepted & list_near[i] & ~list_higher[i] & ~taken[i];
+      open[i] = ~in_use[i] | remove[i] | taken[i];
+      replaceable[i] = in_use[i] & ~taken[i];
     end
     for (int i = 0; i < ENTRIES; i++) begin
       first_open[i] = open[i];
@@ -189,11 +194,11 @@ module candidate_list (
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         entry_state[i] <= FREE;
-      end else if (rx_reset | (take & locked[i])) begin
+      end else if (rx_reset) begin
         entry_state[i] <= FREE;
       end else if (insert[i]) begin
         entry_state[i] <= PENDING_NEW;
-      end else if (remove[i]) begin
+      end else if (remove[i] | taken[i]) begin
         entry_state[i] <= FREE;
       end else if (release_all & entry_state[i][0]) begin
         entry_state[i] <= READY;
@@ -262,13 +267,19 @@ module candidate_list (
   end
 
   // Skip cycles with a detection, which could remove a ready entry. The
-  // presented entry is also kept one-hot, off the wide output select.
+  // presented entry is also kept one-hot, off the wide output select. A
+  // presented entry that is removed or replaced untaken is withdrawn, so the
+  // demodulator never takes the new pending detection or the old fields.
+  logic withdraw;
+
+  assign withdraw = |(locked & (remove | insert));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cand_valid <= 1'b0;
       present <= 2'd0;
       locked <= '0;
-    end else if (rx_reset | take) begin
+    end else if (rx_reset | take | withdraw) begin
       cand_valid <= 1'b0;
       locked <= '0;
     end else if (~cand_valid & (|ready) & ~det_valid) begin
