@@ -190,7 +190,8 @@ detection in hand. A packet that arrives outside the state that its type needs i
 answered with a busy error and changes nothing. Bits above a field's width are
 ignored, so only the low three bits of a bank number count, and a bank data
 packet echoes the column and bank as used. A packet with several faults is
-answered once, with the first of: check byte, unknown type, length, busy.
+answered once, with the first of: check byte, unknown type, length, busy, and
+counted once, under that error.
 
 Receiver configuration payload:
 
@@ -256,9 +257,13 @@ lanes, not in the demodulator, and exists from the per-bin clip ECO on. The
 frozen design ignores all of byte 9, as if the level were 0.
 
 A configuration packet that changes ``rx_enable`` from 0 to 1 starts the
-channelizer at the next sample, with an empty column. One that clears it stops
-the channelizer at once and drops its partial column. A search already running
-is finished, and detections already found are demodulated and reported.
+channelizer with the first sample that reaches the core after the packet has
+acted, with an empty column. One that clears it stops the channelizer at once
+and drops its partial column. A column is partial until the channelizer asks the
+ring to write it, once its last bin has left the transform. A column already
+asked for is still written unless a ring clear holds the port, and no search
+starts for it. A search already running is finished, and detections already
+found are demodulated and reported.
 Other fields that change while the receiver runs take effect at the next column
 (``fft_shift``), the next search (``threshold``, ``pilot_position``,
 ``pilot_bits``, ``search_lag``, ``clip_level``) and the next detection taken by
@@ -323,7 +328,7 @@ Status payload:
      - Content
    * - 0
      - bit 0 ``rx_enable``, bit 1 search running, bit 2 idle, bits 6:4 candidate
-       list entries in use
+       list entries in use, bits 3 and 7 are 0
    * - 1 to 2
      - column pointer (next column to write)
    * - 3 to 4
@@ -360,7 +365,8 @@ The ring is 8 banks of 2048 words of 64 bits. Column c of the spectrogram is wor
 c in every bank. Bank b holds bins 6b to 6b+5, and bin 6b+i occupies bits
 10i+9 to 10i of the word: I in bits 10i+4 to 10i and Q in bits 10i+9 to 10i+5,
 both 5-bit two's complement. Bits 63 to 60 are written as zero by the
-channelizer and the clear, and as given by a bank write.
+channelizer and the clear, and as given by a bank write. A ring clear leaves the
+column pointer as it is.
 
 The ring has one port. When several requests meet in one cycle, the order is:
 

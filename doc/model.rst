@@ -185,8 +185,8 @@ Soft-bit errors and decoding (R2)
 Choice of ``freq_shift``
   Soft-bit error rate and CRC pass rate for each ``freq_shift``, without and with
   a linear frequency drift of 0.02 bin across the telegram, over 100 telegrams,
-  made by ``python3 model/studies.py --trials 100 --only shift``. The reset value
-  3 loses about 1.3 dB against 0 or 1. Even with drift the telegram-wide sum
+  made by ``python3 model/studies.py --trials 100 --only shift``. Setting 3
+  loses about 1.3 dB against 0 or 1. Even with drift the telegram-wide sum
   should dominate.
 
   ==========  =====  =============  =============  =============  =============  =============

@@ -72,7 +72,8 @@ Channelizer
 -----------
 
 The channelizer runs only while ``rx_enable`` is 1. It counts samples from the
-enable, so the first column starts with the first sample after it.
+enable, so the first column starts with the first sample that reaches the core
+after the packet has acted.
 
 Window
   Sample n (0 to 63) of a column is multiplied by w[n] = nearest integer to
@@ -202,8 +203,15 @@ Candidate list
 
   The list has 4 entries. A pending entry becomes ready at the end of the next
   search, at the end of a one-shot search, or when ``rx_enable`` falls, so a
-  better neighbour found in the next column still replaces it. The demodulator
-  takes ready entries in an order that is free.
+  better neighbour found in the next column still replaces it. A detection of a
+  column search that ends with ``rx_enable`` at 0 becomes ready at that search's
+  end. The demodulator takes ready entries in an order that is free.
+
+  The list presents one ready entry to the demodulator at a time. The presented
+  entry is removed or replaced like any other until it is taken, and its
+  presentation is then withdrawn, so the demodulator never takes the detection
+  that replaced it. An entry taken in the same cycle as a detection has already
+  moved to the history, so its place in the list is free for that detection.
 
   The history holds the last 8 detections taken by the demodulator. An entry
   counts only while the current anchor lies within one column of its own, and the
@@ -383,9 +391,9 @@ The 64 decisions of step t are written to survivor word t. Traceback starts in
 state 0 at step 240 and reads the words from 239 down to 0, one a cycle. The
 payload bits fill a 216-bit register. Traceback gives the bits last first, so the
 CRC is checked on the fly by dividing them by the reversed polynomial (0x10811)
-from the initial value 0xFFFF: the remainder is 0xFFFF exactly when CRC-16 over
-the payload equals the 16 received CRC bits. The two bits before the CRC that
-belong to the tail are not part of the check. The half is released in the cycle
+from zero: the remainder is 0xFFFF, the CRC's initial value, exactly when CRC-16
+over the payload equals the 16 received CRC bits. The two bits before the CRC
+that belong to the tail are not part of the check. The half is released in the cycle
 after the last step's soft bits arrive, about 1,915 cycles after the frame was
 taken. A telegram takes 2,171 cycles from take to report, well inside the
 demodulator's time for the next one. The decoder takes a new frame only when no
@@ -516,10 +524,20 @@ second ``core_clk`` edge after ``rst_n`` rises, the host side on the second
        empty
    * - receiver reset packet
      - channelizer, search, candidate list and history, demodulator, Viterbi
-       decoder and both soft-bit halves. A report waiting in the decoder is
-       dropped; one already being sent is finished
+       decoder and both soft-bit halves. A column that the channelizer has not
+       yet asked the ring to write is dropped, and a running search is stopped.
+       A report waiting in the decoder is dropped; one already being sent is
+       finished
      - the host link, configuration, counters, ring contents and column pointer
-       are kept, and the next host byte is taken as usual
+       are kept, and the next host byte is taken as usual. With ``rx_enable``
+       at 1 the channelizer goes on, with an empty column from the next sample.
+       A column already asked for is written and searched unless a ring
+       clear holds the port
+
+The ring and the pattern memory keep their contents through ``rst_n``, except
+the word of a write, column write or ring clear that has not finished when
+``rst_n`` falls, which is undefined. The reset clears the macros' enable
+registers without regard to their clock, so it can cut such a write short.
 
 Because every flop with a reset is cleared asynchronously, ``rst_n`` needs no
 clock to act. Its minimum low time is 100 ns, which covers two ``hst_clk``

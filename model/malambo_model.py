@@ -17,7 +17,7 @@ from search import CandidateList, run_search  # noqa: E402
 from viterbi import check, decode  # noqa: E402
 
 RESET_CONFIG = {"rx_enable": 0, "threshold": 0x1FFFF, "pilot_position": 0, "pilot_bits": 0,
-                "search_lag": 0, "fft_shift": 8, "freq_shift": 3, "clip_level": 0}
+                "search_lag": 0, "fft_shift": 8, "freq_shift": 1, "clip_level": 0}
 
 
 class Chip:
