@@ -36,9 +36,11 @@ WAIT_SEARCH_END = 3
 WAIT_PACKETS = 4
 IDLE_HOST = 5
 WAIT_CORE = 6
+HOLD = 7
 END = 0
 STEP_NAMES = {SEND: "send", SEND_ALIGNED: "send_aligned", WAIT_SEARCH_END: "wait_search_end",
-              WAIT_PACKETS: "wait_packets", IDLE_HOST: "idle_host", WAIT_CORE: "wait_core", END: "end"}
+              WAIT_PACKETS: "wait_packets", IDLE_HOST: "idle_host", WAIT_CORE: "wait_core", HOLD: "hold",
+              END: "end"}
 
 # Core cycles for the time estimate
 CORE_PER_BYTE = 40.0 / 11.111
@@ -134,6 +136,12 @@ class Case:
         self.steps.append((WAIT_CORE, cycles, ""))
         self.cycles += cycles
 
+    def hold(self, cycles):
+        """Wait while the demodulator decodes the detection of the last search end."""
+        self.steps.append((HOLD, cycles, ""))
+        self.chip.hold()
+        self.cycles += cycles
+
     def finish(self):
         self.chip.settle()
         self.steps.append((END, 0, ""))
@@ -192,6 +200,28 @@ def noise_words(patterns, anchors, seed):
         for bank in sorted(needed[column]):
             words.append((column, bank, packed[bank]))
     return words
+
+
+def pilot_words(detections):
+    """Bank words that hold only the pilots of the given bursts of each candidate.
+
+    A detection is (pattern, offset, anchor, [(burst, amplitude), ...]). Pilot j
+    carries amplitude (1 - 2 a_j) i^n at symbol n, so each burst scores 5 A^2.
+    """
+    distance, base_bin = pattern_table(memory_image(PATTERNS))
+    words = {}
+    for pattern, offset, anchor, bursts in detections:
+        for burst, amplitude in bursts:
+            bank, position = divmod(int(base_bin[pattern, burst]) + offset, BINS_PER_BANK)
+            for j in range(PILOTS):
+                n = SETTINGS["pilot_position"] + j
+                column = (anchor - int(distance[pattern, burst]) + n) % COLUMNS
+                value = amplitude * (1 - 2 * ((SETTINGS["pilot_bits"] >> j) & 1)) * 1j ** n
+                field = (round(value.real) & 31) | ((round(value.imag) & 31) << 5)
+                word = words.get((column, bank), 0)
+                assert (word >> (10 * position)) & 0x3FF == 0, "pilots of two detections share a bin"
+                words[(column, bank)] = word | (field << (10 * position))
+    return [(column, bank, word) for (column, bank), word in sorted(words.items())]
 
 
 def stream_samples(columns, seed, tone_bin=20, tone_level=40.0):
@@ -368,6 +398,72 @@ def case_history_turn():
     case.host().add("status request", pk.status_request())
     case.send()
     case.wait_packets()
+    return case
+
+
+# Detections of case untaken as (pattern, offset, anchor, [(burst, amplitude), ...]). Burst 23 ends at the
+# anchor in every pattern, so its pilots would score for every pattern and is left out.
+UNTAKEN_FIRST = (30, 4, 700, [(5, 15), (10, 15), (15, 15)])
+UNTAKEN_WEAK = [(2, 10, 1500, [(3, 15), (12, 15)]),
+                (5, 6, 1500, [(4, 12), (9, 12), (17, 12)]),
+                (9, 13, 1500, [(2, 13), (8, 13), (16, 13)]),
+                (14, 3, 1500, [(6, 14), (11, 14), (19, 14)])]
+UNTAKEN_STRONG = [(2, 11, 1501, [(1, 15), (7, 15), (14, 15)]),
+                  (18, 8, 1501, [(3, 15), (8, 15), (13, 15), (18, 15)]),
+                  (22, 17, 1501, [(2, 15), (6, 15), (12, 15), (20, 14)]),
+                  (27, 1, 1501, [(4, 15), (9, 15), (15, 14)])]
+
+
+def case_untaken():
+    case = Case("untaken", "Ready entries that the busy demodulator has not taken meet a better neighbour and "
+                           "better detections in a full list, and are removed or replaced, so none is reported.")
+    detections = [UNTAKEN_FIRST] + UNTAKEN_WEAK + UNTAKEN_STRONG
+    anchors = [UNTAKEN_FIRST[2], UNTAKEN_WEAK[0][2], UNTAKEN_STRONG[0][2]]
+    case.host().preamble(config())
+    case.preload(pilot_words(detections), "pilots of nine detections")
+    case.add(f"one-shot search at anchor {anchors[0]}", pk.one_shot(anchors[0]))
+    case.send()
+    case.wait_search_end(1)
+    case.hold(100)
+    case.host().add(f"one-shot search at anchor {anchors[1]}", pk.one_shot(anchors[1]))
+    case.send()
+    case.wait_search_end(1)
+    case.wait_core(100)
+    case.host().add(f"one-shot search at anchor {anchors[2]}", pk.one_shot(anchors[2]))
+    case.send()
+    case.wait_search_end(1)
+    case.wait_packets()
+    case.host().add("status request", pk.status_request())
+    case.send()
+    case.wait_packets()
+
+    # Check the scene: one detection, four weak ones, then four strong ones that displace all four
+    def found(search):
+        return [(d.pattern, d.offset, d.score, result) for d, result in case.chip.searches[search]["log"]]
+    weak = [(p, f) for p, f, _, _ in UNTAKEN_WEAK]
+    strong = [(p, f) for p, f, _, _ in UNTAKEN_STRONG]
+    assert [(p, f) for p, f, _, _ in found(0)] == [UNTAKEN_FIRST[:2]]
+    assert [(p, f, r) for p, f, _, r in found(1)] == [key + ("entered",) for key in weak]
+    assert [(p, f) for p, f, _, _ in found(2)] == strong
+    scores = [score for _, _, score, _ in found(1)] + [score for _, _, score, _ in found(2)]
+    assert scores[1] == min(scores[:4]) and scores[4] > scores[0] and min(scores[4:]) > max(scores[:4])
+    assert scores[7] == min(scores[4:]) and case.chip.counters["dropped_full"] == 0
+    reports = [pk.parse_report(data) for data in case.chip.output if data[0] == pk.REPORT]
+    assert sorted((r["pattern"], r["offset"]) for r in reports) == sorted([UNTAKEN_FIRST[:2]] + strong)
+
+    case.notes.append("Every detection is made of pilots alone. On each listed burst, pilot j of the candidate "
+                      "carries A (1 - 2 a_j) i^n at symbol n, which scores 5 A^2 for that burst, and all other "
+                      "bins are zero, so every report fails its CRC. " + "; ".join(
+                          f"pattern {p} offset {f} at anchor {a}: bursts " + ", ".join(f"{k} (A {amplitude})"
+                                                                                  for k, amplitude in bursts)
+                          for p, f, a, bursts in detections) + ".")
+    case.notes.append(f"The demodulator takes the single detection of the search at {anchors[0]} as it ends. Its "
+                      f"ring reads wait while a search runs, so it is still decoding that detection through the "
+                      f"searches at {anchors[1]} and {anchors[2]}, and the four entries found at {anchors[1]} stay "
+                      f"ready and untaken, one of them presented. At {anchors[2]} pattern {strong[0][0]} offset "
+                      f"{strong[0][1]} removes its neighbour at offset {weak[0][1]}, and the next three detections "
+                      f"each replace the lowest of a full list, which is always one of the four. Whichever entry "
+                      f"the demodulator is shown, none of the four is reported and nothing is dropped.")
     return case
 
 
@@ -590,7 +686,7 @@ CLIP = [case_clip_off, case_clip_levels, case_clip_lanes]
 
 
 ALL = [case_workload, case_offsets, case_half_symbol, case_back_to_back, case_neighbour, case_noise_only,
-       case_history_turn, case_bad_crc, case_rx_reset, case_packet_errors]
+       case_history_turn, case_untaken, case_bad_crc, case_rx_reset, case_packet_errors]
 
 # Reports each case must give: (anchor or None, pattern, offset or None, CRC flag), and whether others may follow
 REQUIRED = {
@@ -601,6 +697,7 @@ REQUIRED = {
     "neighbour": ([(700, 8, 12, 1)], True),
     "noise_only": ([], True),
     "history_turn": ([(1200, 11, None, 1), (1200, 11, None, 1)], True),
+    "untaken": ([(700, 30, 4, 0)] + [(1501, pattern, offset, 0) for pattern, offset, _, _ in UNTAKEN_STRONG], True),
     "bad_crc": ([(400, 12, None, 0)], True),
     "rx_reset": ([(1800, 13, None, 1)], True),
     "packet_errors": ([], True),
@@ -704,6 +801,9 @@ def info_lines(case, values, command=COMMAND):
             text = f"hold hst_in_valid low for {argument} hst_clk cycles"
         elif code == WAIT_CORE:
             text = f"wait {argument} core_clk cycles"
+        elif code == HOLD:
+            text = (f"wait {argument} core_clk cycles while the demodulator decodes the detection taken at the "
+                    f"last search end; it takes no other entry before the next wait for packets")
         else:
             text = "end: no further packet may arrive"
         lines.append(f"  {n}. {text}")
@@ -729,7 +829,7 @@ def check_intent(case):
     for anchor, pattern, offset, crc_ok in required:
         match = [r for r in remaining if r["pattern"] == pattern and r["crc_ok"] == crc_ok
                  and (anchor is None or r["anchor"] == anchor) and (offset is None or r["offset"] == offset)
-                 and r["payload"] == payloads[pattern]]
+                 and r["payload"] == payloads.get(pattern, r["payload"])]
         assert match, f"{case.name}: no report for pattern {pattern} at anchor {anchor}"
         remaining.remove(match[0])
     assert not (exact and remaining), f"{case.name}: unexpected reports {remaining}"
@@ -764,9 +864,13 @@ def main():
         print("done")
         return
 
-    if not selected and os.path.isdir(CASES):
-        shutil.rmtree(CASES)
     os.makedirs(CASES, exist_ok=True)
+
+    # Remove the earlier cases, keeping folders that were not generated (own)
+    if not selected:
+        for name in os.listdir(CASES):
+            if os.path.isfile(os.path.join(CASES, name, "expect.hex")):
+                shutil.rmtree(os.path.join(CASES, name))
     for make in ALL:
         name = make.__name__[len("case_"):]
         if selected and name not in selected:
@@ -922,6 +1026,10 @@ steps.hex
                        start of the case.
   5       cycles       Hold hst_in_valid low for that many hst_clk cycles.
   6       cycles       Wait that many core_clk cycles.
+  7       cycles       Wait that many core_clk cycles, as for 6. The demodulator is still
+                       decoding the one detection that it took at the last search end,
+                       and the case relies on it taking no other entry before the next
+                       command 4, so that ready entries stay in the list untaken.
   0       0            End: every expected packet has arrived, and no other may follow.
   ======= ============ ==================================================================
 

@@ -25,6 +25,8 @@ class Chip:
 
     Every search, detection and decode triggered by a host packet or a column
     completes before the next event, which is how the generated cases are paced.
+    The one exception is hold(): the demodulator is still busy with the detection
+    that it took at the last search end, and takes no other before settle().
     """
 
     def __init__(self, lanes=6, lane_order=1, decoder=None):
@@ -43,6 +45,8 @@ class Chip:
         self.pending_bytes = []
         self.searches = []
         self.decoded = []
+        self.held = False
+        self.last_taken = 0
 
     # Host side
     def host(self, data):
@@ -108,6 +112,7 @@ class Chip:
             self.partial = []
             self.candidates.reset()
             self.in_flight = []
+            self.held = False
 
     def _configure(self, new):
         falling = self.config["rx_enable"] and not new["rx_enable"]
@@ -116,7 +121,8 @@ class Chip:
         if rising or falling:
             self.partial = []
         if falling:
-            self._take(self.candidates.rx_disabled())
+            self.candidates.rx_disabled()
+            self._take_ready()
 
     def status(self):
         status = dict(self.counters)
@@ -142,11 +148,25 @@ class Chip:
         if any(word is None for p in range(32) for word in self.pattern_memory[16 * p:16 * p + 12]):
             raise RuntimeError("search reads pattern words that were never written")
         memory = [word or 0 for word in self.pattern_memory]
-        taken, log, score, _ = run_search(self.ring, memory, anchor, self.config, self.candidates, one_shot,
-                                          self.lanes, self.lane_order)
+        log, score, _ = run_search(self.ring, memory, anchor, self.config, self.candidates, one_shot,
+                                   self.lanes, self.lane_order)
         self.counters["dropped_full"] = min(0xFFFF, self.candidates.dropped_full)
         self.searches.append({"anchor": anchor, "one_shot": one_shot, "log": log, "best": int(score.max())})
+        self.last_taken = self._take_ready()
+
+    def hold(self):
+        """Keep the demodulator on the detection taken at the last search end until settle()."""
+        # Only one may have been taken, since the order in which it takes ready entries is free
+        if self.last_taken != 1:
+            raise RuntimeError(f"hold after a search end that made {self.last_taken} entries ready, not 1")
+        self.held = True
+
+    def _take_ready(self):
+        if self.held:
+            return 0
+        taken = self.candidates.take_ready()
         self._take(taken)
+        return len(taken)
 
     def _take(self, taken):
         memory = [word or 0 for word in self.pattern_memory]
@@ -159,6 +179,8 @@ class Chip:
 
     def settle(self):
         """Finish every detection in hand and send its report."""
+        self.held = False
+        self._take_ready()
         for detection, crc_ok, payload, soft in self.in_flight:
             if not crc_ok:
                 self._count("bad_crc")
@@ -198,6 +220,8 @@ def replay(case_dir, **options):
             chip.settle()
         elif command == 5 and argument >= 256:
             chip.gap_timeout()
+        elif command == 7:
+            chip.hold()
         elif command == 0:
             break
     chip.settle()

@@ -123,12 +123,10 @@ class CandidateList:
             if one_shot or entry.found < self.search_count:
                 entry.ready = True
         self.search_count += 1
-        return self.take_ready()
 
     def rx_disabled(self):
         for entry in self.entries:
             entry.ready = True
-        return self.take_ready()
 
     def take_ready(self):
         """The demodulator takes every ready entry into the history, in list order."""
@@ -141,7 +139,8 @@ class CandidateList:
 
 
 def run_search(ring, pattern_memory, anchor, config, candidate_list, one_shot, lanes=6, lane_order=1):
-    """One search: every candidate in loop order, detections offered to the list one at a time."""
+    """One search: every candidate in loop order, detections offered to the list one at a time. Ready
+    entries stay in the list for the caller to take."""
     score, freq = score_all(ring, pattern_memory, anchor, config["pilot_position"], config["pilot_bits"],
                             config.get("clip_level", 0))
     log = []
@@ -152,5 +151,5 @@ def run_search(ring, pattern_memory, anchor, config, candidate_list, one_shot, l
                 if score[p, f] > config["threshold"]:
                     detection = Detection(int(score[p, f]), p, f, anchor, int(freq[p, f, 0]), int(freq[p, f, 1]))
                     log.append((detection, candidate_list.offer(detection)))
-    taken = candidate_list.search_end(one_shot)
-    return taken, log, score, freq
+    candidate_list.search_end(one_shot)
+    return log, score, freq

@@ -205,7 +205,7 @@ def test_cases():
             if payload.startswith(folder.encode()):
                 assert crc_ok != bad_crc_expected, f"{folder}: CRC flag {crc_ok}"
         names = [p.startswith(folder.encode()) for _, _, p, _ in chip.decoded]
-        assert all(names) or folder == "workload", f"{folder}: undecodable report"
+        assert all(names) or folder in ("workload", "untaken"), f"{folder}: undecodable report"
         print(f"  {folder}: {len(chip.output)} packets match, {sum(names)} telegram(s) decoded", flush=True)
 
 

@@ -157,6 +157,10 @@
           $display("  step %0d: %0d core cycles", step, argument);
           core_cycles(argument);
         end
+        7: begin
+          $display("  step %0d: %0d core cycles, demodulator busy", step, argument);
+          core_cycles(argument);
+        end
         default: begin
           host.wait_responses(4 * TELEGRAM_HOST_CYCLES, name);
           host.wait_reports(4 * TELEGRAM_HOST_CYCLES, name);
@@ -189,4 +193,5 @@
     run_case("neighbour");
     run_case("noise_only");
     run_case("history_turn");
+    run_case("untaken");
   endtask
