@@ -1,6 +1,6 @@
 diff -ruN a/design.json b/design.json
---- a/design.json	2026-12-25 02:02:03.038597701 +0000
-+++ b/design.json	2026-12-25 02:02:03.056762743 +0000
+--- a/design.json	2026-12-27 00:42:37.681413986 +0000
++++ b/design.json	2026-12-27 00:42:37.688136203 +0000
 @@ -21,6 +21,7 @@
      "rtl/packet_counter.sv",
      "rtl/pattern_memory.sv",
@@ -10,8 +10,8 @@ diff -ruN a/design.json b/design.json
      "rtl/search_sequencer.sv",
      "rtl/search_window_select.sv",
 diff -ruN a/rtl/malambo_core.sv b/rtl/malambo_core.sv
---- a/rtl/malambo_core.sv	2026-12-25 02:02:03.037569703 +0000
-+++ b/rtl/malambo_core.sv	2026-12-25 02:02:03.057082592 +0000
+--- a/rtl/malambo_core.sv	2026-12-27 00:42:37.698300076 +0000
++++ b/rtl/malambo_core.sv	2026-12-27 00:42:37.701337855 +0000
 @@ -85,6 +85,7 @@
    logic [5:0]  pilot_bits;
    logic [10:0] search_lag;
@@ -37,8 +37,8 @@ diff -ruN a/rtl/malambo_core.sv b/rtl/malambo_core.sv
      .rx_reset(rx_reset),
      .col_ptr_load(col_ptr_load),
 diff -ruN a/rtl/packet_engine.sv b/rtl/packet_engine.sv
---- a/rtl/packet_engine.sv	2026-12-25 02:02:03.037675521 +0000
-+++ b/rtl/packet_engine.sv	2026-12-25 02:02:03.057353550 +0000
+--- a/rtl/packet_engine.sv	2026-12-27 00:42:37.711319497 +0000
++++ b/rtl/packet_engine.sv	2026-12-27 00:42:37.714295080 +0000
 @@ -16,6 +16,7 @@
    output logic [5:0]    pilot_bits,
    output logic [10:0]   search_lag,
@@ -64,8 +64,8 @@ diff -ruN a/rtl/packet_engine.sv b/rtl/packet_engine.sv
      end
    end
 diff -ruN a/rtl/search_engine.sv b/rtl/search_engine.sv
---- a/rtl/search_engine.sv	2026-12-25 02:02:03.037932944 +0000
-+++ b/rtl/search_engine.sv	2026-12-25 02:02:03.057658071 +0000
+--- a/rtl/search_engine.sv	2026-12-27 00:42:37.724144484 +0000
++++ b/rtl/search_engine.sv	2026-12-27 00:42:37.726902118 +0000
 @@ -9,6 +9,7 @@
    input  logic          rx_reset,
    input  logic          rx_enable,
@@ -114,8 +114,8 @@ diff -ruN a/rtl/search_engine.sv b/rtl/search_engine.sv
 +
  endmodule
 diff -ruN a/rtl/search_lane.sv b/rtl/search_lane.sv
---- a/rtl/search_lane.sv	2026-12-25 02:02:03.037985072 +0000
-+++ b/rtl/search_lane.sv	2026-12-25 02:02:08.661502310 +0000
+--- a/rtl/search_lane.sv	2026-12-27 00:42:37.735095692 +0000
++++ b/rtl/search_lane.sv	2026-12-27 00:42:37.737222695 +0000
 @@ -4,6 +4,7 @@
    input  logic        clk,
    input  logic        scan_en,
@@ -155,7 +155,7 @@ diff -ruN a/rtl/search_lane.sv b/rtl/search_lane.sv
    end
 diff -ruN a/rtl/search_lane_clip.sv b/rtl/search_lane_clip.sv
 --- a/rtl/search_lane_clip.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/search_lane_clip.sv	2026-12-25 02:02:05.904185729 +0000
++++ b/rtl/search_lane_clip.sv	2026-12-27 00:42:37.744922474 +0000
 @@ -0,0 +1,24 @@
 +// Search lane clip
 +
@@ -182,8 +182,8 @@ diff -ruN a/rtl/search_lane_clip.sv b/rtl/search_lane_clip.sv
 +
 +endmodule
 diff -ruN a/rtl/search_sequencer.sv b/rtl/search_sequencer.sv
---- a/rtl/search_sequencer.sv	2026-12-25 02:02:03.038036248 +0000
-+++ b/rtl/search_sequencer.sv	2026-12-25 02:02:03.058171454 +0000
+--- a/rtl/search_sequencer.sv	2026-12-27 00:42:37.752722331 +0000
++++ b/rtl/search_sequencer.sv	2026-12-27 00:42:37.754924995 +0000
 @@ -9,6 +9,7 @@
    input  logic        rx_reset,
    input  logic        rx_enable,
@@ -213,8 +213,8 @@ diff -ruN a/rtl/search_sequencer.sv b/rtl/search_sequencer.sv
    end
  
 diff -ruN a/tests/unit/packet/packet_tb.sv b/tests/unit/packet/packet_tb.sv
---- a/tests/unit/packet/packet_tb.sv	2026-12-25 02:02:03.043806357 +0000
-+++ b/tests/unit/packet/packet_tb.sv	2026-12-25 02:03:06.706207668 +0000
+--- a/tests/unit/packet/packet_tb.sv	2026-12-27 00:42:37.763072363 +0000
++++ b/tests/unit/packet/packet_tb.sv	2026-12-27 00:42:37.765239110 +0000
 @@ -85,6 +85,7 @@
    logic [5:0]   pilot_bits;
    logic [10:0]  search_lag;
@@ -282,8 +282,8 @@ diff -ruN a/tests/unit/packet/packet_tb.sv b/tests/unit/packet/packet_tb.sv
      wait_quiet();
      check_config("configuration with the receiver off");
 diff -ruN a/tests/unit/search/Makefile b/tests/unit/search/Makefile
---- a/tests/unit/search/Makefile	2026-12-25 02:02:03.044126618 +0000
-+++ b/tests/unit/search/Makefile	2026-12-25 02:02:12.366179350 +0000
+--- a/tests/unit/search/Makefile	2026-12-27 00:42:37.773786046 +0000
++++ b/tests/unit/search/Makefile	2026-12-27 00:42:37.775893953 +0000
 @@ -4,7 +4,7 @@
  BUILD := $(ROOT)/build/unit/search
  SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -306,8 +306,8 @@ diff -ruN a/tests/unit/search/Makefile b/tests/unit/search/Makefile
  
  $(BUILD)/lanes%/search_engine_tb: search_engine_tb.sv $(RTL)
 diff -ruN a/tests/unit/search/make_vectors.py b/tests/unit/search/make_vectors.py
---- a/tests/unit/search/make_vectors.py	2026-12-25 02:02:03.044187091 +0000
-+++ b/tests/unit/search/make_vectors.py	2026-12-25 02:21:30.452261428 +0000
+--- a/tests/unit/search/make_vectors.py	2026-12-27 00:42:37.783722904 +0000
++++ b/tests/unit/search/make_vectors.py	2026-12-27 00:42:37.785902616 +0000
 @@ -23,8 +23,10 @@
          self.pilot_position = 0
          self.pilot_bits = 0
@@ -319,7 +319,7 @@ diff -ruN a/tests/unit/search/make_vectors.py b/tests/unit/search/make_vectors.p
          self.pending = None
          self.skipped = 0
          self.dropped = 0
-@@ -40,12 +42,13 @@
+@@ -41,12 +43,13 @@
      def refresh(self):
          self.real, self.imag = model.ring_bins(self.ring)
  
@@ -335,7 +335,7 @@ diff -ruN a/tests/unit/search/make_vectors.py b/tests/unit/search/make_vectors.p
  
      def grant_mode(self, mode):
          self.emit("G", mode)
-@@ -65,18 +68,18 @@
+@@ -66,18 +69,18 @@
              self.pending = None
              self.list.release()
              if self.running is not None:
@@ -355,9 +355,9 @@ diff -ruN a/tests/unit/search/make_vectors.py b/tests/unit/search/make_vectors.p
 -                self.real, self.imag, self.patterns, anchor, self.pilot_position, self.pilot_bits):
 +                self.real, self.imag, self.patterns, anchor, self.pilot_position, self.pilot_bits, clip_level):
              if score > self.threshold:
-                 self.list.detect(pattern, offset, score, freq_i, freq_q)
-         self.list.finish(one_shot or not self.rx_enable)
-@@ -84,19 +87,21 @@
+                 if self.take_at_detection:
+                     self.list.take()
+@@ -88,19 +91,21 @@
      def one_shot(self, anchor, stream=False):
          self.emit("Z", anchor, self.pilot_position)
          if stream:
@@ -381,12 +381,21 @@ diff -ruN a/tests/unit/search/make_vectors.py b/tests/unit/search/make_vectors.p
          else:
              if self.pending is not None:
                  self.skipped += 1
-@@ -112,15 +117,16 @@
+@@ -116,6 +121,7 @@
          self.emit("E", entry["score"], entry["pattern"], entry["offset"], entry["anchor"],
                    entry["freq_i"] & 0x1FFFF, entry["freq_q"] & 0x1FFFF)
          self.running = (col_ptr - 1 - self.lag) % COLUMNS
 +        self.running_level = self.clip_level
          self.take_at_start = True
+ 
+     def one_shot_with_take(self, anchor):
+@@ -126,16 +132,16 @@
+                   entry["freq_i"] & 0x1FFFF, entry["freq_q"] & 0x1FFFF)
+         self.emit("O", anchor)
+         self.take_at_detection = True
+-        self.run(anchor, True)
++        self.run(anchor, True, self.clip_level)
+         assert not self.take_at_detection, "the search made no detection"
  
      def finish_all(self):
          if self.running is not None:
@@ -400,7 +409,7 @@ diff -ruN a/tests/unit/search/make_vectors.py b/tests/unit/search/make_vectors.p
              self.pending = None
  
      def wait_idle(self):
-@@ -222,8 +228,9 @@
+@@ -242,8 +248,9 @@
      script.refresh()
  
  
@@ -412,7 +421,7 @@ diff -ruN a/tests/unit/search/make_vectors.py b/tests/unit/search/make_vectors.p
      return {(pattern, offset): score for pattern, offset, score, _, _ in results}
  
  
-@@ -450,6 +457,50 @@
+@@ -504,6 +511,50 @@
      script.take_ready()
      script.check_counts()
  
@@ -464,8 +473,8 @@ diff -ruN a/tests/unit/search/make_vectors.py b/tests/unit/search/make_vectors.p
      print("make_vectors: list events " + ", ".join(f"{name} {count}" for name, count in events.items()))
      missing = [name for name, count in events.items() if count == 0]
 diff -ruN a/tests/unit/search/search_engine_tb.sv b/tests/unit/search/search_engine_tb.sv
---- a/tests/unit/search/search_engine_tb.sv	2026-12-25 02:02:03.044244239 +0000
-+++ b/tests/unit/search/search_engine_tb.sv	2026-12-25 02:02:48.193728011 +0000
+--- a/tests/unit/search/search_engine_tb.sv	2026-12-27 00:42:37.793854297 +0000
++++ b/tests/unit/search/search_engine_tb.sv	2026-12-27 00:42:37.796031995 +0000
 @@ -17,6 +17,7 @@
    logic          rx_reset = 1'b0;
    logic          rx_enable = 1'b0;
@@ -482,7 +491,7 @@ diff -ruN a/tests/unit/search/search_engine_tb.sv b/tests/unit/search/search_eng
      .pilot_position(pilot_position),
      .pilot_bits(pilot_bits),
      .search_lag(search_lag),
-@@ -407,11 +409,12 @@
+@@ -432,11 +434,12 @@
        end
        case (command)
          "C": begin
@@ -497,8 +506,8 @@ diff -ruN a/tests/unit/search/search_engine_tb.sv b/tests/unit/search/search_eng
          "G": begin
            void'($fscanf(script, "%h", value[0]));
 diff -ruN a/tests/unit/search/search_lane_tb.sv b/tests/unit/search/search_lane_tb.sv
---- a/tests/unit/search/search_lane_tb.sv	2026-12-25 02:02:03.044304131 +0000
-+++ b/tests/unit/search/search_lane_tb.sv	2026-12-25 02:02:20.220783411 +0000
+--- a/tests/unit/search/search_lane_tb.sv	2026-12-27 00:42:37.804168111 +0000
++++ b/tests/unit/search/search_lane_tb.sv	2026-12-27 00:42:37.806465433 +0000
 @@ -4,6 +4,7 @@
  
    logic        clk = 1'b0;
@@ -584,8 +593,8 @@ diff -ruN a/tests/unit/search/search_lane_tb.sv b/tests/unit/search/search_lane_
        end
        errors = 0;
 diff -ruN a/tests/unit/search/search_model.py b/tests/unit/search/search_model.py
---- a/tests/unit/search/search_model.py	2026-12-25 02:02:03.044351350 +0000
-+++ b/tests/unit/search/search_model.py	2026-12-25 02:02:33.607786853 +0000
+--- a/tests/unit/search/search_model.py	2026-12-27 00:42:37.814350780 +0000
++++ b/tests/unit/search/search_model.py	2026-12-27 00:42:37.816530101 +0000
 @@ -39,7 +39,12 @@
      return entry & 0x7FF, entry >> 11
  

@@ -30,6 +30,7 @@ class Script:
         self.dropped = 0
         self.searches = 0
         self.take_at_start = False
+        self.take_at_detection = False
 
     def emit(self, *fields):
         self.lines.append(" ".join(str(field) if isinstance(field, str) else format(field, "x") for field in fields))
@@ -78,6 +79,9 @@ class Script:
         for pattern, offset, score, freq_i, freq_q in model.search(
                 self.real, self.imag, self.patterns, anchor, self.pilot_position, self.pilot_bits):
             if score > self.threshold:
+                if self.take_at_detection:
+                    self.list.take()
+                    self.take_at_detection = False
                 self.list.detect(pattern, offset, score, freq_i, freq_q)
         self.list.finish(one_shot or not self.rx_enable)
 
@@ -114,6 +118,17 @@ class Script:
         self.running = (col_ptr - 1 - self.lag) % COLUMNS
         self.take_at_start = True
 
+    def one_shot_with_take(self, anchor):
+        """A one-shot search whose first detection meets the take of the presented entry."""
+        entry = self.list.entries[self.list.presented]
+        self.emit("Z", anchor, self.pilot_position)
+        self.emit("A", "E", entry["score"], entry["pattern"], entry["offset"], entry["anchor"],
+                  entry["freq_i"] & 0x1FFFF, entry["freq_q"] & 0x1FFFF)
+        self.emit("O", anchor)
+        self.take_at_detection = True
+        self.run(anchor, True)
+        assert not self.take_at_detection, "the search made no detection"
+
     def finish_all(self):
         if self.running is not None:
             self.run(self.running, False)
@@ -143,6 +158,11 @@ class Script:
         self.emit("L", self.list.count())
 
     def check_counts(self):
+        self.emit("U", len(self.list.withdrawn))
+        for entry in self.list.withdrawn:
+            self.emit("E", entry["score"], entry["pattern"], entry["offset"], entry["anchor"],
+                      entry["freq_i"] & 0x1FFFF, entry["freq_q"] & 0x1FFFF)
+        self.list.withdrawn = []
         self.emit("K", self.list.dropped - self.dropped)
         self.dropped = self.list.dropped
         self.emit("S", self.skipped)
@@ -447,6 +467,40 @@ def main():
     script.configure(quiet + 1, 4, 0b101101, 0)
     script.note("one-shot search with twelve detections of one pattern two offsets apart")
     script.one_shot(1200, stream=True)
+    script.take_ready()
+    script.check_counts()
+
+    # Ready entries left untaken through the next search. A random generator of its own keeps the
+    # telegrams of the other steps as they were.
+    print("make_vectors: ready entries untaken through a search")
+    untaken = np.random.default_rng(20240612)
+    script.configure(0x1FFFF, 3, 0b110000, 0)
+    weak = [(3, 9, 9.0), (8, 2, 8.5), (12, 15, 9.5), (16, 5, 10.0)]
+    strong = [(3, 10, 11.5), (19, 7, 13.5), (24, 14, 12.5), (28, 20, 11.0)]
+    for pattern, offset, amplitude in weak:
+        place_telegram(script, untaken, pattern, offset, 900, amplitude, 0.02)
+    for pattern, offset, amplitude in strong:
+        place_telegram(script, untaken, pattern, offset, 901, amplitude, -0.02)
+    place_telegram(script, untaken, 6, 11, 1600, 10.5, 0.0)
+    around = {anchor: scores_at(script, anchor) for anchor in (900, 901, 1600)}
+    placed = [(pattern, offset) for pattern, offset, _ in weak + strong] + [(6, 11)]
+    quiet = max(score for anchor in around for key, score in around[anchor].items() if key not in placed)
+    first = [around[900][(pattern, offset)] for pattern, offset, _ in weak]
+    second = [around[901][(pattern, offset)] for pattern, offset, _ in strong]
+    late = around[1600][(6, 11)]
+    print(f"  at 900 {first}, at 901 {second}, at 1600 {late}, others {quiet}")
+    assert quiet < min(first) == first[1] and max(first) < min(second) == second[3] and quiet < late < second[3]
+    script.configure(quiet + 1, 3, 0b110000, 0)
+    script.note("one-shot search at 900: four entries left ready and untaken")
+    script.one_shot(900)
+    script.emit("V", 1)
+    script.note("one-shot search at 901: a better neighbour removes the presented entry, and each next one "
+                "presented is replaced as the lowest of a full list")
+    script.one_shot(901)
+    script.check_counts()
+    script.note("one-shot search at 1600: its detection meets the take of the presented entry and enters its place")
+    script.one_shot_with_take(1600)
+    script.emit("L", script.list.count())
     script.take_ready()
     script.check_counts()
 

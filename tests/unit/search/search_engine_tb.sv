@@ -310,7 +310,9 @@ module search_engine_tb;
   logic take_last = 1'b0;
   logic valid_last = 1'b0;
   logic [72:0] fields_last;
+  logic [72:0] withdrawn [$];
 
+  // A presented entry either stays as it is until taken or is withdrawn untaken
   always_ff @(posedge clk) begin
     dropped_count <= dropped_count + int'(cand_dropped);
     skipped_count <= skipped_count + int'(search_skipped);
@@ -318,10 +320,33 @@ module search_engine_tb;
     valid_last <= cand_valid;
     fields_last <= {cand_score, cand_pattern, cand_offset, cand_anchor, cand_freq_i, cand_freq_q};
     if (valid_last & ~take_last & ~reset_last) begin
-      if (~cand_valid | (fields_last != {cand_score, cand_pattern, cand_offset, cand_anchor, cand_freq_i, cand_freq_q})) begin
+      if (~cand_valid) begin
+        withdrawn.push_back(fields_last);
+      end else if (fields_last != {cand_score, cand_pattern, cand_offset, cand_anchor, cand_freq_i, cand_freq_q}) begin
         protocol_errors <= protocol_errors + 1;
         $display("FAIL: presented entry changed before it was taken");
       end
+    end
+  end
+
+  // Take the presented entry in the cycle of the next detection
+  logic [72:0] take_expected;
+  logic        take_armed = 1'b0;
+  int          take_errors = 0;
+
+  always @(negedge clk) begin
+    if (take_armed & dut.det_valid) begin
+      if (!cand_valid || ({cand_score, cand_pattern, cand_offset, cand_anchor, cand_freq_i, cand_freq_q} != take_expected)) begin
+        take_errors++;
+        $display("FAIL: entry taken with a detection: valid %0d score %0d pattern %0d offset %0d anchor %0d",
+                 cand_valid, cand_score, cand_pattern, cand_offset, cand_anchor);
+      end
+      $display("  entry score %0d pattern %0d offset %0d anchor %0d taken with a detection", cand_score, cand_pattern,
+               cand_offset, cand_anchor);
+      cand_take = 1'b1;
+      take_armed = 1'b0;
+      @(negedge clk);
+      cand_take = 1'b0;
     end
   end
 
@@ -540,6 +565,29 @@ module search_engine_tb;
           wait_cycles(2);
           check(list_count == 3'(value[0]), $sformatf("list_count %0d, expected %0d", list_count, value[0]));
         end
+        "U": begin
+          int count;
+          void'($fscanf(script, "%h", count));
+          for (int n = 0; n < count; n++) begin
+            void'($fscanf(script, "%s %h %h %h %h %h %h", command, value[0], value[1], value[2], value[3], value[4], value[5]));
+            check((withdrawn.size() > 0) && (withdrawn[0] == {17'(value[0]), 5'(value[1]), 5'(value[2]), 11'(value[3]),
+                                                                 17'(value[4]), 17'(value[5])}),
+                  $sformatf("withdrawn entry: expected score %0d pattern %0d offset %0d anchor %0d, %0d left", value[0],
+                            value[1], value[2], value[3], withdrawn.size()));
+            if (withdrawn.size() > 0) begin
+              $display("  withdrawn score %0d pattern %0d offset %0d anchor %0d", withdrawn[0][71:55], withdrawn[0][54:50],
+                       withdrawn[0][49:45], withdrawn[0][44:34]);
+              void'(withdrawn.pop_front());
+            end
+          end
+          check(withdrawn.size() == 0, $sformatf("%0d entries withdrawn beyond the %0d expected", withdrawn.size(), count));
+          withdrawn.delete();
+        end
+        "A": begin
+          void'($fscanf(script, "%s %h %h %h %h %h %h", command, value[0], value[1], value[2], value[3], value[4], value[5]));
+          take_expected = {17'(value[0]), 5'(value[1]), 5'(value[2]), 11'(value[3]), 17'(value[4]), 17'(value[5])};
+          take_armed = 1'b1;
+        end
         "K": begin
           void'($fscanf(script, "%h", value[0]));
           check(dropped_count - dropped_seen == value[0], $sformatf("dropped %0d, expected %0d", dropped_count - dropped_seen, value[0]));
@@ -583,6 +631,7 @@ module search_engine_tb;
 
     passed += read_passed;
     failed += read_failed;
+    check(!take_armed && (take_errors == 0), $sformatf("take with a detection: armed %0d, %0d errors", take_armed, take_errors));
     check(protocol_errors == 0, $sformatf("%0d port protocol errors", protocol_errors));
     check((dem_errors == 0) && (dem_reads > 0), $sformatf("%0d demodulator pattern reads, %0d wrong", dem_reads, dem_errors));
     $finish(0);

@@ -89,11 +89,12 @@ class CandidateList:
         self.history = [None] * 8
         self.pointer = 0
         self.presented = None
+        self.withdrawn = []
         self.anchor = 0
         self.dropped = 0
         self.events = {"inserted": 0, "suppressed by list": 0, "suppressed by history": 0,
                        "removed": 0, "replaced": 0, "dropped": 0, "history expired": 0,
-                       "history far": 0}
+                       "history far": 0, "presented removed": 0, "presented replaced": 0}
 
     def clear(self):
         self.entries = [None] * 4
@@ -133,8 +134,8 @@ class CandidateList:
                 self.events["suppressed by history"] += 1
                 return
         for index, entry in enumerate(self.entries):
-            if entry is not None and index != self.presented and self.neighbours(entry, pattern, offset, anchor):
-                self.entries[index] = None
+            if entry is not None and self.neighbours(entry, pattern, offset, anchor):
+                self.leave(index, "presented removed")
                 self.events["removed"] += 1
         new = {"state": PENDING_NEW, "score": score, "pattern": pattern, "offset": offset,
                "anchor": anchor, "freq_i": freq_i, "freq_q": freq_q}
@@ -142,15 +143,24 @@ class CandidateList:
         if free:
             self.entries[free[0]] = new
             self.events["inserted"] += 1
-            return
-        candidates = [index for index in range(4) if index != self.presented]
-        lowest = min(candidates, key=lambda index: (self.entries[index]["score"], index))
-        if self.entries[lowest]["score"] < score:
-            self.entries[lowest] = new
-            self.events["replaced"] += 1
         else:
-            self.dropped += 1
-            self.events["dropped"] += 1
+            lowest = min(range(4), key=lambda index: (self.entries[index]["score"], index))
+            if self.entries[lowest]["score"] < score:
+                self.leave(lowest, "presented replaced")
+                self.entries[lowest] = new
+                self.events["replaced"] += 1
+            else:
+                self.dropped += 1
+                self.events["dropped"] += 1
+        self.present()
+
+    def leave(self, index, event):
+        """Free an entry, withdrawing it untaken if it is the presented one."""
+        if index == self.presented:
+            self.withdrawn.append(self.entries[index])
+            self.presented = None
+            self.events[event] += 1
+        self.entries[index] = None
 
     def present(self):
         if self.presented is None:
@@ -175,6 +185,7 @@ class CandidateList:
         self.finish(True)
 
     def take(self):
+        assert self.presented is not None, "no entry presented"
         index = self.presented
         entry = self.entries[index]
         self.history[self.pointer] = {"valid": anchors_near(entry["anchor"], self.anchor),
