@@ -127,6 +127,56 @@ taken 200 ns to 3 us after that edge, which it checks. The end step waits for
 every expected packet, then for 500 more host cycles, and requires ``sts_irq``
 to be low.
 
+Ready entries left untaken
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The demodulator takes one ready entry at a time, and its ring reads wait while a
+search runs, so an entry can stay ready and presented but untaken through a whole
+search. The candidate list rule of the specification (Search engine, Candidate
+list) makes no exception for such an entry. Case ``untaken`` checks this at the
+pins and the search unit test at the unit's ports.
+
+The detections of case ``untaken`` are made of pilots alone, as its
+``info.txt`` lists. A one-shot search at anchor 700 finds one detection, which
+the demodulator takes at once. Step 7 of the case tells the model that the
+demodulator is still decoding it, so the four detections of the next one-shot
+search, at anchor 1500, stay ready and untaken. The search at 1501 then finds a
+better neighbour of one of them and three better detections, which displace all
+four whichever entry is presented. The case expects the reports of the first
+detection and of the four found at 1501, and a status with 5 detections taken, 0
+dropped from a full list and 5 bad CRCs.
+
+The search unit test plays the same shape with ``cand_take`` held low. A better
+neighbour removes the presented entry, each next entry presented is replaced as
+the lowest of a full list, and each is withdrawn from ``cand_valid`` untaken.
+The testbench records every withdrawal and compares it with the model at each
+count step, and it fails when the fields of a presented entry change while
+``cand_valid`` stays high. The scene ends with a take in the cycle of a
+detection, which must then enter the place of the taken entry. You run it alone
+with ``make -C tests/unit/search``.
+
+Both were seen to fail on these inputs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Input
+     - Result
+   * - candidate list that neither removes nor replaces the presented entry
+     - ``oneshot`` stops on ``BENCH FAIL telegram report not in the expected
+       set: 81 29 : dc 05 02 0a ca 08 ...`` (anchor 1500, pattern 2, offset
+       10, the neighbour that must be removed). The search unit test gives 181
+       passed, 11 failed at each lane count, among them ``withdrawn entry:
+       expected score 9835 pattern 3 offset 9 anchor 900, 0 left`` and
+       ``dropped 1, expected 0``
+   * - place of an entry taken in the cycle of a detection not free for it
+     - search unit test at 6 lanes: 187 passed, 5 failed, among them
+       ``list_count 3, expected 4`` and ``dropped 1, expected 0``
+   * - presented entry never withdrawn
+     - search unit test at 6 lanes: 187 passed, 5 failed, among them
+       ``presented entry changed before it was taken``
+
 Runs
 ----
 
@@ -161,11 +211,12 @@ Simulated time and processor time are for one run on this machine.
    * - ``oneshot``
      - Cases ``back_to_back`` (two detections decoded one after the other),
        ``neighbour`` (the better candidate comes second, one report),
-       ``noise_only`` (no report) and ``history_turn`` (a repeated one-shot
-       search reports twice).
-     - R3, R12, S3, S5
-     - 7.2 ms
-     - 7.4 s
+       ``noise_only`` (no report), ``history_turn`` (a repeated one-shot
+       search reports twice) and ``untaken`` (ready entries untaken through a
+       search are removed or replaced).
+     - R3, R12, S3, S5, candidate list
+     - 9.2 ms
+     - 8.6 s
    * - ``packets``
      - Round trips of bank write and read; wrong check bytes, lengths other
        than the type's and unknown types, each answered with its error and
@@ -236,9 +287,10 @@ Simulated time and processor time are for one run on this machine.
      - 1.5 ms, 0.9 ms
      - 1.6 s, 1.4 s
 
-The eleven runs take about 32 s of processor time together, run one after the
-other on this machine, and about 38 s when coverage and mutants run beside them.
-The limit is 40 s.
+The eleven runs take about 33 s of processor time together, run one after the
+other on this machine. Beside coverage and mutants, with 4 jobs and the layout
+flow running on the same machine, they took 46 s, and sign-off noted that runs
+over 40 s in all make gate-level simulation and mutants slow.
 
 Per-bin clip run
 ~~~~~~~~~~~~~~~~
@@ -354,7 +406,7 @@ time is for ``-j 6`` on this machine.
      - 16 of 16 bench items, ``bench_search_cycles`` 27,662
      - 24 s
    * - ``signoff run signoff/malambo.toml --only coverage --out build/verif/coverage``
-     - lines 100 % (1,661 of 1,661), branches 100 % (712 of 712)
+     - lines 100 % (1,673 of 1,673), branches 100 % (716 of 716)
      - 30 s
    * - ``signoff run signoff/malambo.toml --only mutants --out build/verif/mutants``
      - 28 of 30 caught (93.3 %), control 19 of 20 (95 %)
@@ -400,10 +452,10 @@ which takes both arms of that ``if`` (2 branch points) out of the count.
      - Now
    * - lines
      - 99.76 % (1,661 of 1,665)
-     - 100 % (1,661 of 1,661)
+     - 100 % (1,673 of 1,673)
    * - branches
      - 99.44 % (710 of 714)
-     - 100 % (712 of 712)
+     - 100 % (716 of 716)
 
 Mutants
 ~~~~~~~
