@@ -94,7 +94,7 @@ $(BUILD)/cts/malambo_chip.odb: $(BUILD)/cts/inputs.sha256
 
 grt: $(BUILD)/grt/malambo_chip.odb
 route: $(BUILD)/route/malambo_chip.odb
-eco: $(BUILD)/eco_shift/malambo_chip.odb
+eco: $(BUILD)/eco_close/malambo_chip.odb
 final: $(BUILD)/final/malambo_chip.gds
 
 $(BUILD)/grt/inputs.sha256: $(BUILD)/cts/malambo_chip.odb FORCE
@@ -148,6 +148,13 @@ $(BUILD)/eco_shift/inputs.sha256: $(BUILD)/eco_slew/malambo_chip.odb FORCE
 $(BUILD)/eco_shift/malambo_chip.odb: $(BUILD)/eco_shift/inputs.sha256
 	$(call eco_pass,eco_slew,eco_shift,shift)
 
+# Closing pass: hold cells that sit on setup misses are moved, then setup
+# and slews are repaired on the routed wires (flow/eco_close.tcl)
+$(BUILD)/eco_close/inputs.sha256: $(BUILD)/eco_shift/malambo_chip.odb FORCE
+	$(call stamp,$< $(ECO_INPUTS) flow/eco_close.tcl,$(OPENROAD_VERSION) $(THREADS))
+$(BUILD)/eco_close/malambo_chip.odb: $(BUILD)/eco_close/inputs.sha256
+	$(call eco_pass,eco_shift,eco_close,slew,,flow/eco_close.tcl)
+
 # Final database, GDS, fill and seal ring
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 DIE_UM := 3096
@@ -160,12 +167,13 @@ KIT_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcel
            $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
            $(foreach m,$(SRAM_NAMES),$(KIT_SRAM)/lef/$(m).lef)
 
-$(BUILD)/final/inputs.sha256: $(BUILD)/eco_shift/malambo_chip.odb FORCE
+$(BUILD)/final/inputs.sha256: $(BUILD)/eco_close/malambo_chip.odb FORCE
 	$(call stamp,$< $(COMMON) flow/finish.tcl flow/stage_report.tcl flow/stream.py flow/fill.py,$(OPENROAD_VERSION) $(THREADS) $(shell klayout -v))
-# Final database, streamed, sealed and filled, in a flow folder
+# Final database, streamed, sealed and filled, in a flow folder, from the
+# stage given second
 define finish
 	@mkdir -p $(1)/final
-	$(STAGE_ENV) BUILD=$(1) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(1)/final/finish.log
+	$(STAGE_ENV) BUILD=$(1) FINISH_FROM=$(2) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(1)/final/finish.log
 	@! grep -E 'WARNING STA-[0-9]+\].*(not found|matches nothing|no match)' $(1)/final/finish.log
 	klayout -zz -rd def_file=$(1)/final/malambo_chip.def -rd lyt=$(PLATFORM_DIR)/sg13g2.lyt \
 	  -rd map_file=$(PLATFORM_DIR)/sg13g2.map -rd lef_files="$(KIT_LEF)" \
@@ -179,7 +187,7 @@ define finish
 endef
 
 $(BUILD)/final/malambo_chip.gds: $(BUILD)/final/inputs.sha256
-	$(call finish,$(BUILD))
+	$(call finish,$(BUILD),eco_close)
 
 # Clip ECO on the signed-off database
 # The patched copy of the design is synthesized as the frozen one was, its
@@ -254,7 +262,7 @@ $(CLIP_FLOW)/eco_shift/malambo_chip.odb: $(CLIP_FLOW)/eco_shift/inputs.sha256
 $(CLIP_FLOW)/final/inputs.sha256: $(CLIP_FLOW)/eco_shift/malambo_chip.odb FORCE
 	$(call stamp,$< $(COMMON) flow/finish.tcl flow/stage_report.tcl flow/stream.py flow/fill.py,$(OPENROAD_VERSION) $(THREADS) $(shell klayout -v))
 $(CLIP_FLOW)/final/malambo_chip.gds: $(CLIP_FLOW)/final/inputs.sha256
-	$(call finish,$(CLIP_FLOW))
+	$(call finish,$(CLIP_FLOW),eco_shift)
 
 # Changed instances against the signed-off database, under 2%
 clip-count: $(CLIP_FLOW)/final/malambo_chip.gds

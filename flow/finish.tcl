@@ -1,7 +1,7 @@
 # Final database, netlist and extracted timing
 
 source [file join [file dirname [info script]] common.tcl]
-load_design $::env(BUILD)/eco_shift/malambo_chip.odb
+load_design $::env(BUILD)/$::env(FINISH_FROM)/malambo_chip.odb
 set ::clock_tree_built 1
 load_constraints
 
