@@ -190,7 +190,7 @@ CLIP := build/clip
 CLIP_FLOW := $(CLIP)/flow
 CLIP_SYNTH := $(CLIP_FLOW)/synth/orfs/results/ihp-sg13g2/malambo/base
 SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib:$(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
-.PHONY: clip clip-copy clip-unit clip-count clip-function clip-signoff-links
+.PHONY: clip clip-copy clip-unit clip-count clip-function clip-early clip-signoff-links
 
 clip: $(CLIP_FLOW)/final/malambo_chip.gds
 
@@ -312,9 +312,12 @@ clip-signoff-links:
 	for item in report.json parasitics timing; do ln -s ../malambo_eco_timing/$$item build/signoff/malambo_eco/$$item; done
 	ln -s ../malambo_eco_rest/ir build/signoff/malambo_eco/ir
 
+# Cores of each sign-off run in CI (make ci CI_JOBS=4 beside other work)
+CI_JOBS := 6
+
 # Checks on the placed design
 early: $(BUILD)/place/malambo_chip.odb
-	signoff run signoff/malambo.toml --early $< --out $(BUILD)/early
+	signoff run signoff/malambo.toml -j $(CI_JOBS) --early $< --out $(BUILD)/early
 
 check-floorplan: $(BUILD)/place/malambo_chip.odb
 	openroad -python -no_init -exit scripts/check_floorplan.py $<
@@ -323,6 +326,11 @@ check-floorplan: $(BUILD)/place/malambo_chip.odb
 sdc-check: $(BUILD)/place/malambo_chip.odb
 	SDC_CHECK_ODB=$< openroad -no_init -exit -threads 4 tests/sdc/planted_crossing.tcl 2>&1 | tee $(BUILD)/sdc_check.log
 	grep -q '^sdc-check: pass$$' $(BUILD)/sdc_check.log
+
+# The clip level is an ECO on the final base database, so CI never places it
+# and judges its constraints on the patched copy's synthesized netlist.
+clip-early: $(CLIP_FLOW)/synth/malambo_chip.v
+	signoff run signoff/malambo_eco.toml -j $(CI_JOBS) --early $< --out $(CLIP)/early
 
 clean-flow:
 	rm -rf $(BUILD)
@@ -336,12 +344,14 @@ unit:
 model-test:
 	$(PYTHON) model/test_model.py
 
-function:
-	signoff run signoff/malambo.toml -j 6 --only lock,design,bench,coverage,mutants --out build/signoff/function
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
-# The clip ECO's bench on its patched copy
+function:
+	signoff run signoff/malambo.toml -j $(CI_JOBS) --only $(FUNCTION_CHECKS) --out build/signoff/function
+
+# The clip ECO's function checks on its patched copy
 clip-function: $(CLIP)/design.json
-	signoff run signoff/malambo_eco.toml -j 6 --only lock,design,bench --out build/signoff/clip_function
+	signoff run signoff/malambo_eco.toml -j $(CI_JOBS) --only $(FUNCTION_CHECKS) --out build/signoff/clip_function
 
 # Own checks on the final layout, after a full sign-off run
 own-checks:
@@ -359,5 +369,6 @@ excerpts:
 	$(PYTHON) scripts/run_excerpts.py build/signoff/malambo_eco build/own_clip $(RUN) malambo_eco $(COMMIT) \
 	  runs/$(RUN)_eco_reports.rst
 
-# Continuous integration: function checks, then the flow through placement
-ci: unit model-test function clip-function place early check-floorplan sdc-check
+# Continuous integration, cheapest parts first: tests, both levels'
+# constraints and the base flow through placement, then the function checks
+ci: model-test unit clip-unit clip-early place early check-floorplan sdc-check function clip-function

@@ -262,8 +262,10 @@ The clip level's functional constraints (``constraints/clip.sdc``, read after
 ``malambo.sdc`` in ``func``) therefore give the paths from the 4 level
 registers to the 248 lane registers two ``core_clk`` cycles for setup, with
 hold on the launching edge. The file counts both groups of registers by name
-and stops if either count differs. The patched search engine carries the
-assertion ``level_two_cycles`` (``search_start |=> !(sample_valid |
+and stops if either count differs. CI reads it at every landing in the early
+sign-off run on the patched copy's synthesized netlist (``make clip-early``),
+so a renamed or missing register stops CI. The patched search engine carries
+the assertion ``level_two_cycles`` (``search_start |=> !(sample_valid |
 sample_last)``), so every run of the clip level's bench checks the rule; a
 failed assertion fails the bench run. The assertion was seen to fail on a copy
 whose packet engine takes a one-shot search while the search engine is busy

@@ -620,6 +620,11 @@ Each check was seen to fail on a bad input:
        of one on ``core_clk``
      - the SDC stops: 1 endpoint on ``core_clk`` reached from ``hst_clk``
        registers that are neither held nor synchronized
+   * - clip level's early run (``make clip-early``, in CI)
+     - a copy of ``constraints/clip.sdc`` that names ``burst_total_q`` in
+       place of the lane register ``burst_sum_q``
+     - the SDC stops (196 lane registers, the clip's RTL has 248), and
+       ``sdc``, ``constrained`` and ``exceptions`` fail
    * - ``eco/count_changes.py``
      - run signoff-packed's final database against run signoff-closure's
      - 1,405 changed instances (2.61%), over the bound
