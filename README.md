@@ -180,6 +180,7 @@ Open:
   the pointer on the first edge after reset, since `rx_enable` resets to 0,
   and no entry is read before it. The mutant check did not prove it in this
   draw.
+- CI takes longer than its 20-minute aim (see Continuous integration).
 - Two weaknesses of the plan, listed in `doc/design_review.rst` (M1, M2):
   strong telegrams also give bad-CRC reports at nearby anchors, and
   telegrams that start between columns are often lost.
@@ -208,10 +209,13 @@ kit in `$PDK_ROOT`.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: unit tests, model self-test, `signoff run --only lock,design,bench,coverage,mutants`, synthesis and the flow through placement, `signoff run --early` on the placed database, the floorplan check, and the crossing rules on the placed database with and without a planted crossing (`make sdc-check`) |
+| `make ci` | the test command for both levels, whose parts Continuous integration lists |
 | `make place` | synthesis, floorplan with pad ring and macros, scan, power grid, placement |
 | `make unit` | the unit testbenches in `tests/unit` |
-| `make function` | the sign-off function checks |
+| `make function` | the sign-off function checks of the base level (`lock`, `design`, `bench`, `coverage`, `mutants`) |
+| `make early` | `signoff run --early` of the base level on its placed database |
+| `make clip-unit`, `make clip-function` | the unit testbenches and the function checks of the clip ECO level, on its patched copy in `build/clip` |
+| `make clip-early` | `signoff run --early` of the clip ECO level on the patched copy's synthesized netlist |
 | `make cts`, `make grt` | clock tree and global route (stops on overflow) |
 | `make route`, `make eco`, `make final` | detailed route, the three ECO passes, fill, seal ring and GDS |
 | `make clip` | the per-bin clip ECO on the signed-off database, in `build/clip` |
@@ -235,3 +239,34 @@ Build results go to `build/`, which you may make a link to a cache folder.
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `scripts/` | floorplan check and own sign-off checks |
 | `runs/` | run table, run records and layout pictures |
+
+## Continuous integration
+
+CI runs `.ci/run` at every landing. It installs make, Python and numpy, and runs
+`make ci` in an empty `build/` folder. The parts run one after the other in
+the order below, cheapest first, and CI fails when any of them fails. The
+clip ECO level is an ECO on the base level's final database, so CI never
+places it, and its constraints are judged on the patched copy's synthesized
+netlist instead.
+
+| Part | Level | What it runs | Time |
+|---|---|---|---|
+| `make model-test` | both | the reference model's self-test, the clip's arithmetic and interferer scene included | 3 s |
+| `make unit` | base | the unit testbenches in `tests/unit` | 1 min 45 s |
+| `make clip-unit` | clip | the patched copy (`eco/apply.sh`) and its unit testbenches | 1 min 59 s |
+| `make clip-early` | clip | synthesis of the patched copy (40 s), then `signoff run signoff/malambo_eco.toml --early` on that netlist (35 s): `lock`, `sdc`, `constrained` and `exceptions` in both modes at every corner, with `constraints/clip.sdc` in `func` | 1 min 15 s |
+| `make place` | base | synthesis (37 s), floorplan, scan, power grid (31 s), global placement (1 min 43 s) and detailed placement (1 min 8 s) | 3 min 59 s |
+| `make early` | base | `signoff run signoff/malambo.toml --early` on the placed database | 52 s |
+| `make check-floorplan` | base | the floorplan and scan targets on the placed database | 7 s |
+| `make sdc-check` | base | the crossing rules on the placed database, with and without a planted crossing | 26 s |
+| `make function` | base | `signoff run signoff/malambo.toml --only lock,design,bench,coverage,mutants` (bench 1 min 33 s, coverage 1 min 35 s, mutants 7 min 8 s, side by side) | 7 min 9 s |
+| `make clip-function` | clip | `signoff run signoff/malambo_eco.toml --only lock,design,bench,coverage,mutants` (bench 1 min 20 s, coverage 1 min 21 s, mutants 8 min 6 s, side by side) | 8 min 6 s |
+| `make ci` | both | all of the above, exit status 0 | 25 min 42 s |
+
+CI misses its 20-minute aim by 5 min 42 s. The two function runs take 15
+min 15 s of the 25 min 42 s, nearly all of it in their mutant checks, and
+the other parts together 10 min 27 s. The
+times above come from `make ci CI_JOBS=4`, which gives each sign-off run 4
+cores where CI gives it 6, on this machine while an 8-thread layout run took
+most of the other cores, so every figure is high. A second such run took 26
+min 17 s. `make ci` has not been timed alone with 6 cores.
