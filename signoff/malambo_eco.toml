@@ -17,10 +17,11 @@ gds = "build/clip/flow/final/malambo_chip.gds"
 [frozen]
 start = "build/flow/final/malambo_chip.odb"
 keep = ["outline", "pins", "pin_order", "placement"]
-reason = "The ECO adds cells and resizes one in place, and moves no signed-off cell, pad or SRAM; the die, core and pins stay as they are."
+except = ["u_core.u_demod.position[2]$_DFF_P_"]
+reason = "The ECO adds cells and moves no signed-off cell, pad or SRAM; the die, core and pins stay as they are. The one exception, u_core.u_demod.position[2]$_DFF_P_, is a register of the signed-off database that the ECO's functional timing pass resized, and whose larger master was legalized one site (0.48 um) from its old place (run release-1.1)."
 
-# Changed instances, together under 2% of the 54,378 standard cells that
-# eco/count_changes.py counts in the signed-off database (at most 1,087)
+# Changed instances, together under 2% of the 54,046 standard cells that
+# eco/count_changes.py counts in the signed-off database (at most 1,080)
 [[goal]]
 figure = "cells_added"
 max = 750
