@@ -377,5 +377,5 @@ planned testbench additions were not checked.
 
 The change count later took its basis from ``eco/count_changes.py``: every
 core-class cell of the signed-off database but fillers and decap cells,
-antenna diodes and tie cells included. Release 1.0's final database has 54,378 such cells,
-so the limit is 1,087 changed instances.
+antenna diodes and tie cells included. Release 1.1's final database has 54,046 such cells,
+so the limit is 1,080 changed instances.

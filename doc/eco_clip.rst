@@ -151,11 +151,9 @@ Size
 
 The limit is 2% of the standard-cell instances that ``eco/count_changes.py``
 counts in the signed-off database: every cell of a core class but fillers
-and decap cells. Release 1.0's final database has 54,378 of them (42,343 logic cells,
-7,850 tie cells and 4,185 antenna diodes; the layout has no tap or decap
-cells), so the ECO may change at most 1,087 instances. The plan first took
-the 49,588 cells of an earlier layout with the antenna diodes left out (991).
-The estimate below comes from the synthesis of the patched copy with the
+and decap cells. Release 1.1's final database has 54,046 of them (42,013 logic
+cells, 7,850 tie cells and 4,183 antenna diodes; the layout has no tap or decap
+cells), so the ECO may change at most 1,080 instances. The estimate below comes from the synthesis of the patched copy with the
 chip's settings (ABC area script), which keeps each clip as one ``u_clip``
 instance of about 116 cells.
 
@@ -234,8 +232,8 @@ new bit may need a hold buffer.
 Two-cycle level path
 ~~~~~~~~~~~~~~~~~~~~
 
-On the final layout the level path missed: -0.069 ns at the slow corner in
-``func`` (run clip-signoff-a), from ``search_clip_level`` through lane 0's clip
+On release 1.0's clip layout the level path missed: -0.069 ns at the slow
+corner in ``func`` (run clip-signoff-a), from ``search_clip_level`` through lane 0's clip
 to ``pair_q[12]``, because the clip's nets in lane 0 are routed at 2 to 4 times
 their extent. The sample path through the same clip keeps +0.87 ns on that
 extraction.
@@ -276,8 +274,8 @@ byte with and without it.
 The ECO's timing passes read ``malambo.sdc`` alone, so the layout was repaired
 against single-cycle level paths; the two-cycle rule is applied by sign-off
 and by the clip level's hand-off SDC. With it, the clip level's setup at the
-slow corner in ``func`` is +0.026 ns, on a base path of the Viterbi decoder
-(run clip-release-timing).
+slow corner in ``func`` is +0.061 ns, on a base path to the candidate list's
+history write enable (run release-1.1).
 
 Tests in the patch
 ------------------

@@ -2,10 +2,10 @@
 # The first pass (ECO_MODE func) repairs the functional clocks from the routed
 # database. The second (slew) repairs the slews and capacitances of nets that
 # the first pass's detailed route lengthened, and setup or hold where they are
-# short. The last (shift) repairs hold in scan shift, where the host and
-# sample registers are clocked by core_clk through their test muxes, so that
-# no pass after it can move a shift path. flow/eco_report.tcl then times each
-# pass's result in both modes.
+# short. The third (shift) repairs hold in scan shift, where the host and
+# sample registers are clocked by core_clk through their test muxes. The base
+# level's closing pass (flow/eco_close.tcl) follows it, and flow/eco_report.tcl
+# times each pass's result in both modes.
 
 source [file join [file dirname [info script]] common.tcl]
 set eco_mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]

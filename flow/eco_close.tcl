@@ -1,7 +1,7 @@
 # Closing timing pass
 
 # Move hold delay off setup misses
-# Hold repair in an earlier pass can put its delay cell on a driver's output,
+# Hold repair after the tree can put its delay cell on a driver's output,
 # ahead of every load, when the estimated wires still left setup slack. In run
 # release-1.1 a sg13g2_dlygate4sd3_1 after a Viterbi read register served one
 # scan link, and on the routed wires it put all 33 setup misses at slow, down

@@ -51,3 +51,10 @@ own-checks-base-release,2026-12-26,b414e42,make own-checks on release-1.0-base's
 release-1.0-clean,2026-12-26,eec8f32,make signoff in a fresh clone with an empty build folder on a new machine alone (5 h 41 min; exit 0): base whole run SIGNOFF OPEN with 28 passed and routing open on its tool row; base rtl alone 7 of 7; clip timing part 21 passed; clip rest part 7 passed with routing open on its tool row; clip rtl alone 7 of 7; own checks 8 of 8 on both levels; 345 changed instances (0.63%),0.021,,0.038,0,0,
 clock-slew-reading,2026-12-26,eec8f32,reading of the base and clip 6a13b70 final databases and the typical extractions of release-1.0-base and clip-release-timing: clknet_3_6_0_clock_slot_registers_net rerouted by the clip insertion (65 vias against 26; 1.80 kOhm against 1.02),,,,,,
 cell-count-reading,2026-12-26,eec8f32,reading of the synthesized netlist and the floorplan scan placed tree routed and final databases of the build that release-1.0-base signed off and of the clip 6a13b70 final database: standard cells by class (logic; tie; antenna; filler),,,,,,
+release-1.1-passes,2026-12-27,2aad7b8,base flow from synthesis on a new machine through the three ECO passes (functional -2.641 ns; slow edges -0.227 ns; scan shift -0.226 ns at slow in func; 33 misses behind one post-tree hold delay cell),-0.226,-3.717,0.059,0,0,882330
+release-1.1-close-0.05,2026-12-27,e292e6c,closing ECO pass trial with a setup margin of 0.05 ns (hold cell removed; repair judged +0.081 ns; routed -0.035 ns on 5 endpoints),-0.035,-0.093,0.060,,0,882394
+release-1.1,2026-12-27,f80655b,closing ECO pass with a setup margin of 0.15 ns then finish (9 cells changed); func setup +0.155 ns and hold +0.060 ns on the pass's own extraction,0.155,0.000,0.060,0,0,882413
+release-1.1-clip,2026-12-27,f80655b,clip ECO on release-1.1's final database: insertion (297 cells; route 2518 violations to 0) and three passes; 324 changed instances (0.60%) by eco/count_changes.py,0.061,0.000,0.060,,0,886474
+ci-parts,2026-12-27,a0f4d5f,make ci with CI_JOBS=4 beside an 8-thread layout run (25 min 42 s; exit 0; both levels),,,,,,
+ci-fresh-1.1,2026-12-27,f80655b,.ci/run in a fresh clone with an empty HOME beside the clip layout run (21 min 54 s; exit 0),,,,,,
+clip-frozen-1.1,2026-12-27,c306c54,frozen alone on the clip level with u_demod.position[2] as a named exception (5 of 5 items; SIGNOFF PARTIAL),,,,,,
