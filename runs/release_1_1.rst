@@ -204,3 +204,37 @@ clip-frozen-1.1)::
 Setup at slow in ``func`` is +0.061 ns on the clip level, on the same history
 write enable as the base level's worst path, and the worst hold is +0.025 ns
 (``shift``, fast). Register clock slew at typical is 133 ps.
+
+The clip level's rest part (``-j 4``, 2 h 20 min) passed every check but
+the ``routing`` row, and ``rtl`` alone passed::
+
+    OPEN  routing      5 of 6 items passed, 3004 s
+    PASS  lvs          28 of 28 items passed, 3793 s
+    PASS  ir           2 of 2 items passed, 5860 s
+    PASS  gatesim      24 of 24 items passed, 7597 s
+    PASS  mutants      3 of 3 items passed, 8199 s
+    PASS  drc          3 of 3 items passed, 8420 s
+    SIGNOFF PARTIAL malambo_eco (not signed off): 7 passed; open: routing; ...
+    PASS  rtl          7 of 7 items passed, 198 s
+            note: not a full proof: 74 of 22760 compare points rest on 20000 random cycles (u_core.u_search.g_lane[0].u_lane.burst_sum_i[10], ...)
+
+Mutants caught 93.3% and 90.0% (control). The survivors are 15, 16, 104 and
+105, as in release 1.0's draw. Power is 13.39 mW, and IR drop is 0.092% and
+0.166%. The clip level's own checks passed 8 of 8, with 61.2% final
+utilization, 50,658 routed nets none above Metal5, and the slowest clock
+edges 0.531, 0.375 and 0.292 ns at slow, typical and fast. The slot-register
+leaf that reached 0.491 ns at typical in release 1.0's clip layout is not
+among the worst here (0.292 ns at fast).
+
+``make signoff`` did not end by itself. While the rest part ran, a commit
+that changed only comments in ``flow/eco.tcl`` landed in the same checkout.
+The change count's target, whose inputs include that file, then began to
+build the clip level's three passes again, after the own checks. That rebuild
+was stopped at its first pass. The final layouts it would have replaced were
+left as signed off. ``eco/count_changes.py`` then ran by hand on those
+layouts::
+
+    count: pass, 324 changed instances (0.60%) under 1081 (2% of 54046)
+
+The machine's memory use peaked at 45,300 MiB in the base level's whole run
+(02:53) and at 41,096 MiB in the clip level's rest part (04:51).

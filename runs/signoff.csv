@@ -23,8 +23,8 @@ malambo_eco,hold_slack_ns,0.024726
 malambo_eco,max_delays_ns,51.111
 malambo_eco,multicycles,3
 malambo_eco,period_ns,11.111
-malambo_eco,power_mw,13.8898
+malambo_eco,power_mw,13.3924
 malambo_eco,setup_slack_ns,0.061048
 malambo_eco,synth_cells,40657
 malambo_eco,timed_endpoints,36541
-malambo_eco,wire_length_um,3.85659e+06
+malambo_eco,wire_length_um,3.83112e+06

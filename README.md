@@ -26,10 +26,17 @@ with `routing` and `rtl` open on their `tool:` rows: `routing` counts the
 kit's bond pad cells as signal wiring above Metal5, and
 `scripts/own/signal_layers.py` stands in (no routed signal wire above
 Metal5); `rtl` reported 1,385 registers different in the whole run and
-proved 7 of 7 items alone on the same files. The clip ECO level runs in three
-parts, each ending SIGNOFF PARTIAL by design, because a whole run of it does
-not fit in the machine's 48 GB of memory. Its timing part passed every check but `frozen`, which failed on one resized register that moved one site and now passes with that register named as an exception. Its rest part and its `rtl` part were still running at this commit. The own checks
-pass 8 of 8 on the base level.
+proved 7 of 7 items alone on the same files. The clip ECO level runs in
+three parts, each ending SIGNOFF PARTIAL by design, because a whole run of
+it does not fit in the machine's 48 GB of memory. Its timing part passed
+every check but `frozen`, which failed on one resized register that moved
+one site and now passes with that register named as an exception. Its rest
+part passed every check but the same `routing` row, and its `rtl` part
+passed. The own checks pass 8 of 8 on both levels. The change count (324
+of at most 1,080) ran by hand on the signed-off layouts, because
+`make signoff` was stopped at its last step, which had begun to build the
+clip passes again after a comment-only commit to `flow/eco.tcl` landed
+during the run (`runs/release_1_1.rst`).
 
 Release 1.0, the design of eec8f32 before the candidate list change, is
 recorded in `runs/release_1_0.rst`.
@@ -74,15 +81,19 @@ runs it: timing, rest, and `rtl` alone. Together they run every check once.
 | Func at typical and fast | met | setup +3.623 and +5.202 ns (the `sts_irq` register to its pad); hold +0.094 and +0.052 ns |
 | Scan shift at slow, typical, fast | met | setup +1.664 ns at slow; hold +0.098, +0.094 and +0.025 ns |
 | Port registers | within 0.5 ns of their clock's mean | `core_clk` 0.414 ns (`sts_irq`), `hst_clk` 0.370 ns, `smp_clk` 0.461 ns, at slow |
-| Clock slew | 150 ps at register clock pins at typical; 0.6 ns at every clock pin (SDC) | 133 ps (`u_viterbi.g_read[1].port_bank`), 0 of 6,520 pins over |
-| Changed instances | under 2% of the 54,046 standard cells that the change count reads in the signed-off database (at most 1,080) | 324 (0.60%) by `make clip-count`: 323 added, 1 resized, none removed; the sign-off's goals count the resized register as moved too |
+| Clock slew | 150 ps at register clock pins at typical; 0.6 ns at every clock pin (SDC) | 133 ps (`u_viterbi.g_read[1].port_bank`), 0 of 6,520 pins over; 0.531, 0.375 and 0.292 ns worst at slow, typical and fast (the `core_clk` pad, the host clock mux, a slot register leaf) |
+| Changed instances | under 2% of the 54,046 standard cells that the change count reads in the signed-off database (at most 1,080) | 324 (0.60%) by `eco/count_changes.py`, the command of `make clip-count`, run by hand: 323 added, 1 resized, none removed; the sign-off's goals count the resized register as moved too |
 | Frozen outline, pins, pin order, placement | unchanged but named exceptions | failed in the timing part on one change, the resized register `u_demod.position[2]`, legalized one site (0.48 um) away; with that register a named exception it passes (5 of 5, run clip-frozen-1.1) |
 | Slew, capacitance, fanout | Liberty and SDC limits | 0 pins over (19 of 19 items) |
 | Bench, coverage | every run passes; 90% lines and branches | 17 of 17 items, among them the clip run with its three cases; 100% of 1,682 lines and 721 branches |
 | Equivalence with the patched netlist, crossings, grid, antenna, exceptions, goals | pass | pass (goals 6 of 6) |
-| DRC, LVS, static IR drop, routing, gate-level simulation, mutants, power | as for the base level | the rest part of run release-1.1 was still running at this commit |
-| RTL against the final netlist | proved | `rtl` alone runs after the rest part; not yet run at this commit |
-| Full sign-off | SIGNOFF PASS | not reached: each part ends SIGNOFF PARTIAL; the timing part ended SIGNOFF FAIL on `frozen` alone, before the exception |
+| DRC, LVS | SIGNOFF PASS | both pass, 0 DRC violations (863 KLayout rules and density), LVS 28 of 28 |
+| Static IR drop | 3% per rail | 0.092% (1.10 mV) on VDD, 0.166% (1.99 mV) on VSS |
+| Routing | signals on Metal1 to Metal5, no violations, no shorts | 0 violations, 0 of 50,722 nets open, 0 shorts; 3,831,124 um; `top_layer` open on its `tool:` row |
+| Gate-level simulation, mutants | every run passes; 85% and 70% | 24 of 24; mutants 93.3% and 90.0% |
+| RTL against the final netlist | proved | 7 of 7 items alone (198 s); 74 of 22,760 compare points (lane 0's burst sums) rest on 20,000 random cycles, not on a proof |
+| Power | none set | 13.39 mW on the bench workload |
+| Full sign-off | SIGNOFF PASS | not reached: each part ends SIGNOFF PARTIAL, as any `--only` run does; every check passed in its part but `routing`, open on its `tool:` row, and `frozen`, which failed in the timing part before its exception and passes with it |
 
 ## Cell counts
 
@@ -167,9 +178,13 @@ Open:
 - The clip level's frozen placement passes only with one named exception,
   the register `u_demod.position[2]`, which the ECO's functional pass resized
   and legalized one site away.
-- The clip level's rest part (DRC, LVS, IR drop, routing, gate-level
-  simulation, mutants, power), its `rtl` part and its own checks were still
-  running at this commit.
+- Four mutants of the base design survive in the clip level's draw: the
+  three that `doc/verification.rst` lists, and control mutant 105
+  (`channelizer_sample_fifo.sv:29`, the write pointer without its reset),
+  which changes no output: the FIFO's flush, `~rx_enable | rx_reset`, clears
+  the pointer on the first edge after reset, since `rx_enable` resets to 0,
+  and no entry is read before it. The mutant check did not prove it in this
+  draw.
 - The mutant simulation writes only the first nibble of the soft-bit memory's
   bit mask, so `demodulator_soft_memory` is kept out of the mutant draw and
   the demodulator unit test stands in (a note of the `mutants` check, which
@@ -191,7 +206,8 @@ Open:
 The sign-off run needs about 45 GB of memory: run it with nothing else on
 the machine. The memory is the sign-off's own reading of the layout for
 `lvs` and `routing`. In release-1.1 the machine's use peaked at 45,300 MiB
-during the base level's whole run (`-j 6`). None of the project's
+during the base level's whole run (`-j 6`) and at 41,096 MiB in the clip
+level's rest part (`-j 4`). None of the project's
 inputs was found to cause it. The kernel stopped base-level runs at 44.6 and
 44.5 GB with a 4.5 GB layout run beside them, and alone at 49.0 GB with
 `-j 8`. It stopped the clip level's whole runs alone at 49.0 GB with `-j 6`
