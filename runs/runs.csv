@@ -59,3 +59,4 @@ ci-parts,2026-12-27,a0f4d5f,make ci with CI_JOBS=4 beside an 8-thread layout run
 ci-fresh-1.1,2026-12-27,f80655b,.ci/run in a fresh clone with an empty HOME beside the clip layout run (21 min 54 s; exit 0),,,,,,
 clip-frozen-1.1,2026-12-27,c306c54,frozen alone on the clip level with u_demod.position[2] as a named exception (5 of 5 items; SIGNOFF PARTIAL),,,,,,
 release-1.1-signoff,2026-12-27,f80655b,make signoff alone: base whole run SIGNOFF OPEN (27 passed; routing and rtl open on their tool rows); base rtl alone 7 of 7; clip timing part 20 passed and frozen failed on one resized register; clip rest part 7 passed with routing open on its tool row; clip rtl alone 7 of 7; own checks 8 of 8 on both levels; change count 324 (0.60%) by hand after the make was stopped,0.155,,0.026,0,0,905182
+ci-fresh-1.1-alone,2026-12-27,6348185,.ci/run in a fresh clone with an empty HOME with nothing else running (26 min 8 s; exit 0; mutants 408 s and 448 s),,,,,,

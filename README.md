@@ -278,11 +278,12 @@ netlist instead.
 | `make clip-function` | clip | `signoff run signoff/malambo_eco.toml --only lock,design,bench,coverage,mutants` (bench 1 min 20 s, coverage 1 min 21 s, mutants 8 min 6 s, side by side) | 8 min 6 s |
 | `make ci` | both | all of the above, exit status 0 | 25 min 42 s |
 
-CI misses its 20-minute aim. `.ci/run` in a fresh clone of commit f80655b,
+CI misses its 20-minute aim. `.ci/run` in a fresh clone of commit 6348185,
 with an empty HOME and the 6 cores that CI gives each sign-off run, passed
-in 21 min 54 s (run ci-fresh-1.1), beside an 8-thread layout run on the same
-machine. The part times above come from `make ci CI_JOBS=4` (run ci-parts),
-with 4 cores for each sign-off run while the layout run took most of the
-others, so they are high: 25 min 42 s in all, 15 min 15 s of it in the two
-function runs, nearly all of that in their mutant checks. `make ci` has not
-been timed on an otherwise idle machine.
+in 26 min 8 s with nothing else running (run ci-fresh-1.1-alone); the two
+mutant checks took 6 min 48 s and 7 min 28 s of it. A fresh clone of f80655b
+passed in 21 min 54 s beside the clip layout run (run ci-fresh-1.1), so the
+time varies by several minutes from run to run. The part times above come
+from `make ci CI_JOBS=4` (run ci-parts), with 4 cores for each sign-off run
+while a layout run took most of the others: 25 min 42 s in all, 15 min 15 s
+of it in the two function runs, nearly all of that in their mutant checks.
