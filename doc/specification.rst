@@ -175,7 +175,7 @@ Lane arithmetic
   and turns (x, y) by the conjugate pilot ratio: to (y, -x) where pilot bits j and
   j-1 are equal, and to (-y, x) where they differ. The five results are summed to
   the burst's pair sum S (13 bits signed). At the burst end the lane adds
-  mag(S) = max(|Sx|, |Sy|) + (min(|Sx|, |Sy|) >> 1) to its score (17 bits
+  ``mag(S) = max(|Sx|, |Sy|) + (min(|Sx|, |Sy|) >> 1)`` to its score (17 bits
   unsigned) and S to its frequency sum (17 bits signed per component).
 
 Pipeline
@@ -531,8 +531,12 @@ second ``core_clk`` edge after ``rst_n`` rises, the host side on the second
      - the host link, configuration, counters, ring contents and column pointer
        are kept, and the next host byte is taken as usual. With ``rx_enable``
        at 1 the channelizer goes on, with an empty column from the next sample.
-       A column already asked for is written and searched unless a ring
-       clear holds the port
+       A column already asked for is written unless a ring clear holds the
+       port. It is searched only if the ring grants its write in the cycle in
+       which the receiver reset acts or later. If the grant came one or two
+       cycles before, the column is written and not searched. If it came
+       earlier, the reset stops a search of it that has not ended, and drops
+       one that still waits behind another search
 
 The ring and the pattern memory keep their contents through ``rst_n``, except
 the word of a write, column write or ring clear that has not finished when
