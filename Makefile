@@ -377,6 +377,21 @@ excerpts:
 	$(PYTHON) scripts/run_excerpts.py build/signoff/malambo_eco build/own_clip $(RUN) malambo_eco $(COMMIT) \
 	  runs/$(RUN)_eco_reports.rst
 
-# Continuous integration, cheapest parts first: tests, both levels'
-# constraints and the base flow through placement, then the function checks
-ci: model-test unit clip-unit clip-early place early check-floorplan sdc-check function clip-function
+# Continuous integration: the model's self-test, then the base level's chain
+# (unit tests, the flow through placement, its early checks, the function
+# checks) beside the clip level's chain (patched copy and its unit tests,
+# early checks on its netlist, function checks). The chains share no build
+# folder, and each line of their output starts with its chain's name.
+# Python writes no bytecode, so that the patched copy never meets a cache
+# file half written by the other chain.
+.PHONY: ci-base ci-clip
+ci: export PYTHONDONTWRITEBYTECODE := 1
+ci: model-test
+	@base=passed; clip=passed; \
+	$(MAKE) --no-print-directory ci-clip 2>&1 | sed -u 's/^/clip | /' & pid=$$!; \
+	$(MAKE) --no-print-directory ci-base 2>&1 | sed -u 's/^/base | /' || base=failed; \
+	wait $$pid || clip=failed; \
+	echo "ci: base chain $$base, clip chain $$clip"; \
+	[ $$base = passed ] && [ $$clip = passed ]
+ci-base: unit place early check-floorplan sdc-check function
+ci-clip: clip-unit clip-early clip-function
