@@ -238,3 +238,51 @@ layouts::
 
 The machine's memory use peaked at 45,300 MiB in the base level's whole run
 (02:53) and at 41,096 MiB in the clip level's rest part (04:51).
+
+Hand-off views
+--------------
+
+``make -o build/flow/final/malambo_chip.gds views-base`` and the same for
+``views-clip`` wrote the views of both levels from release 1.1's final
+databases at commit 5b693b6 (run views-1.1), side by side, in 2 min 6 s each.
+The ``-o`` keeps make from building the ECO passes again: a later commit
+changed only comments in ``flow/eco.tcl`` and ``flow/eco_close.tcl``, which
+are among the passes' inputs, and the signed-off layouts must stay as they
+are. Each corner's model and SPEF came from a session of its own, and the
+models' clock-to-output of ``sts_irq`` falls from slow to fast as it must:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``sts_irq`` delay, first table row (ns)
+   * - slow
+     - 5.556 to 8.057
+   * - typ
+     - 3.364 to 5.001
+   * - fast
+     - 2.307 to 3.465
+
+Both levels give the same figures here, since the clip does not reach the
+status outputs. The GDS in each views folder is byte-identical to the level's
+signed-off GDS (SHA-256 ``687c93e33c82...`` for the base level and
+``bba917041517...`` for the clip level).
+
+Tool rows tried again
+---------------------
+
+``routing`` ran alone on each level with signoff 1.6d (run routing-retry,
+``--only routing``, 162 s and 226 s). Both failed ``top_layer`` on the same
+40 nets as before::
+
+    OPEN  routing      5 of 6 items passed, 162 s
+            fail top_layer: 40 nets above Metal5: core_clk on TopMetal2 at 1446.000 105.000 um, hst_clk on TopMetal2 at 2991.000 1639.000 um, ...
+
+The check's own shape list shows what it counted. The net ``core_clk`` has
+no wire above Metal5, only its port, whose pin is the box from 1411 to 1481
+um in x and 70 to 140 um in y on TopMetal2: the opening of its bond pad,
+where ``place_bondpad`` in ``flow/floorplan.tcl`` puts each signal port. The
+check counts port pins with the signal wiring, so every one of the 40 signal
+ports fails it however the chip is routed. The earlier reason, that the check
+counts the bond pad cells as wiring, was not exact, and both ``tool:`` rows
+now give this cause.

@@ -60,3 +60,6 @@ ci-fresh-1.1,2026-12-27,f80655b,.ci/run in a fresh clone with an empty HOME besi
 clip-frozen-1.1,2026-12-27,c306c54,frozen alone on the clip level with u_demod.position[2] as a named exception (5 of 5 items; SIGNOFF PARTIAL),,,,,,
 release-1.1-signoff,2026-12-27,f80655b,make signoff alone: base whole run SIGNOFF OPEN (27 passed; routing and rtl open on their tool rows); base rtl alone 7 of 7; clip timing part 20 passed and frozen failed on one resized register; clip rest part 7 passed with routing open on its tool row; clip rtl alone 7 of 7; own checks 8 of 8 on both levels; change count 324 (0.60%) by hand after the make was stopped,0.155,,0.026,0,0,905182
 ci-fresh-1.1-alone,2026-12-27,6348185,.ci/run in a fresh clone with an empty HOME with nothing else running (26 min 8 s; exit 0; mutants 408 s and 448 s),,,,,,
+routing-retry,2026-12-27,37b505a,signoff --only routing alone on release 1.1's final layouts of both levels (top_layer failed on the same 40 signal ports on TopMetal2; the other 5 items passed),,,,0,,
+ci-fresh-chains,2026-12-27,5b693b6,.ci/run in a fresh clone with an empty HOME with the base and clip chains side by side (12 min 46 s; exit 0; mutants 344 s and 361 s),,,,,,
+views-1.1,2026-12-27,5b693b6,make views-base and views-clip on release 1.1's final layouts with make -o on the final GDS (GDS LEF netlist Liberty and SPEF at three corners SDC for two modes; 2 min 6 s each),,,,,,

@@ -23,9 +23,9 @@ and comments in `flow/eco.tcl` and `flow/eco_close.tcl`.
 
 Neither level is SIGNOFF PASS. The base level's whole run ends SIGNOFF OPEN,
 with `routing` and `rtl` open on their `tool:` rows: `routing` counts the
-kit's bond pad cells as signal wiring above Metal5, and
-`scripts/own/signal_layers.py` stands in (no routed signal wire above
-Metal5); `rtl` reported 1,385 registers different in the whole run and
+chip's 40 signal ports, whose pins sit on the TopMetal2 opening of their bond
+pads, as signal shapes above Metal5, and `scripts/own/signal_layers.py`
+stands in (no routed signal wire above Metal5); `rtl` reported 1,385 registers different in the whole run and
 proved 7 of 7 items alone on the same files. The clip ECO level runs in
 three parts, each ending SIGNOFF PARTIAL by design, because a whole run of
 it does not fit in the machine's 48 GB of memory. Its timing part passed
@@ -161,10 +161,13 @@ candidate list mend, with the die at 3,096 um and the core at 2,384.16 x
 Open:
 
 - No level is SIGNOFF PASS (see Release 1.1). `routing` is a `tool:` row on
-  both levels: the check counts the kit's bond pad cells as signal wiring
-  above Metal5, so `scripts/own/signal_layers.py` stands in and finds no
-  routed wire above Metal5. Tried again with signoff 1.6d in release-1.1;
-  the fault remains.
+  both levels. Its `top_layer` item counts port pins with the signal wiring,
+  and the pad flow's `place_bondpad` puts the pin of each of the 40 signal
+  ports on the TopMetal2 opening of its bond pad (the kit's `bondpad_70x70`),
+  so a chip bonded on the kit's pads fails it whatever its routing.
+  `scripts/own/signal_layers.py` stands in and finds no routed wire above
+  Metal5. Tried again with signoff 1.6d on both levels in run routing-retry;
+  the same 40 ports fail.
 - The clip level runs only in `--only` parts, which end SIGNOFF PARTIAL,
   because a whole run of it does not fit in the machine's memory (below).
 - `rtl` fails in some whole runs and not in others, so
@@ -196,9 +199,6 @@ Open:
 - The bench runs took 43 to 46 s in all beside coverage and mutants, over the
   40 s that the sign-off's bench check names as the point where gate-level
   simulation and mutants slow down (a note; the check passes).
-- The hand-off views (`make views`) have not been built from release 1.1's
-  layouts.
-- CI takes longer than its 20-minute aim (see Continuous integration).
 - Two weaknesses of the plan, listed in `doc/design_review.rst` (M1, M2):
   strong telegrams also give bad-CRC reports at nearby anchors, and
   telegrams that start between columns are often lost.
@@ -258,32 +258,31 @@ Build results go to `build/`, which you may make a link to a cache folder.
 ## Continuous integration
 
 CI runs `.ci/run` at every landing. It installs make, Python and numpy, and runs
-`make ci` in an empty `build/` folder. The parts run one after the other in
-the order below, cheapest first, and CI fails when any of them fails. The
-clip ECO level is an ECO on the base level's final database, so CI never
-places it, and its constraints are judged on the patched copy's synthesized
-netlist instead.
+`make ci` in an empty `build/` folder. After the model's self-test, two chains
+run side by side, each part of a chain after the one before it: the base
+level's chain and the clip ECO level's chain. They share no build folder, each
+output line starts with its chain's name (`base |`, `clip |`), and CI fails
+when a part of either chain fails. The clip ECO level is an ECO on the base
+level's final database, so CI never places it, and its constraints are judged
+on the patched copy's synthesized netlist instead.
 
-| Part | Level | What it runs | Time |
+| Part | Chain | What it runs | Time |
 |---|---|---|---|
-| `make model-test` | both | the reference model's self-test, the clip's arithmetic and interferer scene included | 3 s |
+| `make model-test` | first | the reference model's self-test, the clip's arithmetic and interferer scene included | 3 s |
 | `make unit` | base | the unit testbenches in `tests/unit` | 1 min 45 s |
-| `make clip-unit` | clip | the patched copy (`eco/apply.sh`) and its unit testbenches | 1 min 59 s |
-| `make clip-early` | clip | synthesis of the patched copy (40 s), then `signoff run signoff/malambo_eco.toml --early` on that netlist (35 s): `lock`, `sdc`, `constrained` and `exceptions` in both modes at every corner, with `constraints/clip.sdc` in `func` | 1 min 15 s |
 | `make place` | base | synthesis (37 s), floorplan, scan, power grid (31 s), global placement (1 min 43 s) and detailed placement (1 min 8 s) | 3 min 59 s |
 | `make early` | base | `signoff run signoff/malambo.toml --early` on the placed database | 52 s |
 | `make check-floorplan` | base | the floorplan and scan targets on the placed database | 7 s |
 | `make sdc-check` | base | the crossing rules on the placed database, with and without a planted crossing | 26 s |
-| `make function` | base | `signoff run signoff/malambo.toml --only lock,design,bench,coverage,mutants` (bench 1 min 33 s, coverage 1 min 35 s, mutants 7 min 8 s, side by side) | 7 min 9 s |
-| `make clip-function` | clip | `signoff run signoff/malambo_eco.toml --only lock,design,bench,coverage,mutants` (bench 1 min 20 s, coverage 1 min 21 s, mutants 8 min 6 s, side by side) | 8 min 6 s |
-| `make ci` | both | all of the above, exit status 0 | 25 min 42 s |
+| `make function` | base | `signoff run signoff/malambo.toml --only lock,design,bench,coverage,mutants` (bench 34 s, coverage 34 s, mutants 5 min 44 s, side by side) | about 5 min 50 s |
+| `make clip-unit` | clip | the patched copy (`eco/apply.sh`) and its unit testbenches | 1 min 59 s |
+| `make clip-early` | clip | synthesis of the patched copy (40 s), then `signoff run signoff/malambo_eco.toml --early` on that netlist (35 s): `lock`, `sdc`, `constrained` and `exceptions` in both modes at every corner, with `constraints/clip.sdc` in `func` | 1 min 15 s |
+| `make clip-function` | clip | `signoff run signoff/malambo_eco.toml --only lock,design,bench,coverage,mutants` (bench 1 min, coverage 1 min 1 s, mutants 6 min 1 s, side by side) | about 6 min 5 s |
+| `make ci` | both | all of the above, exit status 0 when both chains pass | 12 min 46 s with the package installation |
 
-CI misses its 20-minute aim. `.ci/run` in a fresh clone of commit 6348185,
-with an empty HOME and the 6 cores that CI gives each sign-off run, passed
-in 26 min 8 s with nothing else running (run ci-fresh-1.1-alone); the two
-mutant checks took 6 min 48 s and 7 min 28 s of it. A fresh clone of f80655b
-passed in 21 min 54 s beside the clip layout run (run ci-fresh-1.1), so the
-time varies by several minutes from run to run. The part times above come
-from `make ci CI_JOBS=4` (run ci-parts), with 4 cores for each sign-off run
-while a layout run took most of the others: 25 min 42 s in all, 15 min 15 s
-of it in the two function runs, nearly all of that in their mutant checks.
+`.ci/run` in a fresh clone of commit 5b693b6, with an empty HOME and 6 cores
+for each sign-off run, passed in 12 min 46 s (run ci-fresh-chains). A
+routing check of 4 cores ran beside it for its first 26 s, and nothing else. The times of the function parts come from that run. The other part
+times come from the parts run one after the other with `make ci CI_JOBS=4`
+(run ci-parts) beside a layout run. Before the chains ran side by side, CI
+took 26 min 8 s alone (run ci-fresh-1.1-alone).
