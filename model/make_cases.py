@@ -126,6 +126,18 @@ class Case:
         self.steps.append((WAIT_PACKETS, len(self.chip.output), ""))
         self.cycles += DECODE_CYCLES
 
+    def one_shot(self, anchor):
+        """Start a one-shot search in the current host file and wait for its end."""
+        self.add(f"one-shot search at anchor {anchor}", pk.one_shot(anchor))
+        self.send()
+        self.wait_search_end(1)
+
+    def status(self):
+        """Request the status in a host file of its own and wait for every packet."""
+        self.host().add("status request", pk.status_request())
+        self.send()
+        self.wait_packets()
+
     def idle_host(self, cycles):
         self.steps.append((IDLE_HOST, cycles, ""))
         if cycles >= 256:
@@ -292,9 +304,7 @@ def case_offsets():
         case.send()
         case.wait_search_end(1)
     case.wait_packets()
-    case.host().add("status request", pk.status_request())
-    case.send()
-    case.wait_packets()
+    case.status()
     return case
 
 
@@ -315,9 +325,7 @@ def case_half_symbol():
     case.host().add("receiver configuration, receiver disabled", pk.config_packet(config(search_lag=lag)))
     case.send()
     case.wait_packets()
-    case.host().add("status request", pk.status_request())
-    case.send()
-    case.wait_packets()
+    case.status()
     case.notes.append(f"The telegram's symbols start 32 samples into their columns, so its last symbol covers "
                       f"columns {anchor} and {anchor + 1}. Searches run at anchors {anchor} and {anchor + 1}.")
     return case
@@ -331,13 +339,9 @@ def case_back_to_back():
                  new_telegram(case, "telegram 1", 7, anchor, 16, -0.1, phase=4.0)]
     case.host().preamble(config())
     case.preload(telegram_words(telegrams, 401), "two telegrams")
-    case.add(f"one-shot search at anchor {anchor}", pk.one_shot(anchor))
-    case.send()
-    case.wait_search_end(1)
+    case.one_shot(anchor)
     case.wait_packets()
-    case.host().add("status request", pk.status_request())
-    case.send()
-    case.wait_packets()
+    case.status()
     return case
 
 
@@ -348,13 +352,9 @@ def case_neighbour():
     telegram = new_telegram(case, "telegram", 8, anchor, 11, 0.56, es_n0_db=10.0)
     case.host().preamble(config())
     case.preload(telegram_words([telegram], 501), "telegram")
-    case.add(f"one-shot search at anchor {anchor}", pk.one_shot(anchor))
-    case.send()
-    case.wait_search_end(1)
+    case.one_shot(anchor)
     case.wait_packets()
-    case.host().add("status request", pk.status_request())
-    case.send()
-    case.wait_packets()
+    case.status()
     return case
 
 
@@ -368,9 +368,7 @@ def case_noise_only():
         case.host().add(f"one-shot search at anchor {anchor}", pk.one_shot(anchor))
         case.send()
         case.wait_search_end(1)
-    case.host().add("status request", pk.status_request())
-    case.send()
-    case.wait_packets()
+    case.status()
     case.notes.append("The noise fills every bank word that the pilots of patterns 9 and 10 read at the three "
                       "anchors, in all 24 offsets. Other patterns read mostly cleared words.")
     return case
@@ -386,18 +384,12 @@ def case_history_turn():
     case.telegrams.append(("weaker copy", weak))
     case.host().preamble(config())
     case.preload(telegram_words([strong], 701), "telegram")
-    case.add(f"one-shot search at anchor {anchor}", pk.one_shot(anchor))
-    case.send()
-    case.wait_search_end(1)
+    case.one_shot(anchor)
     case.wait_packets()
     case.host().preload(telegram_words([weak], 702), "weaker copy, same words")
-    case.add(f"one-shot search at anchor {anchor}", pk.one_shot(anchor))
-    case.send()
-    case.wait_search_end(1)
+    case.one_shot(anchor)
     case.wait_packets()
-    case.host().add("status request", pk.status_request())
-    case.send()
-    case.wait_packets()
+    case.status()
     return case
 
 
@@ -433,9 +425,7 @@ def case_untaken():
     case.send()
     case.wait_search_end(1)
     case.wait_packets()
-    case.host().add("status request", pk.status_request())
-    case.send()
-    case.wait_packets()
+    case.status()
 
     # Check the scene: one detection, four weak ones, then four strong ones that displace all four
     def found(search):
@@ -474,13 +464,9 @@ def case_bad_crc():
     new_telegram(case, "telegram", 12, anchor, 20, -0.15, es_n0_db=10.0, crc_error=0x0100)
     case.host().preamble(config())
     case.preload(telegram_words([case.telegrams[0][1]], 801), "telegram")
-    case.add(f"one-shot search at anchor {anchor}", pk.one_shot(anchor))
-    case.send()
-    case.wait_search_end(1)
+    case.one_shot(anchor)
     case.wait_packets()
-    case.host().add("status request", pk.status_request())
-    case.send()
-    case.wait_packets()
+    case.status()
     return case
 
 
@@ -491,9 +477,7 @@ def case_rx_reset():
     new_telegram(case, "telegram", 13, anchor, 2, 0.0)
     case.host().preamble(config())
     case.preload(telegram_words([case.telegrams[0][1]], 901), "telegram")
-    case.add(f"one-shot search at anchor {anchor}", pk.one_shot(anchor))
-    case.send()
-    case.wait_search_end(1)
+    case.one_shot(anchor)
     case.wait_core(200)
     case.host().add("receiver reset", pk.rx_reset())
     case.send()
@@ -501,9 +485,7 @@ def case_rx_reset():
     case.send()
     case.wait_search_end(1)
     case.wait_packets()
-    case.host().add("status request", pk.status_request())
-    case.send()
-    case.wait_packets()
+    case.status()
     case.notes.append("The receiver reset must arrive while the first detection is being demodulated, that is "
                       "within about 15,000 core cycles after the first search ends.")
     return case
