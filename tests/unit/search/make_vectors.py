@@ -26,11 +26,12 @@ class Script:
         self.rx_enable = False
         self.running = None
         self.pending = None
+        self.stopping = False
         self.skipped = 0
         self.dropped = 0
         self.searches = 0
         self.take_at_start = False
-        self.take_at_detection = False
+        self.take_at_detection = 0
 
     def emit(self, *fields):
         self.lines.append(" ".join(str(field) if isinstance(field, str) else format(field, "x") for field in fields))
@@ -68,20 +69,21 @@ class Script:
             if self.running is not None:
                 self.run(self.running, False)
                 self.running = None
+                self.stopping = True
         self.emit("R", int(enable))
 
     def run(self, anchor, one_shot):
         self.list.start(anchor, one_shot)
         if self.take_at_start:
-            self.list.take()
+            self.list.take_only()
             self.take_at_start = False
         self.searches += 1
         for pattern, offset, score, freq_i, freq_q in model.search(
                 self.real, self.imag, self.patterns, anchor, self.pilot_position, self.pilot_bits):
             if score > self.threshold:
-                if self.take_at_detection:
-                    self.list.take()
-                    self.take_at_detection = False
+                if self.take_at_detection == 1:
+                    self.list.take_only()
+                self.take_at_detection = max(self.take_at_detection - 1, 0)
                 self.list.detect(pattern, offset, score, freq_i, freq_q)
         self.list.finish(one_shot or not self.rx_enable)
 
@@ -107,27 +109,30 @@ class Script:
             self.pending = anchor
         self.emit("D", col_ptr)
 
-    def column_with_take(self, col_ptr):
-        """A column that starts a search in the cycle the presented entry is taken."""
-        assert self.running is None and self.pending is None
-        entry = self.list.entries[self.list.presented]
-        self.emit("Z", (col_ptr - 1 - self.lag) % COLUMNS, self.pilot_position)
-        self.emit("J", col_ptr)
+    def entry_line(self, entry):
         self.emit("E", entry["score"], entry["pattern"], entry["offset"], entry["anchor"],
                   entry["freq_i"] & 0x1FFFF, entry["freq_q"] & 0x1FFFF)
+
+    def column_with_take(self, col_ptr):
+        """A column that starts a search in the cycle the only ready entry is taken."""
+        assert self.running is None and self.pending is None
+        entry = self.list.only_ready()
+        self.emit("Z", (col_ptr - 1 - self.lag) % COLUMNS, self.pilot_position)
+        self.emit("J", col_ptr)
+        self.entry_line(entry)
         self.running = (col_ptr - 1 - self.lag) % COLUMNS
         self.take_at_start = True
 
-    def one_shot_with_take(self, anchor):
-        """A one-shot search whose first detection meets the take of the presented entry."""
-        entry = self.list.entries[self.list.presented]
+    def one_shot_with_take(self, anchor, detection):
+        """A one-shot search whose given detection, counted from 1, meets the take of the only ready entry."""
+        entry = self.list.only_ready()
         self.emit("Z", anchor, self.pilot_position)
-        self.emit("A", "E", entry["score"], entry["pattern"], entry["offset"], entry["anchor"],
-                  entry["freq_i"] & 0x1FFFF, entry["freq_q"] & 0x1FFFF)
+        self.emit("A", detection)
+        self.entry_line(entry)
         self.emit("O", anchor)
-        self.take_at_detection = True
+        self.take_at_detection = detection
         self.run(anchor, True)
-        assert not self.take_at_detection, "the search made no detection"
+        assert self.take_at_detection == 0, "the search made too few detections"
 
     def finish_all(self):
         if self.running is not None:
@@ -140,6 +145,7 @@ class Script:
 
     def wait_idle(self):
         self.finish_all()
+        self.stopping = False
         self.emit("B")
 
     def search_at(self, anchor):
@@ -148,21 +154,26 @@ class Script:
         self.wait_idle()
 
     def take_ready(self):
-        ready = self.list.ready_count()
-        self.emit("T", ready)
-        for _ in range(ready):
-            entry = self.list.take()
-            self.emit("E", entry["score"], entry["pattern"], entry["offset"], entry["anchor"],
-                      entry["freq_i"] & 0x1FFFF, entry["freq_q"] & 0x1FFFF)
+        """Take every ready entry, so the list after the step does not depend on their order."""
+        assert self.running is None and self.pending is None and not self.stopping
+        taken = self.list.take_ready()
+        self.emit("T", len(taken))
+        for entry in taken:
+            self.entry_line(entry)
         self.emit("V", 0)
         self.emit("L", self.list.count())
 
+    def presented(self):
+        """Wait for a presented entry while the unit is idle."""
+        assert self.running is None and self.pending is None and not self.stopping
+        self.list.watch_presented()
+        self.emit("V", 1)
+
     def check_counts(self):
-        self.emit("U", len(self.list.withdrawn))
-        for entry in self.list.withdrawn:
-            self.emit("E", entry["score"], entry["pattern"], entry["offset"], entry["anchor"],
-                      entry["freq_i"] & 0x1FFFF, entry["freq_q"] & 0x1FFFF)
-        self.list.withdrawn = []
+        left, withdrawals = self.list.count_step()
+        self.emit("U", len(left), withdrawals)
+        for entry in left:
+            self.entry_line(entry)
         self.emit("K", self.list.dropped - self.dropped)
         self.dropped = self.list.dropped
         self.emit("S", self.skipped)
@@ -171,6 +182,7 @@ class Script:
     def receiver_reset(self):
         self.running = None
         self.pending = None
+        self.stopping = False
         self.list.clear()
         self.emit("X")
 
@@ -493,14 +505,56 @@ def main():
     script.configure(quiet + 1, 3, 0b110000, 0)
     script.note("one-shot search at 900: four entries left ready and untaken")
     script.one_shot(900)
-    script.emit("V", 1)
-    script.note("one-shot search at 901: a better neighbour removes the presented entry, and each next one "
-                "presented is replaced as the lowest of a full list")
+    script.presented()
+    script.note("one-shot search at 901: a better neighbour removes one ready entry and the three others are "
+                "replaced as the lowest of a full list, each withdrawn if it is presented")
     script.one_shot(901)
     script.check_counts()
-    script.note("one-shot search at 1600: its detection meets the take of the presented entry and enters its place")
-    script.one_shot_with_take(1600)
+    script.take_ready()
+
+    # The detection that meets the take comes after three others have filled the list
+    print("make_vectors: take in the cycle of a detection")
+    script.one_shot(1600)
+    detections = [(pattern, offset) for pattern, offset, score, _, _ in model.search(
+        script.real, script.imag, script.patterns, 901, script.pilot_position, script.pilot_bits)
+        if score > script.threshold]
+    meeting = detections.index((28, 20)) + 1
+    print(f"  detections at 901 {detections}, take at detection {meeting}")
+    script.note(f"one-shot search at 901 again: detection {meeting} meets the take of the only ready entry, "
+                "from 1600, and enters its place in a full list")
+    dropped = script.list.dropped
+    script.one_shot_with_take(901, meeting)
+    assert script.list.count() == 4 and script.list.dropped == dropped
     script.emit("L", script.list.count())
+    script.take_ready()
+    script.check_counts()
+
+    # Detections at adjacent offsets reach the list in back-to-back cycles. The first removes one
+    # ready entry, and the second removes the first and the other ready entry.
+    print("make_vectors: back-to-back detections after a withdrawal")
+    paired = np.random.default_rng(20240613)
+    script.configure(0x1FFFF, 3, 0b110000, 0)
+    weak = [(1, 0, 9.0), (1, 3, 9.0)]
+    strong = [(1, 1, 11.0), (1, 2, 12.5)]
+    for pattern, offset, amplitude in weak:
+        place_telegram(script, paired, pattern, offset, 500, amplitude, 0.02)
+    for pattern, offset, amplitude in strong:
+        place_telegram(script, paired, pattern, offset, 501, amplitude, -0.02)
+    around = {anchor: scores_at(script, anchor) for anchor in (500, 501)}
+    first = [around[500][(pattern, offset)] for pattern, offset, _ in weak]
+    second = [around[501][(pattern, offset)] for pattern, offset, _ in strong]
+    quiet = max(max(score for key, score in around[500].items() if key[0] != 1 or key[1] not in (0, 3)),
+                max(score for key, score in around[501].items() if key[0] != 1 or key[1] not in (1, 2)))
+    print(f"  at 500 {first}, at 501 {second}, others {quiet}")
+    assert quiet < min(first) and first[0] < second[0] < second[1] and first[1] < second[1]
+    script.configure(quiet + 1, 3, 0b110000, 0)
+    script.note("one-shot search at 500: two entries of pattern 1 left ready and untaken")
+    script.one_shot(500)
+    script.presented()
+    script.note("one-shot search at 501: offset 1 removes offset 0, and offset 2 removes offset 1 and offset 3 "
+                "in the next cycle")
+    script.one_shot(501)
+    script.check_counts()
     script.take_ready()
     script.check_counts()
 

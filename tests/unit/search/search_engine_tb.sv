@@ -7,6 +7,7 @@ module search_engine_tb;
 
   localparam int READS = 768 * 144 / LANES;
   localparam int WAIT_LIMIT = 200000;
+  localparam int PRESENT_LIMIT = 100;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -307,6 +308,7 @@ module search_engine_tb;
   // Pulse counters
   int dropped_count = 0;
   int skipped_count = 0;
+  int detections_after_withdrawal = 0;
   logic take_last = 1'b0;
   logic valid_last = 1'b0;
   logic [72:0] fields_last;
@@ -322,6 +324,7 @@ module search_engine_tb;
     if (valid_last & ~take_last & ~reset_last) begin
       if (~cand_valid) begin
         withdrawn.push_back(fields_last);
+        detections_after_withdrawal <= detections_after_withdrawal + int'(dut.det_valid);
       end else if (fields_last != {cand_score, cand_pattern, cand_offset, cand_anchor, cand_freq_i, cand_freq_q}) begin
         protocol_errors <= protocol_errors + 1;
         $display("FAIL: presented entry changed before it was taken");
@@ -329,13 +332,16 @@ module search_engine_tb;
     end
   end
 
-  // Take the presented entry in the cycle of the next detection
+  // Take the presented entry in the cycle of a given detection
   logic [72:0] take_expected;
   logic        take_armed = 1'b0;
+  int          take_countdown = 0;
   int          take_errors = 0;
 
   always @(negedge clk) begin
-    if (take_armed & dut.det_valid) begin
+    if (take_armed & dut.det_valid & (take_countdown > 1)) begin
+      take_countdown--;
+    end else if (take_armed & dut.det_valid) begin
       if (!cand_valid || ({cand_score, cand_pattern, cand_offset, cand_anchor, cand_freq_i, cand_freq_q} != take_expected)) begin
         take_errors++;
         $display("FAIL: entry taken with a detection: valid %0d score %0d pattern %0d offset %0d anchor %0d",
@@ -510,7 +516,13 @@ module search_engine_tb;
           col_done = 1'b0;
         end
         "J": begin
+          int waited;
           void'($fscanf(script, "%h", value[0]));
+          waited = 0;
+          while (!cand_valid && waited < PRESENT_LIMIT) begin
+            @(negedge clk);
+            waited++;
+          end
           @(negedge clk);
           col_done = 1'b1;
           col_ptr = 11'(value[0]);
@@ -533,31 +545,59 @@ module search_engine_tb;
           wait_cycles(value[0]);
         end
         "T": begin
-          void'($fscanf(script, "%h", value[0]));
-          $display("taking %0d entries", value[0]);
+          int count;
+          logic [72:0] expected [$];
+          logic [72:0] taken [$];
+          void'($fscanf(script, "%h", count));
+          for (int n = 0; n < count; n++) begin
+            void'($fscanf(script, "%s %h %h %h %h %h %h", command, value[0], value[1], value[2], value[3], value[4], value[5]));
+            expected.push_back({17'(value[0]), 5'(value[1]), 5'(value[2]), 11'(value[3]), 17'(value[4]), 17'(value[5])});
+          end
+          $display("taking %0d entries in the order presented", count);
+
+          // Take what is presented, each expected entry matching once
+          for (int n = 0; n < count; n++) begin
+            int waited;
+            int match[$];
+            int again[$];
+            logic [72:0] fields;
+            waited = 0;
+            while (!cand_valid && waited < PRESENT_LIMIT) begin
+              @(negedge clk);
+              waited++;
+            end
+            if (!cand_valid) begin
+              foreach (expected[i]) begin
+                check(1'b0, $sformatf("entry not presented: score %0d pattern %0d offset %0d anchor %0d, %0d of %0d taken",
+                                      expected[i][71:55], expected[i][54:50], expected[i][49:45], expected[i][44:34], n, count));
+              end
+              break;
+            end
+            fields = {cand_score, cand_pattern, cand_offset, cand_anchor, cand_freq_i, cand_freq_q};
+            match = expected.find_first_index(entry) with (entry == fields);
+            again = taken.find_first_index(entry) with (entry == fields);
+            if (match.size() != 0) begin
+              expected.delete(match[0]);
+            end
+            check(match.size() != 0, $sformatf("entry %s: score %0d pattern %0d offset %0d anchor %0d freq %0h %0h",
+                                               (again.size() != 0) ? "taken twice" : "not ready", cand_score,
+                                               cand_pattern, cand_offset, cand_anchor, cand_freq_i, cand_freq_q));
+            taken.push_back(fields);
+            $display("  entry score %0d pattern %0d offset %0d anchor %0d", cand_score, cand_pattern, cand_offset, cand_anchor);
+            cand_take = 1'b1;
+            @(negedge clk);
+            cand_take = 1'b0;
+          end
         end
-        "E": begin
+        "V": begin
           int waited;
-          void'($fscanf(script, "%h %h %h %h %h %h", value[0], value[1], value[2], value[3], value[4], value[5]));
-          waited = 0;
-          while (!cand_valid && waited < 100) begin
+          void'($fscanf(script, "%h", value[0]));
+          wait_cycles(3);
+          waited = 3;
+          while (value[0][0] && !cand_valid && waited < PRESENT_LIMIT) begin
             @(negedge clk);
             waited++;
           end
-          check(cand_valid && (cand_score == 17'(value[0])) && (cand_pattern == 5'(value[1]))
-                && (cand_offset == 5'(value[2])) && (cand_anchor == 11'(value[3]))
-                && (cand_freq_i == 17'(value[4])) && (cand_freq_q == 17'(value[5])),
-                $sformatf("entry: got %0d score %0d pattern %0d offset %0d anchor %0d freq %0h %0h, expected score %0d pattern %0d offset %0d anchor %0d freq %0h %0h",
-                          cand_valid, cand_score, cand_pattern, cand_offset, cand_anchor, cand_freq_i, cand_freq_q,
-                          value[0], value[1], value[2], value[3], value[4], value[5]));
-          $display("  entry score %0d pattern %0d offset %0d anchor %0d", cand_score, cand_pattern, cand_offset, cand_anchor);
-          cand_take = 1'b1;
-          @(negedge clk);
-          cand_take = 1'b0;
-        end
-        "V": begin
-          void'($fscanf(script, "%h", value[0]));
-          wait_cycles(3);
           check(cand_valid == value[0][0], $sformatf("cand_valid %0d, expected %0d", cand_valid, value[0]));
         end
         "L": begin
@@ -567,23 +607,38 @@ module search_engine_tb;
         end
         "U": begin
           int count;
-          void'($fscanf(script, "%h", count));
+          int least;
+          logic [72:0] candidates [$];
+          logic [72:0] matched [$];
+          void'($fscanf(script, "%h %h", count, least));
           for (int n = 0; n < count; n++) begin
             void'($fscanf(script, "%s %h %h %h %h %h %h", command, value[0], value[1], value[2], value[3], value[4], value[5]));
-            check((withdrawn.size() > 0) && (withdrawn[0] == {17'(value[0]), 5'(value[1]), 5'(value[2]), 11'(value[3]),
-                                                                 17'(value[4]), 17'(value[5])}),
-                  $sformatf("withdrawn entry: expected score %0d pattern %0d offset %0d anchor %0d, %0d left", value[0],
-                            value[1], value[2], value[3], withdrawn.size()));
-            if (withdrawn.size() > 0) begin
-              $display("  withdrawn score %0d pattern %0d offset %0d anchor %0d", withdrawn[0][71:55], withdrawn[0][54:50],
-                       withdrawn[0][49:45], withdrawn[0][44:34]);
-              void'(withdrawn.pop_front());
-            end
+            candidates.push_back({17'(value[0]), 5'(value[1]), 5'(value[2]), 11'(value[3]), 17'(value[4]), 17'(value[5])});
           end
-          check(withdrawn.size() == 0, $sformatf("%0d entries withdrawn beyond the %0d expected", withdrawn.size(), count));
+
+          // Match each withdrawal with a ready entry that left untaken
+          foreach (withdrawn[w]) begin
+            int match[$];
+            int again[$];
+            match = candidates.find_first_index(entry) with (entry == withdrawn[w]);
+            again = matched.find_first_index(entry) with (entry == withdrawn[w]);
+            if (match.size() != 0) begin
+              candidates.delete(match[0]);
+            end
+            check(match.size() != 0,
+                  $sformatf("withdrawn entry %s: score %0d pattern %0d offset %0d anchor %0d",
+                            (again.size() != 0) ? "withdrawn twice" : "never left the list while ready",
+                            withdrawn[w][71:55], withdrawn[w][54:50], withdrawn[w][49:45], withdrawn[w][44:34]));
+            matched.push_back(withdrawn[w]);
+            $display("  withdrawn score %0d pattern %0d offset %0d anchor %0d", withdrawn[w][71:55], withdrawn[w][54:50],
+                     withdrawn[w][49:45], withdrawn[w][44:34]);
+          end
+          check(withdrawn.size() >= least, $sformatf("%0d withdrawals of %0d entries that left the list, at least %0d expected",
+                                                     withdrawn.size(), count, least));
           withdrawn.delete();
         end
         "A": begin
+          void'($fscanf(script, "%h", take_countdown));
           void'($fscanf(script, "%s %h %h %h %h %h %h", command, value[0], value[1], value[2], value[3], value[4], value[5]));
           take_expected = {17'(value[0]), 5'(value[1]), 5'(value[2]), 11'(value[3]), 17'(value[4]), 17'(value[5])};
           take_armed = 1'b1;
@@ -629,6 +684,7 @@ module search_engine_tb;
       endcase
     end
 
+    $display("%0d detections in the cycle after a withdrawal", detections_after_withdrawal);
     passed += read_passed;
     failed += read_failed;
     check(!take_armed && (take_errors == 0), $sformatf("take with a detection: armed %0d, %0d errors", take_armed, take_errors));

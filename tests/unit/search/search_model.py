@@ -88,17 +88,18 @@ class CandidateList:
         self.entries = [None] * 4
         self.history = [None] * 8
         self.pointer = 0
-        self.presented = None
-        self.withdrawn = []
+        self.left = []
+        self.withdrawals = 0
+        self.watched = None
         self.anchor = 0
         self.dropped = 0
         self.events = {"inserted": 0, "suppressed by list": 0, "suppressed by history": 0,
                        "removed": 0, "replaced": 0, "dropped": 0, "history expired": 0,
-                       "history far": 0, "presented removed": 0, "presented replaced": 0}
+                       "history far": 0, "ready removed": 0, "ready replaced": 0}
 
     def clear(self):
         self.entries = [None] * 4
-        self.presented = None
+        self.watched = None
         self.clear_history()
 
     def clear_history(self):
@@ -135,7 +136,7 @@ class CandidateList:
                 return
         for index, entry in enumerate(self.entries):
             if entry is not None and self.neighbours(entry, pattern, offset, anchor):
-                self.leave(index, "presented removed")
+                self.leave(index, "ready removed")
                 self.events["removed"] += 1
         new = {"state": PENDING_NEW, "score": score, "pattern": pattern, "offset": offset,
                "anchor": anchor, "freq_i": freq_i, "freq_q": freq_q}
@@ -146,28 +147,42 @@ class CandidateList:
         else:
             lowest = min(range(4), key=lambda index: (self.entries[index]["score"], index))
             if self.entries[lowest]["score"] < score:
-                self.leave(lowest, "presented replaced")
+                self.leave(lowest, "ready replaced")
                 self.entries[lowest] = new
                 self.events["replaced"] += 1
             else:
                 self.dropped += 1
                 self.events["dropped"] += 1
-        self.present()
+
+    # Which ready entry is presented, and when, is free, so a withdrawal is certain only for a
+    # presentation that the testbench has seen. If no entry is taken after it and every entry that
+    # was ready then leaves the list untaken, the entry presented then was withdrawn. Nothing is
+    # known of the presentations that follow, which may come late or fall on any entry, so each
+    # seen presentation adds one to the bound, in its own count step.
+    def watch_presented(self):
+        self.watched = [entry for entry in self.entries if entry is not None and entry["state"] == READY]
+        assert self.watched, "no ready entry to present"
 
     def leave(self, index, event):
-        """Free an entry, withdrawing it untaken if it is the presented one."""
-        if index == self.presented:
-            self.withdrawn.append(self.entries[index])
-            self.presented = None
+        """Free an entry, noting a ready one as possibly withdrawn."""
+        entry = self.entries[index]
+        if entry["state"] == READY:
+            self.left.append(entry)
             self.events[event] += 1
+            if self.watched is not None:
+                self.watched = [other for other in self.watched if other is not entry]
+                if not self.watched:
+                    self.withdrawals += 1
+                    self.watched = None
         self.entries[index] = None
 
-    def present(self):
-        if self.presented is None:
-            for index, entry in enumerate(self.entries):
-                if entry is not None and entry["state"] == READY:
-                    self.presented = index
-                    return
+    def count_step(self):
+        """Entries that may have been withdrawn since the last step, and the certain count."""
+        left, withdrawals = self.left, self.withdrawals
+        self.left = []
+        self.withdrawals = 0
+        self.watched = None
+        return left, withdrawals
 
     def finish(self, release_all):
         for entry in self.entries:
@@ -179,26 +194,47 @@ class CandidateList:
                 entry["state"] = READY
             elif not release_all and entry["state"] == PENDING_NEW:
                 entry["state"] = PENDING_OLD
-        self.present()
 
     def release(self):
         self.finish(True)
 
-    def take(self):
-        assert self.presented is not None, "no entry presented"
-        index = self.presented
-        entry = self.entries[index]
-        self.history[self.pointer] = {"valid": anchors_near(entry["anchor"], self.anchor),
-                                      "score": entry["score"], "pattern": entry["pattern"],
-                                      "offset": entry["offset"], "anchor": entry["anchor"]}
-        self.pointer = (self.pointer + 1) % 8
-        self.entries[index] = None
-        self.presented = None
-        self.present()
-        return entry
+    def ready(self):
+        return [index for index, entry in enumerate(self.entries) if entry is not None and entry["state"] == READY]
+
+    def only_ready(self):
+        """The only ready entry, which is then the one presented."""
+        ready = self.ready()
+        assert len(ready) == 1, f"{len(ready)} ready entries, so the presented one is not known"
+        return self.entries[ready[0]]
+
+    def take_only(self):
+        self.only_ready()
+        return self.take(self.ready())[0]
+
+    def take(self, indices):
+        """Move entries to the history in one step of takes, in any order."""
+        self.watched = None
+        taken = [self.entries[index] for index in indices]
+
+        # Keep every history entry whose survival depends on the take order expired
+        group = []
+        for entry in taken:
+            old = self.history[self.pointer]
+            if old is not None and len(old["group"]) > 1:
+                assert not any(member["valid"] for member in old["group"]), \
+                    "take order decides which history entries survive"
+            record = {"valid": anchors_near(entry["anchor"], self.anchor), "score": entry["score"],
+                      "pattern": entry["pattern"], "offset": entry["offset"], "anchor": entry["anchor"],
+                      "group": group}
+            group.append(record)
+            self.history[self.pointer] = record
+            self.pointer = (self.pointer + 1) % 8
+        for index in indices:
+            self.entries[index] = None
+        return taken
+
+    def take_ready(self):
+        return self.take(self.ready())
 
     def count(self):
         return sum(entry is not None for entry in self.entries)
-
-    def ready_count(self):
-        return sum(entry is not None and entry["state"] == READY for entry in self.entries)
