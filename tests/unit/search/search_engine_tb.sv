@@ -560,6 +560,7 @@ module search_engine_tb;
             int waited;
             int match[$];
             int again[$];
+            string reason;
             logic [72:0] fields;
             waited = 0;
             while (!cand_valid && waited < PRESENT_LIMIT) begin
@@ -579,9 +580,9 @@ module search_engine_tb;
             if (match.size() != 0) begin
               expected.delete(match[0]);
             end
-            check(match.size() != 0, $sformatf("entry %s: score %0d pattern %0d offset %0d anchor %0d freq %0h %0h",
-                                               (again.size() != 0) ? "taken twice" : "not ready", cand_score,
-                                               cand_pattern, cand_offset, cand_anchor, cand_freq_i, cand_freq_q));
+            reason = (again.size() != 0) ? string'("taken twice") : string'("not ready");
+            check(match.size() != 0, $sformatf("entry %s: score %0d pattern %0d offset %0d anchor %0d freq %0h %0h", reason,
+                                               cand_score, cand_pattern, cand_offset, cand_anchor, cand_freq_i, cand_freq_q));
             taken.push_back(fields);
             $display("  entry score %0d pattern %0d offset %0d anchor %0d", cand_score, cand_pattern, cand_offset, cand_anchor);
             cand_take = 1'b1;
@@ -620,15 +621,16 @@ module search_engine_tb;
           foreach (withdrawn[w]) begin
             int match[$];
             int again[$];
+            string reason;
             match = candidates.find_first_index(entry) with (entry == withdrawn[w]);
             again = matched.find_first_index(entry) with (entry == withdrawn[w]);
             if (match.size() != 0) begin
               candidates.delete(match[0]);
             end
-            check(match.size() != 0,
-                  $sformatf("withdrawn entry %s: score %0d pattern %0d offset %0d anchor %0d",
-                            (again.size() != 0) ? "withdrawn twice" : "never left the list while ready",
-                            withdrawn[w][71:55], withdrawn[w][54:50], withdrawn[w][49:45], withdrawn[w][44:34]));
+            reason = (again.size() != 0) ? string'("withdrawn twice") : string'("never left the list while ready");
+            check(match.size() != 0, $sformatf("withdrawn entry %s: score %0d pattern %0d offset %0d anchor %0d", reason,
+                                               withdrawn[w][71:55], withdrawn[w][54:50], withdrawn[w][49:45],
+                                               withdrawn[w][44:34]));
             matched.push_back(withdrawn[w]);
             $display("  withdrawn score %0d pattern %0d offset %0d anchor %0d", withdrawn[w][71:55], withdrawn[w][54:50],
                      withdrawn[w][49:45], withdrawn[w][44:34]);
