@@ -1,6 +1,6 @@
 diff -ruN a/design.json b/design.json
---- a/design.json	2026-12-27 00:42:37.681413986 +0000
-+++ b/design.json	2026-12-27 00:42:37.688136203 +0000
+--- a/design.json	2026-12-27 09:07:30.000000000 +0000
++++ b/design.json	2026-12-27 09:07:33.010299864 +0000
 @@ -21,6 +21,7 @@
      "rtl/packet_counter.sv",
      "rtl/pattern_memory.sv",
@@ -10,8 +10,8 @@ diff -ruN a/design.json b/design.json
      "rtl/search_sequencer.sv",
      "rtl/search_window_select.sv",
 diff -ruN a/rtl/malambo_core.sv b/rtl/malambo_core.sv
---- a/rtl/malambo_core.sv	2026-12-27 00:42:37.698300076 +0000
-+++ b/rtl/malambo_core.sv	2026-12-27 00:42:37.701337855 +0000
+--- a/rtl/malambo_core.sv	2026-12-27 09:07:30.000000000 +0000
++++ b/rtl/malambo_core.sv	2026-12-27 09:07:33.012820825 +0000
 @@ -85,6 +85,7 @@
    logic [5:0]  pilot_bits;
    logic [10:0] search_lag;
@@ -37,8 +37,8 @@ diff -ruN a/rtl/malambo_core.sv b/rtl/malambo_core.sv
      .rx_reset(rx_reset),
      .col_ptr_load(col_ptr_load),
 diff -ruN a/rtl/packet_engine.sv b/rtl/packet_engine.sv
---- a/rtl/packet_engine.sv	2026-12-27 00:42:37.711319497 +0000
-+++ b/rtl/packet_engine.sv	2026-12-27 00:42:37.714295080 +0000
+--- a/rtl/packet_engine.sv	2026-12-27 09:07:30.000000000 +0000
++++ b/rtl/packet_engine.sv	2026-12-27 09:07:33.015606111 +0000
 @@ -16,6 +16,7 @@
    output logic [5:0]    pilot_bits,
    output logic [10:0]   search_lag,
@@ -64,8 +64,8 @@ diff -ruN a/rtl/packet_engine.sv b/rtl/packet_engine.sv
      end
    end
 diff -ruN a/rtl/search_engine.sv b/rtl/search_engine.sv
---- a/rtl/search_engine.sv	2026-12-27 00:42:37.724144484 +0000
-+++ b/rtl/search_engine.sv	2026-12-27 00:42:37.726902118 +0000
+--- a/rtl/search_engine.sv	2026-12-27 09:07:30.000000000 +0000
++++ b/rtl/search_engine.sv	2026-12-27 09:07:33.018244983 +0000
 @@ -9,6 +9,7 @@
    input  logic          rx_reset,
    input  logic          rx_enable,
@@ -114,8 +114,8 @@ diff -ruN a/rtl/search_engine.sv b/rtl/search_engine.sv
 +
  endmodule
 diff -ruN a/rtl/search_lane.sv b/rtl/search_lane.sv
---- a/rtl/search_lane.sv	2026-12-27 00:42:37.735095692 +0000
-+++ b/rtl/search_lane.sv	2026-12-27 00:42:37.737222695 +0000
+--- a/rtl/search_lane.sv	2026-12-27 09:07:30.000000000 +0000
++++ b/rtl/search_lane.sv	2026-12-27 09:07:33.020957913 +0000
 @@ -4,6 +4,7 @@
    input  logic        clk,
    input  logic        scan_en,
@@ -155,7 +155,7 @@ diff -ruN a/rtl/search_lane.sv b/rtl/search_lane.sv
    end
 diff -ruN a/rtl/search_lane_clip.sv b/rtl/search_lane_clip.sv
 --- a/rtl/search_lane_clip.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/search_lane_clip.sv	2026-12-27 00:42:37.744922474 +0000
++++ b/rtl/search_lane_clip.sv	2026-12-27 09:07:33.023490646 +0000
 @@ -0,0 +1,24 @@
 +// Search lane clip
 +
@@ -182,8 +182,8 @@ diff -ruN a/rtl/search_lane_clip.sv b/rtl/search_lane_clip.sv
 +
 +endmodule
 diff -ruN a/rtl/search_sequencer.sv b/rtl/search_sequencer.sv
---- a/rtl/search_sequencer.sv	2026-12-27 00:42:37.752722331 +0000
-+++ b/rtl/search_sequencer.sv	2026-12-27 00:42:37.754924995 +0000
+--- a/rtl/search_sequencer.sv	2026-12-27 09:07:30.000000000 +0000
++++ b/rtl/search_sequencer.sv	2026-12-27 09:07:33.025918152 +0000
 @@ -9,6 +9,7 @@
    input  logic        rx_reset,
    input  logic        rx_enable,
@@ -213,8 +213,8 @@ diff -ruN a/rtl/search_sequencer.sv b/rtl/search_sequencer.sv
    end
  
 diff -ruN a/tests/unit/packet/packet_tb.sv b/tests/unit/packet/packet_tb.sv
---- a/tests/unit/packet/packet_tb.sv	2026-12-27 00:42:37.763072363 +0000
-+++ b/tests/unit/packet/packet_tb.sv	2026-12-27 00:42:37.765239110 +0000
+--- a/tests/unit/packet/packet_tb.sv	2026-12-27 09:07:30.000000000 +0000
++++ b/tests/unit/packet/packet_tb.sv	2026-12-27 09:07:33.028315662 +0000
 @@ -85,6 +85,7 @@
    logic [5:0]   pilot_bits;
    logic [10:0]  search_lag;
@@ -282,8 +282,8 @@ diff -ruN a/tests/unit/packet/packet_tb.sv b/tests/unit/packet/packet_tb.sv
      wait_quiet();
      check_config("configuration with the receiver off");
 diff -ruN a/tests/unit/search/Makefile b/tests/unit/search/Makefile
---- a/tests/unit/search/Makefile	2026-12-27 00:42:37.773786046 +0000
-+++ b/tests/unit/search/Makefile	2026-12-27 00:42:37.775893953 +0000
+--- a/tests/unit/search/Makefile	2026-12-27 09:07:30.000000000 +0000
++++ b/tests/unit/search/Makefile	2026-12-27 09:07:33.030665993 +0000
 @@ -4,7 +4,7 @@
  BUILD := $(ROOT)/build/unit/search
  SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -306,8 +306,8 @@ diff -ruN a/tests/unit/search/Makefile b/tests/unit/search/Makefile
  
  $(BUILD)/lanes%/search_engine_tb: search_engine_tb.sv $(RTL)
 diff -ruN a/tests/unit/search/make_vectors.py b/tests/unit/search/make_vectors.py
---- a/tests/unit/search/make_vectors.py	2026-12-27 00:42:37.783722904 +0000
-+++ b/tests/unit/search/make_vectors.py	2026-12-27 00:42:37.785902616 +0000
+--- a/tests/unit/search/make_vectors.py	2026-12-27 09:07:30.000000000 +0000
++++ b/tests/unit/search/make_vectors.py	2026-12-27 09:07:33.043751378 +0000
 @@ -23,8 +23,10 @@
          self.pilot_position = 0
          self.pilot_bits = 0
@@ -317,9 +317,9 @@ diff -ruN a/tests/unit/search/make_vectors.py b/tests/unit/search/make_vectors.p
          self.running = None
 +        self.running_level = 0
          self.pending = None
+         self.stopping = False
          self.skipped = 0
-         self.dropped = 0
-@@ -41,12 +43,13 @@
+@@ -42,12 +44,13 @@
      def refresh(self):
          self.real, self.imag = model.ring_bins(self.ring)
  
@@ -335,29 +335,30 @@ diff -ruN a/tests/unit/search/make_vectors.py b/tests/unit/search/make_vectors.p
  
      def grant_mode(self, mode):
          self.emit("G", mode)
-@@ -66,18 +69,18 @@
+@@ -67,19 +70,19 @@
              self.pending = None
              self.list.release()
              if self.running is not None:
 -                self.run(self.running, False)
 +                self.run(self.running, False, self.running_level)
                  self.running = None
+                 self.stopping = True
          self.emit("R", int(enable))
  
 -    def run(self, anchor, one_shot):
 +    def run(self, anchor, one_shot, clip_level):
          self.list.start(anchor, one_shot)
          if self.take_at_start:
-             self.list.take()
+             self.list.take_only()
              self.take_at_start = False
          self.searches += 1
          for pattern, offset, score, freq_i, freq_q in model.search(
 -                self.real, self.imag, self.patterns, anchor, self.pilot_position, self.pilot_bits):
 +                self.real, self.imag, self.patterns, anchor, self.pilot_position, self.pilot_bits, clip_level):
              if score > self.threshold:
-                 if self.take_at_detection:
-                     self.list.take()
-@@ -88,19 +91,21 @@
+                 if self.take_at_detection == 1:
+                     self.list.take_only()
+@@ -90,19 +93,21 @@
      def one_shot(self, anchor, stream=False):
          self.emit("Z", anchor, self.pilot_position)
          if stream:
@@ -381,21 +382,21 @@ diff -ruN a/tests/unit/search/make_vectors.py b/tests/unit/search/make_vectors.p
          else:
              if self.pending is not None:
                  self.skipped += 1
-@@ -116,6 +121,7 @@
-         self.emit("E", entry["score"], entry["pattern"], entry["offset"], entry["anchor"],
-                   entry["freq_i"] & 0x1FFFF, entry["freq_q"] & 0x1FFFF)
+@@ -121,6 +126,7 @@
+         self.emit("J", col_ptr)
+         self.entry_line(entry)
          self.running = (col_ptr - 1 - self.lag) % COLUMNS
 +        self.running_level = self.clip_level
          self.take_at_start = True
  
-     def one_shot_with_take(self, anchor):
-@@ -126,16 +132,16 @@
-                   entry["freq_i"] & 0x1FFFF, entry["freq_q"] & 0x1FFFF)
+     def one_shot_with_take(self, anchor, detection):
+@@ -131,16 +137,16 @@
+         self.entry_line(entry)
          self.emit("O", anchor)
-         self.take_at_detection = True
+         self.take_at_detection = detection
 -        self.run(anchor, True)
 +        self.run(anchor, True, self.clip_level)
-         assert not self.take_at_detection, "the search made no detection"
+         assert self.take_at_detection == 0, "the search made too few detections"
  
      def finish_all(self):
          if self.running is not None:
@@ -409,7 +410,7 @@ diff -ruN a/tests/unit/search/make_vectors.py b/tests/unit/search/make_vectors.p
              self.pending = None
  
      def wait_idle(self):
-@@ -242,8 +248,9 @@
+@@ -254,8 +260,9 @@
      script.refresh()
  
  
@@ -421,7 +422,7 @@ diff -ruN a/tests/unit/search/make_vectors.py b/tests/unit/search/make_vectors.p
      return {(pattern, offset): score for pattern, offset, score, _, _ in results}
  
  
-@@ -504,6 +511,50 @@
+@@ -558,6 +565,50 @@
      script.take_ready()
      script.check_counts()
  
@@ -473,9 +474,9 @@ diff -ruN a/tests/unit/search/make_vectors.py b/tests/unit/search/make_vectors.p
      print("make_vectors: list events " + ", ".join(f"{name} {count}" for name, count in events.items()))
      missing = [name for name, count in events.items() if count == 0]
 diff -ruN a/tests/unit/search/search_engine_tb.sv b/tests/unit/search/search_engine_tb.sv
---- a/tests/unit/search/search_engine_tb.sv	2026-12-27 00:42:37.793854297 +0000
-+++ b/tests/unit/search/search_engine_tb.sv	2026-12-27 00:42:37.796031995 +0000
-@@ -17,6 +17,7 @@
+--- a/tests/unit/search/search_engine_tb.sv	2026-12-27 09:07:30.000000000 +0000
++++ b/tests/unit/search/search_engine_tb.sv	2026-12-27 09:07:33.044118074 +0000
+@@ -18,6 +18,7 @@
    logic          rx_reset = 1'b0;
    logic          rx_enable = 1'b0;
    logic [16:0]   threshold = 17'h1FFFF;
@@ -483,7 +484,7 @@ diff -ruN a/tests/unit/search/search_engine_tb.sv b/tests/unit/search/search_eng
    logic [4:0]    pilot_position = 5'd0;
    logic [5:0]    pilot_bits = 6'd0;
    logic [10:0]   search_lag = 11'd0;
-@@ -60,6 +61,7 @@
+@@ -61,6 +62,7 @@
      .rx_reset(rx_reset),
      .rx_enable(rx_enable),
      .threshold(threshold),
@@ -491,7 +492,7 @@ diff -ruN a/tests/unit/search/search_engine_tb.sv b/tests/unit/search/search_eng
      .pilot_position(pilot_position),
      .pilot_bits(pilot_bits),
      .search_lag(search_lag),
-@@ -432,11 +434,12 @@
+@@ -438,11 +440,12 @@
        end
        case (command)
          "C": begin
@@ -506,8 +507,8 @@ diff -ruN a/tests/unit/search/search_engine_tb.sv b/tests/unit/search/search_eng
          "G": begin
            void'($fscanf(script, "%h", value[0]));
 diff -ruN a/tests/unit/search/search_lane_tb.sv b/tests/unit/search/search_lane_tb.sv
---- a/tests/unit/search/search_lane_tb.sv	2026-12-27 00:42:37.804168111 +0000
-+++ b/tests/unit/search/search_lane_tb.sv	2026-12-27 00:42:37.806465433 +0000
+--- a/tests/unit/search/search_lane_tb.sv	2026-12-27 09:07:30.000000000 +0000
++++ b/tests/unit/search/search_lane_tb.sv	2026-12-27 09:07:33.038376242 +0000
 @@ -4,6 +4,7 @@
  
    logic        clk = 1'b0;
@@ -593,8 +594,8 @@ diff -ruN a/tests/unit/search/search_lane_tb.sv b/tests/unit/search/search_lane_
        end
        errors = 0;
 diff -ruN a/tests/unit/search/search_model.py b/tests/unit/search/search_model.py
---- a/tests/unit/search/search_model.py	2026-12-27 00:42:37.814350780 +0000
-+++ b/tests/unit/search/search_model.py	2026-12-27 00:42:37.816530101 +0000
+--- a/tests/unit/search/search_model.py	2026-12-27 09:07:30.000000000 +0000
++++ b/tests/unit/search/search_model.py	2026-12-27 09:07:33.044416193 +0000
 @@ -39,7 +39,12 @@
      return entry & 0x7FF, entry >> 11
  
