@@ -549,6 +549,10 @@ module search_engine_tb;
           logic [72:0] expected [$];
           logic [72:0] taken [$];
           void'($fscanf(script, "%h", count));
+
+          // Clear what the last step left, since variables of this block are static
+          expected.delete();
+          taken.delete();
           for (int n = 0; n < count; n++) begin
             void'($fscanf(script, "%s %h %h %h %h %h %h", command, value[0], value[1], value[2], value[3], value[4], value[5]));
             expected.push_back({17'(value[0]), 5'(value[1]), 5'(value[2]), 11'(value[3]), 17'(value[4]), 17'(value[5])});
@@ -612,6 +616,10 @@ module search_engine_tb;
           logic [72:0] candidates [$];
           logic [72:0] matched [$];
           void'($fscanf(script, "%h %h", count, least));
+
+          // Clear what the last step left
+          candidates.delete();
+          matched.delete();
           for (int n = 0; n < count; n++) begin
             void'($fscanf(script, "%s %h %h %h %h %h %h", command, value[0], value[1], value[2], value[3], value[4], value[5]));
             candidates.push_back({17'(value[0]), 5'(value[1]), 5'(value[2]), 11'(value[3]), 17'(value[4]), 17'(value[5])});
