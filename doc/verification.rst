@@ -146,16 +146,44 @@ four whichever entry is presented. The case expects the reports of the first
 detection and of the four found at 1501, and a status with 5 detections taken, 0
 dropped from a full list and 5 bad CRCs.
 
-The search unit test plays the same shape with ``cand_take`` held low. A better
-neighbour removes the presented entry, each next entry presented is replaced as
-the lowest of a full list, and each is withdrawn from ``cand_valid`` untaken.
-The testbench records every withdrawal and compares it with the model at each
-count step, and it fails when the fields of a presented entry change while
-``cand_valid`` stays high. The scene ends with a take in the cycle of a
-detection, which must then enter the place of the taken entry. You run it alone
-with ``make -C tests/unit/search``.
+The search unit test plays the same shape with ``cand_take`` held low. Four
+entries stay ready and untaken after a one-shot search at anchor 900. The search
+at 901 removes one of them by a better neighbour and replaces the other three as
+the lowest of a full list.
 
-Both were seen to fail on these inputs:
+Because the specification leaves free which ready entry is presented and when,
+the reference model does not follow the presented entry. At each count step it
+lists the ready entries that left the list untaken since the last step, and the
+testbench fails on a withdrawal of any other entry or on a second withdrawal of
+one entry. The model also gives the number of withdrawals that are certain, and
+the testbench fails when it sees fewer. A withdrawal is certain only after the
+testbench has seen an entry presented, when every entry that was ready at that
+point has left the list untaken with no take in between. Each presentation seen
+counts once, so the scene at 900 and 901 requires one withdrawal, where the RTL
+gives four. The testbench also fails when the fields of a presented entry change
+while ``cand_valid`` stays high.
+
+A take step takes every ready entry in the order in which the list presents
+them and matches each against the ready entries of the model. It fails on an
+entry that is not ready, on an entry taken twice, and on an entry not presented
+within 100 cycles. A take in the cycle of a search start or of a detection is
+placed only where exactly one entry is ready, so the presented entry is known.
+In the untaken scene the only ready entry, found at 1600, is taken in the cycle
+of the fourth detection of a one-shot search at 901. That detection finds the
+list full and must enter the place of the taken entry.
+
+A last scene gives a detection in the cycle after a withdrawal. Two entries of
+pattern 1, at offsets 0 and 3, stay ready after a one-shot search at 500. In the
+search at 501 offset 1 removes the entry at offset 0, and in the next cycle
+offset 2 removes offset 1 and the entry at offset 3. The RTL presents the lowest
+index first and waits for a cycle without a detection before it presents again,
+so it withdraws the entry at offset 0 and never presents the one at offset 3. The
+testbench prints how many detections came in the cycle after a withdrawal (1 at
+each lane count). You run the test alone with ``make -C tests/unit/search``.
+
+Both were seen to fail on these inputs, each a copy of the RTL with one change
+in ``candidate_list``. The search unit test gives the same counts at 6, 4 and 8
+lanes.
 
 .. list-table::
    :header-rows: 1
@@ -166,16 +194,46 @@ Both were seen to fail on these inputs:
    * - candidate list that neither removes nor replaces the presented entry
      - ``oneshot`` stops on ``BENCH FAIL telegram report not in the expected
        set: 81 29 : dc 05 02 0a ca 08 ...`` (anchor 1500, pattern 2, offset
-       10, the neighbour that must be removed). The search unit test gives 181
-       passed, 11 failed at each lane count, among them ``withdrawn entry:
-       expected score 9835 pattern 3 offset 9 anchor 900, 0 left`` and
-       ``dropped 1, expected 0``
+       10, the neighbour that must be removed). The search unit test gives
+       200 passed, 7 failed, among them ``entry not ready: score 9835 pattern
+       3 offset 9 anchor 900 ...`` and ``0 withdrawals of 4 entries that left
+       the list, at least 1 expected``
    * - place of an entry taken in the cycle of a detection not free for it
-     - search unit test at 6 lanes: 187 passed, 5 failed, among them
-       ``list_count 3, expected 4`` and ``dropped 1, expected 0``
+     - search unit test: 209 passed, 3 failed, namely ``list_count 3, expected
+       4``, ``entry not presented: score 15088 pattern 28 offset 20 anchor
+       901, 3 of 4 taken`` and ``dropped 1, expected 0``
    * - presented entry never withdrawn
-     - search unit test at 6 lanes: 187 passed, 5 failed, among them
-       ``presented entry changed before it was taken``
+     - search unit test: 204 passed, 3 failed, among them ``presented entry
+       changed before it was taken`` and ``0 withdrawals of 4 entries that
+       left the list, at least 1 expected``
+
+The search unit test alone was also seen to fail on these inputs, which reach
+the checks that the inputs above leave untouched:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Input
+     - Result
+   * - ``cand_take`` ignored
+     - 93 passed, 117 failed, first ``entry taken twice: score 1531 pattern 3
+       offset 8 anchor 1000 ...``
+   * - no entry ever presented
+     - 112 passed, 95 failed, first ``entry not presented: score 1531 pattern
+       3 offset 8 anchor 1000, 0 of 4 taken``
+   * - presentation also withdrawn in every cycle of a detection
+     - 212 passed, 6 failed, first ``withdrawn entry never left the list while
+       ready: score 10024 pattern 14 offset 8 anchor 1800`` and then
+       ``withdrawn entry withdrawn twice`` for the same entry
+   * - presentation started in the cycle of a detection that removes the
+       entry
+     - 209 passed, 3 failed, first ``entry not ready: score 10612 pattern 1
+       offset 3 anchor 500 ...``
+
+Two copies that present the ready entries in another order pass with 209
+passed, 0 failed at every lane count. One presents the highest index first and
+the other the highest score first.
 
 Runs
 ----
