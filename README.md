@@ -192,10 +192,14 @@ Open:
   bit mask, so `demodulator_soft_memory` is kept out of the mutant draw and
   the demodulator unit test stands in (a note of the `mutants` check, which
   passes).
-- The search unit test's reference list presents the next ready entry right
-  after a withdrawal, where the RTL waits for the next cycle without a
-  detection. The scenes in use do not tell them apart; back-to-back
-  detections after a withdrawal could.
+- The search unit test leaves free which ready entry the candidate list
+  presents and when, as the specification does, so its withdrawal check is
+  weaker than the RTL's behaviour. The untaken scene requires one
+  withdrawal where the RTL gives four, and a list that stopped presenting
+  after the first would pass but for the test's own 100-cycle limit at the
+  next take. Its scene with a detection in the cycle after a withdrawal is
+  reached only when the list presents the lowest ready index first, as the
+  RTL does.
 - The bench runs took 43 to 46 s in all beside coverage and mutants, over the
   40 s that the sign-off's bench check names as the point where gate-level
   simulation and mutants slow down (a note; the check passes).
