@@ -286,3 +286,20 @@ check counts port pins with the signal wiring, so every one of the 40 signal
 ports fails it however the chip is routed. The earlier reason, that the check
 counts the bond pad cells as wiring, was not exact, and both ``tool:`` rows
 now give this cause.
+
+The base level's whole run was repeated alone on the same final layout at
+commit 37b505a (run retry-whole-1.1, ``-j 6``, 116 min, from 08:50), to try
+``rtl`` again in a whole run. ``rtl`` failed as in release-1.1, after a first
+proof of 62 minutes and a second, optimised reading of the RTL::
+
+    OPEN  rtl          5 of 6 items passed, 5126 s
+            fail registers: 1386 of 6520 registers' next states differ from the RTL: u_core.u_host_link.u_out_fifo.g_entry[0].value[0], ...
+    SIGNOFF OPEN malambo (not signed off): 28 passed; open: rtl, routing; not applicable: frozen, rebuilt, levels, faults
+
+Every other figure equals release-1.1's: setup +0.155 ns, hold +0.026 ns,
+13.378 mW, 3,800,938 um of wire, LVS 28 of 28, DRC 3 of 3 items. Without
+``--record`` the ``record`` check ran and passed 16 of 16 items, which is
+the 28th pass against release-1.1's 27. The machine's use peaked at 42,880
+MiB with the run alone. It reached 47,121 MiB, 1,205 MiB short of the
+machine, for the 44 s in which a search unit test ran beside it, so nothing
+ran beside the rest of the run.

@@ -172,8 +172,9 @@ Open:
   because a whole run of it does not fit in the machine's memory (below).
 - `rtl` fails in some whole runs and not in others, so
   `malambo:rtl:registers` stays a `tool:` row. It failed in the whole runs
-  signoff-closure, release-1.0-base and release-1.1: its second, optimised
-  reading of the RTL reported 1,385 to 1,387 registers different. It passed
+  signoff-closure, release-1.0-base, release-1.1 and retry-whole-1.1 (tried
+  again alone on release 1.1's layout): its second, optimised reading of the
+  RTL reported 1,385 to 1,387 registers different. It passed
   in the whole runs release-1.0, release-1.0-again and release-1.0-clean,
   and alone on the same files every time (release-1.0-base-rtl,
   clip-release-rtl, release-1.0-clean, release-1.1). `make signoff` runs it
