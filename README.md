@@ -18,15 +18,19 @@ replaces the entry presented to the demodulator like any other ready entry
 (Specification, Search engine, Candidate list). Run `release-1.1` built both
 levels on a new machine from an empty build folder and ran `make signoff`
 alone (`runs/release_1_1.rst`). The layouts come from the files of f80655b;
-later commits change documents, records, the clip level's frozen exception
-and comments in `flow/eco.tcl` and `flow/eco_close.tcl`.
+later commits change documents, records, the clip level's frozen exception,
+comments in `flow/eco.tcl` and `flow/eco_close.tcl`, the search unit test,
+the case generator's code (every case byte-identical) and how CI runs its
+parts. None of them changes the RTL, the constraints or a layout.
 
 Neither level is SIGNOFF PASS. The base level's whole run ends SIGNOFF OPEN,
 with `routing` and `rtl` open on their `tool:` rows: `routing` counts the
 chip's 40 signal ports, whose pins sit on the TopMetal2 opening of their bond
 pads, as signal shapes above Metal5, and `scripts/own/signal_layers.py`
-stands in (no routed signal wire above Metal5); `rtl` reported 1,385 registers different in the whole run and
-proved 7 of 7 items alone on the same files. The clip ECO level runs in
+stands in (no routed signal wire above Metal5); `rtl` reported 1,385
+registers different in the whole run, and 1,386 in a second whole run on the
+same layout (run retry-whole-1.1), and proved 7 of 7 items alone on the same
+files. The clip ECO level runs in
 three parts, each ending SIGNOFF PARTIAL by design, because a whole run of
 it does not fit in the machine's 48 GB of memory. Its timing part passed
 every check but `frozen`, which failed on one resized register that moved
@@ -36,7 +40,8 @@ passed. The own checks pass 8 of 8 on both levels. The change count (324
 of at most 1,080) ran by hand on the signed-off layouts, because
 `make signoff` was stopped at its last step, which had begun to build the
 clip passes again after a comment-only commit to `flow/eco.tcl` landed
-during the run (`runs/release_1_1.rst`).
+during the run (`runs/release_1_1.rst`). The hand-off views of both levels
+were built from the signed-off layouts (run views-1.1).
 
 Release 1.0, the design of eec8f32 before the candidate list change, is
 recorded in `runs/release_1_0.rst`.
