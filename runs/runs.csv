@@ -64,3 +64,4 @@ routing-retry,2026-12-27,37b505a,signoff --only routing alone on release 1.1's f
 ci-fresh-chains,2026-12-27,5b693b6,.ci/run in a fresh clone with an empty HOME with the base and clip chains side by side (12 min 46 s; exit 0; mutants 344 s and 361 s),,,,,,
 views-1.1,2026-12-27,5b693b6,make views-base and views-clip on release 1.1's final layouts with make -o on the final GDS (GDS LEF netlist Liberty and SPEF at three corners SDC for two modes; 2 min 6 s each),,,,,,
 retry-whole-1.1,2026-12-27,37b505a,signoff whole run of the base level alone on release 1.1's final layout (116 min; SIGNOFF OPEN with 28 passed; rtl failed again with 1386 registers different and routing on its tool row),0.155,,0.026,0,0,905180
+ci-fresh-chains-2,2026-12-27,9a2db99,.ci/run in a fresh clone with an empty HOME with nothing else running (14 min 38 s; exit 0; mutants 402 s and 452 s),,,,,,

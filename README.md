@@ -292,7 +292,10 @@ on the patched copy's synthesized netlist instead.
 
 `.ci/run` in a fresh clone of commit 5b693b6, with an empty HOME and 6 cores
 for each sign-off run, passed in 12 min 46 s (run ci-fresh-chains). A
-routing check of 4 cores ran beside it for its first 26 s, and nothing else. The times of the function parts come from that run. The other part
+routing check of 4 cores ran beside it for its first 26 s, and nothing else.
+A fresh clone of 9a2db99, with the order-free search unit test, passed alone
+in 14 min 38 s (run ci-fresh-chains-2), with the mutant checks at 6 min 42 s
+and 7 min 32 s. The times of the function parts come from that run. The other part
 times come from the parts run one after the other with `make ci CI_JOBS=4`
 (run ci-parts) beside a layout run. Before the chains ran side by side, CI
 took 26 min 8 s alone (run ci-fresh-1.1-alone).
